@@ -1,0 +1,375 @@
+Monterova-FRG interface
+=======================
+
+This is what you see at the ports and registers of ``frg_pool`` and of its
+worker partition ``frg_worker``. It is written so that a testbench and a
+reference model can be built from it alone. Timing figures are in cycles of
+``clk`` (941 ps) unless stated otherwise. A cycle is counted at a rising edge
+of ``clk``, and a transfer takes place at the edge where both ``valid`` and
+``ready`` are high.
+
+Data conventions
+----------------
+
+Byte ``i`` of a beat occupies bits ``8*i+7`` to ``8*i``, so byte 0 of a packet,
+the first byte of the IPv4 header, is in bits 7:0 of the first beat. Header
+fields are in network byte order, so the total length is byte 2 (upper) and
+byte 3 (lower). A byte count of 0 means a full beat (64 bytes on the pool's
+ports, 32 on the worker's). The byte count is meaningful only on the last beat
+of a packet, and is 0 on every other beat.
+
+``frg_pool`` ports
+------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========== ===== ==================================================================
+Port       Dir   Description
+========== ===== ==================================================================
+clk        in    Core clock, 1.0625 GHz
+rst_n      in    Reset of the ``clk`` domain, active low, asserted asynchronously
+hclk       in    AHB-Lite clock, 250 MHz, asynchronous to ``clk``
+hresetn    in    Reset of the ``hclk`` domain, active low, asserted asynchronously
+========== ===== ==================================================================
+
+Ingress (west edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ==============================================================
+Port            Dir   Description
+=============== ===== ==============================================================
+in_valid        in    A beat is offered
+in_ready        out   The pool accepts the beat at this edge
+in_data[511:0]  in    64 bytes of packet data
+in_sop          in    First beat of a packet
+in_eop          in    Last beat of a packet
+in_bytes[5:0]   in    Valid bytes of the last beat, 0 for 64
+in_port[3:0]    in    Egress port of the packet, valid with ``in_sop`` and held to ``in_eop``
+=============== ===== ==============================================================
+
+``in_ready`` is a registered output and does not depend on ``in_valid`` in the
+same cycle. The sender may leave gaps (``in_valid`` low) anywhere inside a
+packet. A packet of one beat has ``in_sop`` and ``in_eop`` together. The sender
+must not start a packet before the previous one has ended.
+
+Egress (east edge, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ==============================================================
+Port            Dir   Description
+=============== ===== ==============================================================
+eg_valid        out   A beat is sent; the traffic manager must take it
+eg_data[511:0]  out   64 bytes of packet or fragment data
+eg_sop          out   First beat of a packet or fragment
+eg_eop          out   Last beat of a packet or fragment
+eg_bytes[5:0]   out   Valid bytes of the last beat, 0 for 64
+eg_port[3:0]    out   Port of the beat
+eg_punt         out   The packet is for the punt path; high on every beat of it
+eg_error        out   The packet ended before its stated length; high on its last beat only
+eg_credit[15:0] in    Each set bit returns one beat credit to that port
+=============== ===== ==============================================================
+
+Egress has no ready. Each beat sent on a port takes one credit of that port,
+and a beat is sent only while its port holds a credit. Beats of different
+ports are interleaved. On one port, packets leave in the order they arrived,
+and the beats of one packet or fragment leave in order and contiguously on
+that port. Fragments of one packet leave in offset order, back to back on that
+port. Every registered output is 0 while ``eg_valid`` is low, except
+``eg_data``, whose value is then free.
+
+AHB-Lite slave (south edge, ``hclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave follows AMBA 3 AHB-Lite with ``ahb_hsel``, ``ahb_haddr[11:0]``,
+``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` in, and
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[31:0]`` out. ``hburst`` and
+``hprot`` are not used. Only 32-bit accesses (``hsize`` = 2) at word-aligned
+addresses are legal; any other size or alignment ends with an ERROR response
+and has no effect. Every transfer inserts wait states (``ahb_hreadyout`` low)
+while it crosses to ``clk`` and back, typically five ``hclk`` cycles.
+
+An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high. Reads of an address with no register
+return 0, and writes to it or to a read-only field are ignored, with an OKAY
+response.
+
+Test (south edge)
+~~~~~~~~~~~~~~~~~
+
+=============== ===== ==============================================================
+Port            Dir   Description
+=============== ===== ==============================================================
+scan_en         in    Shift enable
+scan_mode       in    Test mode: worker clamps open, worker resets released, worker clocks running
+scan_in[31:0]   in    Chain inputs
+scan_out[31:0]  out   Chain outputs
+=============== ===== ==============================================================
+
+Chains 0 to 15 are the workers' (chain ``4*w+c`` is chain ``c`` of
+``u_worker<w>``), chains 16 to 30 are on ``clk`` in the top, and chain 31 is on
+``hclk``. The RTL declares the ports and ties the top's chain outputs to 0;
+the chains are stitched in the layout. ``scan_mode`` and ``scan_en`` are 0 in
+functional operation.
+
+Packet handling
+---------------
+
+Classification
+~~~~~~~~~~~~~~
+
+The first beat of each packet is decoded. ``version`` is the upper nibble of
+byte 0, ``ihl`` the lower nibble, ``total_length`` bytes 2 and 3, ``DF`` bit 6
+of byte 6, ``MF`` bit 5 of byte 6, and the fragment offset the lower 13 bits
+of bytes 6 and 7. ``mtu`` is the MTU register of the packet's port.
+
+======================================================================= ========================== =======
+Condition, tested in this order                                         Path                       Punt
+======================================================================= ========================== =======
+``version`` is not 4                                                    passthrough                no
+malformed: ``ihl`` < 5, ``total_length`` < 4 x ``ihl``, or the first
+beat ends before byte 4 x ``ihl``                                      passthrough                yes
+``total_length`` <= ``mtu``                                             passthrough                no
+``DF`` set                                                              passthrough                yes
+``mtu`` < 68                                                            passthrough                yes
+no worker enabled and on                                                passthrough                yes
+otherwise                                                               a worker, fragmented       no
+======================================================================= ========================== =======
+
+A passthrough packet leaves exactly as it arrived: the same bytes, the same
+beat boundaries and the same last-beat byte count. A packet of version 4 that
+is not malformed and whose received length is below ``total_length`` leaves
+with ``eg_error`` on its last beat, on either path. The header checksum is not
+checked on either path.
+
+Fragmentation
+~~~~~~~~~~~~~
+
+Let ``h1 = 4 x ihl`` be the original header length, and ``h2`` the length of
+the header of later fragments: 20 bytes plus the options whose copied flag
+(bit 7 of the option type) is set, rounded up to a multiple of 4. The options
+are read from byte 20 up to ``h1``. Type 0 (end of list) ends them and type 1
+(no operation) is one byte. Every other option has a length byte, and an
+option whose length is below 2 or runs past ``h1`` ends the list for copying.
+The copied options keep their original order and are followed by zero bytes
+up to ``h2``.
+
+The payload (bytes ``h1`` to ``total_length - 1``) is cut into pieces. The
+first fragment carries ``p1 = floor((mtu - h1) / 8) x 8`` bytes of it, and each
+later fragment ``p2 = floor((mtu - h2) / 8) x 8`` bytes, except the last, which
+carries what is left (1 to ``p2`` bytes).
+
+Each fragment's header is built from the original one:
+
+================== ==========================================================================
+Field              Value
+================== ==========================================================================
+version, ihl       4, and ``h1/4`` in the first fragment, ``h2/4`` in later ones
+TOS, identification, TTL, protocol, addresses   copied
+total length       header length plus payload bytes of this fragment
+reserved flag      copied
+DF                 0 (it was 0)
+MF                 1 except in the last fragment, which keeps the original MF
+fragment offset    original offset plus the byte offset of this piece divided by 8
+checksum           recomputed over the new header
+options            all of them in the first fragment, the copied ones in later fragments
+================== ==========================================================================
+
+Bytes received beyond ``total_length`` are dropped. If the packet ends before
+``total_length``, fragments are sent up to the one that holds the first
+missing byte, that fragment is filled with zero bytes to its stated total
+length, it is the last fragment sent (even if more would have followed), and
+it carries ``eg_error`` on its last beat. Each fragment leaves as its own
+packet on egress, with ``eg_sop`` and ``eg_eop``, starting on a new beat.
+
+Ordering and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each packet takes the next sequence number of its port when its first beat is
+decoded. Sequence numbers are 6 bits and wrap. At most 32 packets of one port
+may be in the pool, counted from acceptance of the first beat to the last
+beat on egress; a 33rd first beat for that port waits with ``in_ready`` low,
+which holds the ingress for every port. Egress of a port follows its sequence
+numbers exactly.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a packet is the number of ``clk`` edges from the edge that
+accepts its first beat to the first edge at which that beat is on egress
+(``eg_valid`` and ``eg_sop`` high for it). A passthrough packet whose port has
+no older packet in the pool, and whose port holds a credit, has a latency of at
+most 10, whatever the other 15 ports are doing. The commit sends one beat per
+cycle while it holds readable beats of ports with credits.
+
+A packet sent to a worker enters at one 32-byte beat per cycle, so the ingress
+is held for one cycle after each of its 64-byte beats.
+
+Credits
+~~~~~~~
+
+Each port has a credit counter of 8 bits. ``rst_n`` sets every counter to 0,
+and returned credits are ignored until software loads the counters by writing
+1 to ``CREDIT_LOAD``, which sets each to ``CREDIT_INIT``. The load takes effect
+once after each ``rst_n``; later writes are ignored. A credit returned in the
+cycle of the load is lost. The traffic manager must be drained before
+``rst_n`` is asserted, since its places are counted afresh from ``CREDIT_INIT``.
+A counter saturates at 255. A credit returned and a beat sent on one port in
+one cycle leave the counter unchanged.
+
+Slot reserve
+~~~~~~~~~~~~
+
+The reorder buffer holds 512 slots of 64 bytes. A packet that is not the
+oldest in the pool of its port may take a slot only while more than six slots
+are free. A port without credits can therefore hold slots and delay other
+ports until its credits return; this is not a deadlock, since the traffic
+manager must return credits.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the ``clk`` domain. Unused bits read 0.
+``rst_n`` sets every register to its reset value; ``hresetn`` does not touch
+them.
+
+=========== =================== ====== ================ ==========================================================
+Address     Name                Access Reset            Fields
+=========== =================== ====== ================ ==========================================================
+0x000       ID                  RO     0x4652_4701      identification
+0x004       STATUS              RO     0                bit 0: credits loaded; bits 7:4: worker enabled and on
+0x010       CREDIT_INIT         RW     0x40             bits 7:0: credit count loaded by ``CREDIT_LOAD``
+0x014       CREDIT_LOAD         WO     0                bit 0: write 1 to load the credit counters
+0x020+4w    WORKER_CTRL[w]      RW     0                bit 0 ENABLE, bit 1 POWER, bit 2 RESET (self-clearing)
+0x030+4w    WORKER_STATUS[w]    RO     0x1              bits 2:0 STATE, bit 4 IDLE, bit 5 OPEN
+0x040       FRAG_PKTS           RW0C   0                packets sent to a worker
+0x044       PUNT_PKTS           RW0C   0                packets sent with the punt flag
+0x048       ERROR_PKTS          RW0C   0                packets or last fragments sent with the error flag
+0x100+4p    MTU[p]              RW     1500             bits 13:0: MTU of port ``p`` in bytes
+0x200+4p    RX_PKTS[p]          RW0C   0                packets accepted for port ``p``
+0x240+4p    TX_PKTS[p]          RW0C   0                packets and fragments sent on port ``p``
+=========== =================== ====== ================ ==========================================================
+
+``w`` is 0 to 3 and ``p`` 0 to 15. RW0C counters are 32 bits and wrap; a write
+of any value clears one. A count in the same cycle as the clearing write is
+kept, so the counter then reads 1.
+
+Worker control
+~~~~~~~~~~~~~~
+
+``STATE`` of ``WORKER_STATUS``:
+
+===== ========= =====================================================================
+Code  State     Meaning
+===== ========= =====================================================================
+1     OFF       clamps on, reset asserted, clock stopped; the rail may be turned off
+2     STARTING  clock running, clamps and reset asserted, then clamps and reset released
+3     ON        running; takes packets while ENABLE is 1
+4     DRAINING  a power-down or reset is waiting for the worker to empty
+5     RESETTING clamps on and reset asserted with the clock running
+===== ========= =====================================================================
+
+``IDLE`` is the worker's own idle output, read as 0 while clamped. ``OPEN`` is
+1 while a packet sent to the worker has not yet left the pool's write logic.
+
+A worker takes new packets only while ``ENABLE`` is 1 and ``STATE`` is ON.
+Clearing ``ENABLE`` stops dispatch at once; a packet already being sent to
+the worker is finished.
+
+Power-up: with the rail on, writing ``POWER`` from 0 to 1 in state OFF starts
+the clock with clamps and reset asserted, holds the reset for 8 cycles,
+releases the clamps, and releases the reset one cycle later; the state is then
+ON. Power-down: writing ``POWER`` from 1 to 0 stops dispatch to the worker,
+waits until the worker is idle and no packet of it is open in the pool
+(state DRAINING), then asserts the clamps, then the reset, then stops the
+clock; the state is then OFF and the rail may be turned off. Reset: writing 1
+to ``RESET`` in state ON waits like a power-down, then asserts clamps and
+reset with the clock running for 8 cycles, releases the clamps, releases the
+reset one cycle later, clears ``RESET`` and returns to ON. ``RESET`` written in
+any other state is ignored. A ``POWER`` change written during STARTING,
+DRAINING or RESETTING is acted on when that sequence ends.
+
+After ``rst_n`` every worker is OFF. While no worker is ON and enabled, packets
+that need fragmentation take the punt path.
+
+In ``scan_mode`` the clamps are open, the workers' resets are held released
+and their clocks run, whatever the sequencers say. Scan is run with the rail
+on.
+
+Resets
+------
+
+======== =================== ======================================================================
+Reset    Minimum length      Effect
+======== =================== ======================================================================
+rst_n    20 ``clk`` cycles   every ``clk`` register, the reorder buffer and the credit counters
+                             are cleared; every worker goes to OFF; ``in_ready`` and ``eg_valid``
+                             are low from the first ``clk`` edge of the reset until 4 cycles after
+                             its release at most
+hresetn  4 ``hclk`` cycles   the AHB slave returns to idle; a transfer in flight may or may not
+                             take effect; the registers keep their values
+worker   8 ``clk`` cycles    through ``WORKER_CTRL.RESET`` or power-up, as above
+======== =================== ======================================================================
+
+The lengths cover the reset synchronizers (two stages), the ``clk`` state seen
+in the ``hclk`` domain through a two-stage synchronizer, and the request and
+acknowledge handshake, which must be back at rest before a new transfer
+starts. Packet data in the pool when ``rst_n`` asserts is lost, and a packet
+whose beats straddle the release of ``rst_n`` is not accepted until its next
+first beat: beats offered after the release and before the next ``in_sop``
+are taken and dropped.
+
+While the ``clk`` domain is in reset, as seen in the ``hclk`` domain, an AHB
+transfer ends with an ERROR response. The release is seen there within 3
+``hclk`` cycles, so a transfer that starts in the first cycles after the
+release may still end in ERROR; software retries it. A transfer in its
+address phase when ``hresetn`` asserts is lost.
+
+``frg_worker`` ports
+--------------------
+
+All ports are on ``clk``. ``rst_n`` is a synchronous reset, active low, which
+must be held for at least 8 cycles with the clock running.
+
+================ ===== ==============================================================
+Port             Dir   Description
+================ ===== ==============================================================
+clk              in    Clock, gated at the top
+rst_n            in    Synchronous reset, active low
+rx_valid         in    A beat is offered
+rx_ready         out   The worker accepts the beat; registered
+rx_data[255:0]   in    32 bytes of packet data
+rx_sop           in    First beat of a packet
+rx_eop           in    Last beat of a packet
+rx_bytes[4:0]    in    Valid bytes of the last beat, 0 for 32
+rx_port[3:0]     in    Port tag, valid on every beat of the packet
+rx_seq[5:0]      in    Sequence tag, valid on every beat of the packet
+rx_mtu[13:0]     in    MTU for this packet, at least 68, valid on every beat of the packet
+tx_valid         out   A beat is sent
+tx_ready         in    The top takes the beat
+tx_data[255:0]   out   32 bytes of fragment data
+tx_sop           out   First beat of a fragment
+tx_eop           out   Last beat of a fragment
+tx_last          out   With ``tx_eop``: the last fragment of the packet
+tx_error         out   With ``tx_eop`` and ``tx_last``: the packet ended before its stated length
+tx_bytes[4:0]    out   Valid bytes of the last beat of a fragment, 0 for 32
+tx_port[3:0]     out   Port tag of the packet, on every beat
+tx_seq[5:0]      out   Sequence tag of the packet, on every beat
+idle             out   No packet is held anywhere in the worker
+scan_en          in    Shift enable
+scan_mode        in    Test mode
+scan_in[3:0]     in    Chain inputs
+scan_out[3:0]    out   Chain outputs, tied to 0 in the RTL
+================ ===== ==============================================================
+
+A worker receives only packets that need fragmentation, with version 4, a
+valid ``ihl`` and ``total_length``, DF clear, ``total_length`` above
+``rx_mtu`` and ``rx_mtu`` of at least 68. It sends the fragments of one packet
+before any of the next, in order, with the header and payload rules above.
+``tx_valid`` and the outputs that go with it do not change while
+``tx_valid`` is high and ``tx_ready`` low. ``tx_valid`` does not depend on
+``tx_ready`` in the same cycle. The worker keeps accepting beats while it
+sends, so it overlaps the output of one packet with the input of the next.
+With ``tx_ready`` held high it sends one beat per cycle apart from the cycles
+that a header insertion needs.
