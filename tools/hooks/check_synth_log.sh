@@ -1,0 +1,32 @@
+#!/bin/sh
+# Synthesis log check
+# Usage: check_synth_log.sh LOG STATUS
+# Fails on a failed run, an SDC line that gatesyn could not apply, or a self-check that was left open.
+# A step that was only simulated passes here, since the equivalence check proves the netlist afterwards.
+
+log=$1
+status=$2
+echo "synthesis log check: $log"
+
+if [ ! -s "$log" ]; then
+  echo "synthesis log check: FAIL, no log"
+  exit 1
+fi
+if [ "$status" != 0 ]; then
+  echo "synthesis log check: FAIL, gatesyn ended with status $status"
+  tail -5 "$log"
+  exit 1
+fi
+
+# SDC-002 marks a constraint line that did not run, such as one naming a missing port
+if grep -E '\[SDC-[0-9]+\]' "$log"; then
+  echo "synthesis log check: FAIL, constraints above did not apply"
+  exit 1
+fi
+if ! grep -q '\[PROOF-001\] self-check: \(proved\|simulated\)' "$log" || grep '\[PROOF-001\].*open' "$log"; then
+  echo "synthesis log check: FAIL, the self-check was left open"
+  exit 1
+fi
+grep '\[PROOF-001\]' "$log"
+grep '\[FLOW-040\]' "$log"
+echo "synthesis log check: pass"

@@ -1,0 +1,13 @@
+# Pool synthesis command
+
+# $(call synthesize_pool,FILELIST,SDC_DIR,MODE,OUTDIR,WORKER_VIEWS)
+define synthesize_pool
+mkdir -p $(4)
+$(GATESYN) tools/pool_synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1; \
+  sh tools/hooks/check_synth_log.sh $(4)/synth.log $$?
+endef
+
+# $(call picture,SCRIPT,LOG): openroad draws, since laypnr has no picture
+define picture
+QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
+endef
