@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of a level's flow that decided something. Setup is timed at the slow corner with 5%
+OCV and 28 ps uncertainty, hold at the fast corner with 8 ps. Placed figures use ideal clocks and
+estimated wires, and sign-off figures come from the sign-off run on extracted wires. The staging register
+files have a typical view only, so every figure that times through them is an estimate. Area is that of
+the cells and memories, without fill. The record in the last column gives the cause and what followed.
+
+====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
+Level  Run                       Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
+====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
+worker first synthesis           synthesis +3       0        n/a       n/a      n/a   3381       ``frg_worker_first.rst``
+worker first placement           placement +68.3    0        +14.8     0.099    n/a   3588       ``frg_worker_first.rst``
+worker first sign-off            routed    +69.2    0        +8.4      0        0     3781       ``frg_worker_signoff_1.rst``
+worker second sign-off           routed    +68.0    0        +4.9      0        0     3913       ``frg_worker_signoff_1.rst``
+worker lane 3 pin edge           routed    n/a      n/a      n/a       0        340   3913       ``frg_worker_pin_edge.rst``
+worker third sign-off            routed    +78.6    0        +9.3      0        0     3899       ``frg_worker_ir.rst``
+worker fourth sign-off           routed    +50.3    0        +8.5      0        0     4072       ``frg_worker_ir.rst``
+worker fifth sign-off            routed    +51.6    0        +6.3      0        0     4066       ``frg_worker_pass.rst``
+pool   first synthesis           synthesis +18      0        n/a       n/a      n/a   23004      ``frg_pool_first.rst``
+pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a   20909      ``frg_pool_first.rst``
+pool   placement, 512 slots      placement +26.3    0        n/a       0.096    n/a   26917      ``frg_pool_first.rst``
+pool   placement, 256 slots      placement +33.0    0        n/a       0.097    n/a   24820      ``frg_pool_first.rst``
+====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
+
+The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
+while it ran, so the synthesized netlist was newer than the routed one. Run the sign-off through
+``make signoff-worker``, which rebuilds every stage whose inputs changed before it starts.
