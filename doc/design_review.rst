@@ -1,0 +1,166 @@
+Monterova-FRG design review
+===========================
+
+The plan was reviewed against the statement of work before design work
+began, by working concrete cases through it. Cases R1 to R10 came from the
+first review and S1 to S6 from a second one, and the plan was changed as
+shown. A run marked planned does not exist yet. The ``model-*`` runs are
+make targets of the protocol models, and every one of them passes. The
+``test=`` names are runs of the pool testbench, and each directed test named
+after a trace replays that trace from ``tests/cases/model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A port reads the last written slot of a packet that is still arriving
+       and frees it. Another writer reuses the slot and rewrites its link, so
+       the port sends another packet's data.
+     - fatal
+     - A writer's tail stays allocated until it is linked or the packet ends,
+       and a following port takes its next slot from the link-write record.
+     - ``model-mutant-tail``; ``test=tail_read_before_link`` (planned);
+       ``test=workload`` with ``in_valid`` gaps (planned)
+   * - R2
+     - The clamps open one edge before a gated worker's synchronous reset has
+       seen a clock, and unknown ``tx_valid`` writes a phantom beat.
+     - fatal
+     - Power-up runs the clock with clamps and reset asserted, holds the reset
+       8 cycles, opens the clamps, then releases the reset.
+     - ``model-mutant-clamps``; ``test=power_up`` (planned); four-state
+       simulation of the final netlists (planned)
+   * - R3
+     - Isolating a worker in the middle of a packet stops the ingress for every
+       port and leaves a started fragment without an end and its slots unfreed.
+     - serious
+     - Clearing the enable stops dispatch, and power-down or reset waits until
+       the worker is idle and no packet of it is open.
+     - ``model-mutant-drain``; ``test=worker_drain`` on each worker, free count
+       back to 512 at the end (planned)
+   * - R4
+     - The descriptor needs over 40 bits for fragment sizes, cannot describe a
+       first fragment that keeps options which later ones drop, and is written
+       too late for cut-through.
+     - fatal
+     - Fragment lengths come from each fragment's total length field. The
+       descriptor holds head, bytes, kind, punt and error (27 bits).
+     - ``test=fragment_options`` at MTU 68 and 1,500, IHL 5 to 15, copied flag
+       set and clear (planned)
+   * - R5
+     - One-beat packets draining after a credit hold need a descriptor read and
+       write in every cycle on one single-port macro, so egress halves.
+     - serious
+     - Queues alternate between the two macros by sequence number, reads have
+       priority, writes wait in a searched buffer, two descriptors are
+       prefetched per port.
+     - ``model-commit-descriptors``; ``test=workload`` drain of one-beat packets
+       on one and eight ports, ``FIGURE egress_beats_per_cycle`` (planned)
+   * - R6
+     - A packet for an idle port behind 15 busy ports leaves after about 25
+       cycles, and longer when every free slot is in the bank being read.
+     - serious
+     - Passthrough has first claim on the write port, a first beat at an idle
+       port has priority, and the commit gives a cycle to a blocked write.
+     - ``model-mutant-priority``; ``test=latency``,
+       ``FIGURE first_beat_latency`` at most 10 (planned)
+   * - R7
+     - The clamp enable is itself on a scan chain, so shifting a 1 through it
+       forces the worker's ``scan_out`` pins to 0.
+     - serious
+     - The clamps are forced open, worker resets released and worker clocks
+       running in ``scan_mode``. Scan runs with the rail on.
+     - scan shift simulation through every chain on the final netlists
+       (planned)
+   * - R8
+     - A worker covers about 3.6 bump sites, so it gets about one ``VDD_FRAG``
+       bump, and one worker may have none near it.
+     - serious
+     - The bump grid's phase puts a ``VDD_FRAG`` bump 23 um from each worker's
+       centre, and the drop is split 0.4% worker and 2.0% top.
+     - ``ir`` check at both levels with the bumps as sources, IR figures per
+       rail (planned)
+   * - R9
+     - At 512 slots the link table, free vector, port state and data-path
+       registers alone exceed the top's 17,000-cell estimate.
+     - serious
+     - The plan derives the count, the first synthesis sets the slot count
+       between 256 and 768, and macro clock pins join the tree after it is
+       built to save hold buffers.
+     - cell counts of the first synthesis and placement at both levels, with
+       the slot count chosen (planned)
+   * - R10
+     - A 9,000-byte packet exceeds a worker's staging and the ingress feeds one
+       worker at a time, so the top's testbench cannot keep four workers
+       cutting.
+     - serious
+     - The peak power is assembled from the worker's own workload and a window
+       of the top's workload in which egress commits every cycle.
+     - ``power`` and ``ir`` checks at both levels with the worker's workload
+       (planned)
+   * - S1
+     - Five writers of oldest packets each hold a tail that has been read. The
+       five-slot reserve is used up, every writer waits for a slot, and the
+       younger packets that fill the buffer cannot leave.
+     - fatal
+     - A packet that is not the oldest of its port takes a slot only while more
+       than six slots are free.
+     - ``model-mutant-reserve``; ``test=reserve_oldest_writers`` (planned)
+   * - S2
+     - The commit gives up its read for any waiting write, also one that
+       cannot use the bank or in successive cycles, and the egress rate falls.
+     - serious
+     - Give up the bank only for a write that may take a slot in it, never
+       twice in a row, and never while a priority first beat waits there.
+     - ``model-mutant-give-up``; ``model-mutant-priority-give-up``;
+       ``test=write_waits_on_read_bank``, ``test=first_beat_give_up``
+       (planned)
+   * - S3
+     - Full-rate passthrough wins the write port in every cycle, a worker's
+       fragments are never written and its staging memory fills.
+     - serious
+     - A worker writer that has waited 8 cycles takes the next write cycle,
+       and the passthrough path stalls through ``in_ready``.
+     - ``model-mutant-starvation``; ``test=worker_write_starvation``,
+       ``test=passthrough_write_wait`` (planned)
+   * - S4
+     - A port draining its backlog gets priority for the first beat of every
+       packet, two priority beats become ready in one cycle, and the idle
+       port's packet misses the latency limit.
+     - serious
+     - Priority goes only to a first beat whose port had a credit and nothing
+       older when it was written.
+     - ``model-mutant-priority-rule``; ``test=first_beat_with_older``
+       (planned); ``test=latency`` (planned)
+   * - S5
+     - A port MTU below 68 leaves no room for 8 bytes of payload behind a
+       60-byte header, so the worker cannot finish the packet.
+     - serious
+     - The packet takes the punt path, and the worker is given an MTU of at
+       least 68.
+     - ``test=mtu_below_68`` at MTU 0, 60 and 67 with IHL 5 and 15 (planned)
+   * - S6
+     - The credit counters start from the reset value of ``CREDIT_INIT``
+       before software sets the traffic manager's depth, or a second load
+       during traffic adds credits, and the traffic manager overflows.
+     - fatal
+     - Counters reset to 0 and ignore credits until ``CREDIT_LOAD``, which
+       loads ``CREDIT_INIT`` once after each ``rst_n``.
+     - ``model-mutant-credit-reset``; ``model-mutant-credit-reload``;
+       ``test=credits_before_load``, ``test=second_credit_load`` (planned)
+
+Two findings were not changed. Ports without credits can hold the reserve and
+delay other ports until their credits return, which is not a deadlock,
+because the traffic manager must return credits. The die height first
+counted only one channel, and it is now about 258 um.
+
+Model checking then added four rules, which the design specification lists
+in its section Decisions: the commit never gives up its bank while a
+priority first beat waits in it, a waiting passthrough beat has the write
+cycle after a starved worker's, the drain of a power-down or reset starts one cycle after the
+enable clears, and ``tx_ready`` goes only to a worker whose clamps are open.

@@ -1,0 +1,471 @@
+Monterova-FRG design specification
+==================================
+
+Monterova-FRG is the IPv4 fragmentation pool of a 128-port router, one of
+eight pools, each serving 16 egress ports. It takes the parser's packet
+stream, sends IPv4 packets longer than their port's MTU to one of four
+fragmentation workers, and hands every packet and fragment to the traffic
+manager in per-port order. The pool is built on ASAP7 for ``clk`` at
+1.0625 GHz (941 ps) and holds about 113,000 placed instances and 26 SRAM
+macros. What you see at its ports and registers is given in the interface
+specification (Monterova-FRG interface). This document describes how the
+pool is built, and it uses the names below throughout.
+
+============== =======================================================================
+Name           Meaning
+============== =======================================================================
+``frg_pool``   top level, holding the dispatcher, the reorder buffer, the commit, the
+               AHB-Lite slave and the isolation clamps
+``frg_worker`` hardened worker partition, instances ``u_worker0`` to ``u_worker3``
+``clk``        core clock, 941 ps, top and workers
+``hclk``       AHB-Lite clock, 4 ns, asynchronous to ``clk``
+``func``       functional mode
+``iso``        functional mode with every worker off and its clamps active
+``shift``      scan shift at 100 MHz on both clocks
+============== =======================================================================
+
+Data flow
+---------
+
+A packet arrives as 64-byte beats. The dispatcher registers each beat at the
+west end of the pool, decodes the IPv4 header of the first beat, compares the
+total length with the port's MTU and takes the next sequence number of the
+port. The classification rules are those of the interface specification,
+section Classification. A packet that fits its MTU, or is not to be cut,
+goes to the passthrough writer unchanged. A packet to be cut goes to one of
+the workers that are enabled and ready, picked round-robin. Because the
+worker's receive port is 32 bytes wide, the dispatcher sends it each 64-byte
+beat in two cycles and holds the ingress meanwhile.
+
+A worker stores the payload in its 4 KB staging memory (four 128x64 two-port
+macros of 128 entries of 32 bytes), builds each fragment header from the
+original one and sends the fragments as 32-byte beats. It shifts the payload
+in 4-byte steps behind each new header, since every fragment's payload is a
+multiple of 8 bytes and a header is a multiple of 4. The top keeps the port
+and sequence tag of every packet sent to a worker in a queue of four entries
+for that worker, and a worker holds at most four packets.
+
+Five writers feed the reorder buffer through one write port: the passthrough
+writer and the four worker writers. A worker writer packs two 32-byte beats
+into one 64-byte slot, and each fragment starts in a new slot. The commit
+logic reads one slot for one port in each cycle and sends it on egress, so
+beats of different ports interleave while the beats of each port stay in
+sequence order.
+
+Reorder buffer
+--------------
+
+================= =================================================================
+Store             Organisation
+================= =================================================================
+Slot data         512 slots of 64 bytes in two banks of 256 slots, each bank four
+                  ``fakeram_256x128`` side by side
+Descriptor queues 16 ports of 32 entries of 32 bits in two ``fakeram7_256x32``,
+                  even sequence numbers in one and odd ones in the other
+Slot links        512 entries of 9 bits in flip-flops, the next slot of a packet
+Free slots        one bit per slot in flip-flops, with one prefetched free slot
+                  per bank
+================= =================================================================
+
+The data macros are single-port, so in each cycle the bank that holds the
+slot being read does the read and the other bank takes the write. The write
+logic takes the prefetched free slot of that bank, writes the beat there and
+writes the link from the packet's previous slot to the new one in the same
+cycle. A writer owns no slot before it writes it.
+
+A packet's descriptor holds its head slot, the number of bytes written, its
+kind and its punt and error flags, 27 bits at 512 slots. It is written once,
+when the packet's last beat has been written. While a packet is still being
+written, its port finds it by comparing its own port and sequence number
+with the tags of the five writers, and learns the packet's end from that
+writer. Fragment boundaries inside a worker's packet are not stored, because
+the commit takes each fragment's length from the total length field of the
+fragment's own first beat.
+
+Following a writer
+~~~~~~~~~~~~~~~~~~
+
+A port that has read every written beat of a packet still being written
+follows that packet's writer. The slot it read last is the writer's tail,
+which stays allocated until the writer links a new slot to it or ends the
+packet, so a writer holds at most one such slot. Every link write is also
+kept for one cycle in the link-write record, with its port and both slot
+numbers, and a following port takes its next slot from that record. A port
+that caught up with its writer therefore reads the next beat two cycles
+after its write, one cycle later than a port reading a slot written earlier.
+
+Descriptors
+~~~~~~~~~~~
+
+A stream of one-beat packets needs a descriptor write and a read in every
+cycle, but the descriptor macros are single-port. Each port's queue
+alternates between the two macros by sequence number, so a draining port
+reads them in turn. Each port holds the descriptors of its next two packets
+in registers, and moves from one packet to the next without a gap. A
+descriptor of one of those two packets goes straight into its register. A
+descriptor of a packet further behind waits in a write buffer until its
+macro has a cycle without a read, since reads have priority. The prefetch
+also searches the buffer. The ingress is held while the buffer is full, and
+the write logic does not write a packet's last beat while the buffer is full.
+
+Write port
+~~~~~~~~~~
+
+The passthrough writer has first claim on the write port, so a packet for an
+idle port seldom waits for a worker. A worker writer whose beat has waited 8
+cycles takes the next write cycle, and the passthrough path stalls through
+``in_ready``. If several workers have waited 8 cycles the lowest-numbered one
+goes first. After a worker has taken a cycle this way, a waiting passthrough
+beat has the next write cycle, so the passthrough path loses at most one
+cycle in two. Among the other workers the write port goes round-robin.
+
+Slot reserve
+~~~~~~~~~~~~
+
+Slots are freed when they are read, apart from a writer's tail. A packet that
+is not the oldest in the pool of its port may take a slot only while more
+than six slots are free, counting the two prefetched slots. The oldest packet
+of a port with credits can always be read as it is written, so its writer
+holds at most its tail. With five writers, at most five oldest packets are written at once
+and hold five tails, and the sixth slot lets one of them link and release
+its tail. A reserve of five can deadlock, as the commit pipeline model shows
+at its own size (see Verification). Ports without credits can hold the
+reserve and delay other ports until their credits return, which is not a
+deadlock, because the traffic manager must return credits.
+
+Commit and egress
+-----------------
+
+For each port the commit holds registered flags that say whether the port's
+next beat is written and whether the port has a credit. In each cycle an
+arbiter picks one of the 16 ports and the picked port's slot number drives
+the read address of the data macros in the same cycle. The first beat of a
+packet has priority when its port had a credit and nothing older at the
+moment the beat was written. Such a beat becomes ready only through a write,
+so at most one becomes ready in a cycle, and it is read in the next cycle.
+Every other ready port shares a round-robin.
+
+The commit gives up its bank for a waiting write when the write may take a
+free slot only in the bank being read, never in two successive cycles, and
+never while a priority first beat waits in that bank. In that cycle the
+commit reads only a port whose next slot is in the other bank. A write
+therefore waits at most one cycle on the bank being read, or two when a
+priority first beat waits there.
+
+The next slot of the picked port is the link of the slot just read. When the
+same port is picked again in the next cycle, the read address is taken from
+the link table output of the previous read address. This, the link-write
+record and the direct load of a descriptor are the only bypasses.
+
+The egress register sends the beat with its port, start, end, byte count and
+punt and error flags. The commit takes each fragment's end from the total
+length field of its first beat, and sets the error flag on the last beat of
+a packet that ended before its stated length. Credits follow the interface
+specification, section Credits. The counters start at 0 after ``rst_n`` and
+count only after ``CREDIT_LOAD``, so that software can set ``CREDIT_INIT`` to
+the traffic manager's depth before any beat leaves.
+
+Worker
+------
+
+The worker is one hardened partition of about 24,000 cells with its four
+staging macros. It takes a packet's beats while it sends the fragments of
+earlier packets, and it sends the fragments of one packet in offset order.
+Header replication, the options copied into later fragments, the lengths,
+offsets and checksums, and the handling of a packet that ends early are
+given in the interface specification, section Fragmentation. With
+``tx_ready`` high the worker sends one beat per cycle apart from the cycles
+that a header insertion needs.
+
+Isolation and control
+---------------------
+
+The AHB-Lite slave runs on ``hclk``, and the registers live in the ``clk``
+domain. Each transfer crosses by a request and acknowledge handshake with
+two-stage synchronizers while ``ahb_hreadyout`` is low. The registers are
+listed in the interface specification, section Registers.
+
+Every worker output is clamped to 0 at the top by an AND gate
+(``frg_clamp``). The clamp enable comes from the worker's isolation register
+in the always-on domain and is forced open while ``scan_mode`` is high, so
+that the worker's scan outputs pass. A sequencer for each worker drives its
+clamps, its reset and the enable of its clock gate, through the states of
+the interface specification, section Worker control.
+
+Power-up, with the rail already on, starts the clock with the clamps and the
+reset asserted, holds the reset for 8 cycles, releases the clamps and
+releases the reset one cycle later. The first value that passes a clamp is
+therefore a reset value. The write logic gives ``tx_ready`` only to a worker
+whose clamps are open, so a beat held by a clamped worker is never taken.
+
+Clearing a worker's enable stops dispatch to it in the next cycle. A
+power-down or reset request starts its drain one cycle after the enable
+clears, so that a packet dispatched in that cycle is seen as open, and then
+waits until the worker is idle and no packet of it is open in the top. No
+packet is ever cut. Power-down then asserts the clamps, then the reset, then
+stops the clock, and the status tells software that the board may turn
+``VDD_FRAG`` off. While no worker is on and enabled, packets that need
+fragmentation take the punt path.
+
+Resets and crossings
+--------------------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are asserted asynchronously and released through ``frg_reset_sync``, which is
+bypassed in ``scan_mode``. Every other flip-flop has a synchronous reset or
+none, because the kit's scan flip-flops have no reset pin. The worker's reset
+is synchronous and driven by its sequencer. The minimum length and the
+effect of each reset are given in the interface specification, section
+Resets.
+
+==================================== ================================================================
+Crossing                             Scheme
+==================================== ================================================================
+AHB request into ``clk``             four-phase request through ``frg_sync2``, address and data held
+Acknowledge back into ``hclk``       acknowledge through ``frg_sync2``, read data held
+``clk`` domain in reset, in ``hclk`` level through ``frg_sync2``
+``rst_n`` and ``hresetn`` release    ``frg_reset_sync``
+==================================== ================================================================
+
+No other signal crosses between the clocks.
+
+Clocks and modes
+----------------
+
+``clk`` enters on the south edge and its tree is rooted at the centre of the
+spine. Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top,
+whose enable comes from the worker's sequencer and whose test enable is held
+high in ``scan_mode``. Inside each partition, clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with ``scan_en`` on the test
+enable. ``hclk`` feeds only the AHB slave and its synchronizers at the south
+edge of the spine.
+
+===== ============= ============ =============================================================
+Mode  ``clk``       ``hclk``     Conditions
+===== ============= ============ =============================================================
+func  941 ps        4 ns         ``scan_mode`` and ``scan_en`` 0, workers on
+iso   941 ps        4 ns         as func with every worker off, clamps active, worker clocks
+                                 stopped, paths from worker outputs not timed
+shift 10 ns         10 ns        ``scan_mode`` and ``scan_en`` 1, clamps open, worker clocks
+                                 running
+===== ============= ============ =============================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, and hold
+is also checked at the fast corner. The two clocks are asynchronous, so only
+the crossings above join them, each through a synchronizer.
+
+Floorplan
+---------
+
+The top is a rectangle with a spine across its middle from west to east and
+the four workers in a 2x2 around it: ``u_worker0`` north-west, ``u_worker1``
+north-east, ``u_worker2`` south-west and ``u_worker3`` south-east. Each
+worker's pin edge faces the spine, so the south workers are mirrored about
+the x axis and the east workers about the y axis, and every worker's pins lie
+toward the centre of the die. The channel between two workers, and between a
+worker and the spine, is at most 12 um wide and holds only wires and
+buffers.
+
+Sizes
+~~~~~
+
+These first estimates are redone from the first synthesis and placement.
+
+========================== ========================================================= =================
+Item                       Derivation                                                Result
+========================== ========================================================= =================
+Worker cells               24,000 cells at about 0.15 um² each                       3,600 um²
+Worker macros              4 x 8.36 x 33.6 um                                        1,124 um²
+Worker outline             4,724 um² at 53% utilization, 2:1                          134 x 67 um
+Worker pins                2 + 289 receive + 277 transmit + 1 + 10 test              579
+Pin edge                   579 pins at every fourth M5 track (48 nm)                 111 of 134 um
+Spine height               84 um data macros plus a cell row band above and below    about 100 um
+Die width                  2 x 134 um workers + one 12 um channel                    about 280 um
+Die height                 2 x 67 um workers + two 12 um channels + 100 um spine     about 258 um
+Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um                      11,938 um²
+Top cells                  20,000 to 25,000 cells with the link table's 4,608        about 5,000 um²
+                           flip-flops
+Spine utilization          5,000 um² in 28,000 um² less 11,938 um² of macros         about 31%
+========================== ========================================================= =================
+
+The worker's four macros stand in one row of 33.4 um along the edge opposite
+its pins, so that the pin edge is free for the receive and transmit buses.
+The top's own cell count comes to between 20,000 and 25,000 at 512 slots,
+above the 17,000 of the statement of work, because the link table alone is
+about 12,000 cells with its read multiplexer and write enables. The slot
+count is the sizing parameter, between 256 and 768, and the first synthesis
+sets it to bring the placed instance count nearest 113,000. The buffer keeps
+two banks of half the slots, so 512 slots fill the eight macros, fewer leave
+rows unused and 768 would need a second macro row.
+
+Spine
+~~~~~
+
+The data macros stand in one row in the middle of the spine. A
+``fakeram_256x128`` has all its pins on one long side, so the bank 0 and
+bank 1 macros of each 128-bit lane face each other across a logic channel
+that holds the lane's write data register and read multiplexer. The
+dispatcher sits at the west end behind the ingress pins, the write logic and
+the link table in the middle, and the commit, the descriptor macros (stacked,
+84 um together) and the egress register at the east end in front of the
+egress pins. The AHB slave sits at the south edge of the spine where the
+channel between the south workers reaches it.
+
+The data macros' pins need about 50 ps of hold. Their clock pins join the
+register tree after it is built, so that they are clocked with the registers
+that feed them and hold repair does not need a buffer on each of the 1,104
+macro inputs.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=================================== ========== =========================================
+Group                               Edge       Notes
+=================================== ========== =========================================
+Ingress, 526 pins                   west       beside the spine, behind the dispatcher
+Egress, 543 pins                    east       beside the spine, in front of the egress
+                                               register
+AHB-Lite, ``hclk``, ``hresetn``     south      below the channel between the south
+                                               workers
+``clk``, ``rst_n``, test, 68 pins   south      beside the AHB pins
+Worker, 579 pins                    one long   toward the spine
+                                    edge
+=================================== ========== =========================================
+
+At every second M4 track (48 nm) the ingress and egress groups each fill
+about 52 um of their edge, within the 100 um of the spine. The worker routes
+on M1 to M6 and leaves every third M6 track free for the top's buses over
+it. The top routes to M7 and runs its power mesh on M8 and M9.
+
+Power plan
+----------
+
+``VDD`` feeds the top and its memories and stays on. ``VDD_FRAG`` feeds only
+the workers. ``VSS`` is shared and joined in metal. The worker's own supply
+pins are ``VDD`` and ``VSS``, and the top connects the worker's ``VDD`` to
+``VDD_FRAG``.
+
+Bumps stand on a 50 um grid with columns at x = 40, 90, 140, 190 and 240 um
+and rows at y = 29, 79, 129, 179 and 229 um, 25 sites in all. A site is
+``VSS`` where the sum of its column and row numbers is even, which gives 13
+``VSS`` sites. A worker covers about 3.6 sites by area, and half of those are
+``VSS``, so there is room for about one ``VDD_FRAG`` bump per worker. The
+grid's phase puts a non-``VSS`` site 23 um from the centre of every worker,
+at (90, 29), (190, 29), (90, 229) and (190, 229), and those four are
+``VDD_FRAG``. The other eight are ``VDD``, along the spine. Over the workers
+``VDD_FRAG`` and ``VSS`` take most of the M8 and M9 straps, with ``VDD`` there
+only to reach its own bumps. The worker's memories alone draw about
+0.8 W/mm² (7.2 mW over 134 x 67 um). The sign-off configuration feeds each net
+at its bumps, on the M9 straps under each bump.
+
+================================ ======================= ======================
+Budget                           At 1.25 times peak      At peak
+================================ ======================= ======================
+Static drop, each net            3.0%                    2.4%
+Worker share, fed over its M6    0.5%                    0.4%
+Top share, from the bumps        2.5%                    2.0%
+================================ ======================= ======================
+
+The drop of a resistive grid is proportional to its current, so the limit of
+3% at 1.25 times the peak power is 2.4% at the peak power, which is what the
+power analysis computes. The drops of the two levels add, so the worker gets
+0.4% and the top 2.0%. The memories count at 3.0 mW per ``fakeram_256x128``,
+1.8 mW per ``fakeregfile_128x64`` and 1.0 mW per ``fakeram7_256x32``.
+
+The peak workload is assembled from the two levels, because the top's
+testbench cannot keep four workers cutting at once (a 9,000-byte packet is
+larger than the staging memory, and the ingress feeds one worker at a time).
+Each worker counts at the power of its own testbench's workload, which cuts
+9,000-byte packets to a 1,500-byte MTU without pause. The top counts at a
+window of its own workload in which credits were held while the buffer
+filled and then returned, so that egress commits one beat per cycle.
+
+Latency and throughput
+----------------------
+
+============== ========================================================================
+Cycle          Step for a packet whose port has no older packet and a credit
+============== ========================================================================
+0              ingress beat registered at the west end
+1              header decoded, MTU compared, sequence number taken
+2              beat in the passthrough writer
+3              slot written, port flag set with first-beat priority
+4              port picked, read address driven
+5              read data registered in the lane channel
+6              egress register loaded, beat on ``eg_data``
+============== ========================================================================
+
+The limit is 10 cycles, whatever the other ports are doing. The write in
+cycle 3 can wait up to three cycles: one for a worker that waited 8 cycles, one
+on the bank being read and one more when that read is a priority first beat.
+The priority first beat itself is read in the cycle after its write. The
+remaining cycle is kept for one register that the floorplan may need on the
+read data between the lane channels and the east end. A second such register
+would break the limit.
+
+The commit sustains one beat per cycle while it holds readable beats of ports
+with credits. The pick uses registered flags and takes one cycle, a port
+picked twice in a row reads through the link table bypass, and a port moves
+to its next packet without a gap through its two prefetched descriptors. A
+draining port reads the two descriptor macros in turn and reads have
+priority, so one-beat packets drain at one per cycle. A cycle is lost only
+when the commit has caught up with a writer, which then limits the rate
+anyway, and when the commit gives a cycle to a write because one bank is
+full. The throughput run measures the last case in its peak window as
+``FIGURE egress_beats_per_cycle``, against the goal of 0.99. Packets that
+need fragmentation enter at half the ingress rate.
+
+Decisions
+---------
+
+These cases were settled after review of the plan, and the commit pipeline
+model holds each of them (see Verification).
+
+==== =====================================================================================
+Case What it settles
+==== =====================================================================================
+S1   The reserve is more than six free slots, one more than the five writers, so that one
+     writer of an oldest packet can always link and release its tail.
+S2   The commit gives up its read only for a write that may take a free slot in the bank
+     being read, and never in two successive cycles, so the commit keeps at least half
+     the cycles and a write does not wait for a whole packet.
+S3   Passthrough has first claim on the write port, but a worker writer that has waited
+     8 cycles takes the next write cycle, so full-rate passthrough cannot starve a worker.
+S4   Only a first beat whose port had a credit and nothing older when it was written has
+     priority, so at most one such beat becomes ready in a cycle.
+S5   An over-MTU IPv4 packet whose port MTU is below 68 takes the punt path, so a worker
+     never receives an MTU that cannot carry a header and 8 bytes of payload.
+S6   Credit counters start at 0 and ignore returned credits until ``CREDIT_LOAD``, which
+     loads ``CREDIT_INIT`` once after each ``rst_n``, so no beat leaves before software
+     has set the traffic manager's depth and a second load cannot add credits.
+==== =====================================================================================
+
+Model checking added the following rules, each stated above where it
+applies:
+
+- The commit never gives up its bank while a priority first beat waits in it.
+  Without this rule, the model found a first beat read three cycles late.
+- After a worker has taken a write cycle for having waited 8, a waiting
+  passthrough beat has the next write cycle.
+- A power-down or reset starts its drain one cycle after the enable clears.
+- The write logic gives ``tx_ready`` only to a worker whose clamps are open.
+- The free count for the reserve includes the prefetched slots.
+
+Verification
+------------
+
+The reorder protocol and the commit pipeline are model-checked, as the model
+folder's guide (Protocol models) describes. The protocol model follows the
+messages between the dispatcher, a worker and its sequencer, the write
+logic, the buffer, the descriptor queues, the commit and the traffic
+manager. The commit pipeline model steps the write logic and the commit one
+cycle at a time with all of their tables. Both check ownership, data, order
+and deadlock at two ports and up to three writers. Each rule above was also
+removed in turn, and the runs must then fail. Every counterexample is kept
+as a trace in ``tests/cases/model/`` for a directed test.
+
+The top-level testbench is self-checking against a reference model written
+from the interface specification. It prints ``FIGURE egress_beats_per_cycle``
+from its peak window and ``FIGURE first_beat_latency`` from a run in which
+the other 15 ports are backlogged. The worker has a testbench of its own,
+whose workload cuts 9,000-byte packets to a 1,500-byte MTU without pause.
