@@ -124,18 +124,20 @@ byte 0, ``ihl`` the lower nibble, ``total_length`` bytes 2 and 3, ``DF`` bit 6
 of byte 6, ``MF`` bit 5 of byte 6, and the fragment offset the lower 13 bits
 of bytes 6 and 7. ``mtu`` is the MTU register of the packet's port.
 
-======================================================================= ========================== =======
-Condition, tested in this order                                         Path                       Punt
-======================================================================= ========================== =======
-``version`` is not 4                                                    passthrough                no
-malformed: ``ihl`` < 5, ``total_length`` < 4 x ``ihl``, or the first
-beat ends before byte 4 x ``ihl``                                      passthrough                yes
-``total_length`` <= ``mtu``                                             passthrough                no
-``DF`` set                                                              passthrough                yes
-``mtu`` < 68                                                            passthrough                yes
-no worker enabled and on                                                passthrough                yes
-otherwise                                                               a worker, fragmented       no
-======================================================================= ========================== =======
+========================================================== ===================== =====
+Condition, tested in this order                            Path                  Punt
+========================================================== ===================== =====
+``version`` is not 4                                       passthrough           no
+malformed (see below)                                      passthrough           yes
+``total_length`` <= ``mtu``                                passthrough           no
+``DF`` set                                                 passthrough           yes
+``mtu`` < 68                                               passthrough           yes
+no worker enabled and on                                   passthrough           yes
+otherwise                                                  a worker, fragmented  no
+========================================================== ===================== =====
+
+A header is malformed when ``ihl`` is below 5, when ``total_length`` is below
+4 x ``ihl``, or when the first beat ends before byte 4 x ``ihl``.
 
 A passthrough packet leaves exactly as it arrived: the same bytes, the same
 beat boundaries and the same last-beat byte count. A packet of version 4 that
@@ -162,25 +164,28 @@ carries what is left (1 to ``p2`` bytes).
 
 Each fragment's header is built from the original one:
 
-================== ==========================================================================
-Field              Value
-================== ==========================================================================
-version, ihl       4, and ``h1/4`` in the first fragment, ``h2/4`` in later ones
-TOS, identification, TTL, protocol, addresses   copied
-total length       header length plus payload bytes of this fragment
-reserved flag      copied
-DF                 0 (it was 0)
-MF                 1 except in the last fragment, which keeps the original MF
-fragment offset    original offset plus the byte offset of this piece divided by 8
-checksum           recomputed over the new header
-options            all of them in the first fragment, the copied ones in later fragments
-================== ==========================================================================
+================================================ ==========================================================
+Field                                            Value
+================================================ ==========================================================
+version, ihl                                     4, and ``h1/4`` in the first fragment, ``h2/4`` in later ones
+TOS, identification, TTL, protocol, addresses    copied
+total length                                     header length plus payload bytes of this fragment
+reserved flag                                    copied
+DF                                               0 (it was 0)
+MF                                               1 except in the last fragment, which keeps the original MF
+fragment offset                                  original offset plus the byte offset of this piece divided by 8, modulo 2\ :sup:`13`
+checksum                                         recomputed over the new header
+options                                          all of them in the first fragment, the copied ones in later fragments
+================================================ ==========================================================
 
 Bytes received beyond ``total_length`` are dropped. If the packet ends before
 ``total_length``, fragments are sent up to the one that holds the first
 missing byte, that fragment is filled with zero bytes to its stated total
 length, it is the last fragment sent (even if more would have followed), and
-it carries ``eg_error`` on its last beat. Each fragment leaves as its own
+it carries ``eg_error`` on its last beat. A packet that ends exactly at the
+end of a fragment's payload therefore still gets the next fragment, filled
+with zero bytes. A fragment cut short keeps the MF bit it would have had.
+Each fragment leaves as its own
 packet on egress, with ``eg_sop`` and ``eg_eop``, starting on a new beat.
 
 Ordering and sequence numbers
@@ -190,8 +195,10 @@ Each packet takes the next sequence number of its port when its first beat is
 decoded. Sequence numbers are 6 bits and wrap. At most 32 packets of one port
 may be in the pool, counted from acceptance of the first beat to the last
 beat on egress; a 33rd first beat for that port waits with ``in_ready`` low,
-which holds the ingress for every port. Egress of a port follows its sequence
-numbers exactly.
+which holds the ingress for every port. Because ``in_ready`` is registered,
+the pool cannot see the port of a first beat before it is offered, so while
+any port has 32 packets in the pool every first beat waits, whatever its
+port. Egress of a port follows its sequence numbers exactly.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -201,7 +208,9 @@ accepts its first beat to the first edge at which that beat is on egress
 (``eg_valid`` and ``eg_sop`` high for it). A passthrough packet whose port has
 no older packet in the pool, and whose port holds a credit, has a latency of at
 most 10, whatever the other 15 ports are doing. The commit sends one beat per
-cycle while it holds readable beats of ports with credits.
+cycle while it holds readable beats of ports with credits, except in a cycle
+that it gives to a waiting write because the bank of the buffer that is not
+being read has no free slot. It gives up at most every second cycle.
 
 A packet sent to a worker enters at one 32-byte beat per cycle, so the ingress
 is held for one cycle after each of its 64-byte beats.
@@ -330,7 +339,11 @@ address phase when ``hresetn`` asserts is lost.
 --------------------
 
 All ports are on ``clk``. ``rst_n`` is a synchronous reset, active low, which
-must be held for at least 8 cycles with the clock running.
+must be held for at least 8 cycles with the clock running. ``rx_ready`` and
+``tx_valid`` are 0 from the second edge of the reset on. Every pin is on the
+south edge of the worker's own frame, and the input and output budgets are
+300 ps and 400 ps against the mean clock arrival at the worker's registers,
+which leaves the rest of the cycle to the top's registers and clamps.
 
 ================ ===== ==============================================================
 Port             Dir   Description
@@ -356,7 +369,7 @@ tx_error         out   With ``tx_eop`` and ``tx_last``: the packet ended before 
 tx_bytes[4:0]    out   Valid bytes of the last beat of a fragment, 0 for 32
 tx_port[3:0]     out   Port tag of the packet, on every beat
 tx_seq[5:0]      out   Sequence tag of the packet, on every beat
-idle             out   No packet is held anywhere in the worker
+idle             out   No packet is held anywhere in the worker; 0 from the edge after a first beat is taken
 scan_en          in    Shift enable
 scan_mode        in    Test mode
 scan_in[3:0]     in    Chain inputs
@@ -371,5 +384,11 @@ before any of the next, in order, with the header and payload rules above.
 ``tx_valid`` is high and ``tx_ready`` low. ``tx_valid`` does not depend on
 ``tx_ready`` in the same cycle. The worker keeps accepting beats while it
 sends, so it overlaps the output of one packet with the input of the next.
-With ``tx_ready`` held high it sends one beat per cycle apart from the cycles
-that a header insertion needs.
+With ``tx_ready`` held high it sends one beat per cycle inside a fragment and
+between the fragments of one packet, and idles only for a few cycles before
+the first fragment of a packet while it builds that packet's headers. A
+sender on ``rx`` holds a beat until it is taken.
+
+Each worker scan chain has about 1,100 flip-flops. The kit's scan flip-flop
+has an inverted output only, so every stage of a chain inverts, and a bit
+that passes an odd number of stages comes out inverted.
