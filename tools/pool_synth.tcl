@@ -51,10 +51,6 @@ if {[info exists ::env(POOL_SLOTS)]} {
 }
 read_rtl -top frg_pool -blackbox frg_worker {*}$parameters {*}$sources
 
-# Keep the reset synchronizers whole, so that test mode selects the raw reset in one
-# cell of their own and never in logic merged with the synchronized reset
-set_keep_hierarchy frg_reset_sync
-
 # Build the link table and the other register arrays from flip-flops
 set_memory_limit 16384
 
