@@ -9,6 +9,7 @@ module frg_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic bypass;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -21,7 +22,19 @@ module frg_reset_sync (
     end
   end
 
-  // Hand the reset pin straight through in test mode so that it stays controllable
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Pass the reset pin straight through in test mode so that it stays controllable.
+  // The bypass is built from kit cells so that synthesis cannot merge the raw pin into a
+  // hazard-free mux, which would leave it on every register's input with scan_mode at 0.
+  AND2x2_ASAP7_75t_R u_bypass_and (
+    .A (scan_mode),
+    .B (rst_in_n),
+    .Y (bypass)
+  );
+
+  OR2x2_ASAP7_75t_R u_bypass_or (
+    .A (stage2),
+    .B (bypass),
+    .Y (rst_out_n)
+  );
 
 endmodule

@@ -1,0 +1,11 @@
+// Behavioural model of OR2x2_ASAP7_75t_R
+
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
