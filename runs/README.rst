@@ -19,9 +19,9 @@ worker third sign-off            routed    +78.6    0        +9.3      0        
 worker fourth sign-off           routed    +50.3    0        +8.5      0        0     4072       ``frg_worker_ir.rst``
 worker fifth sign-off            routed    +51.6    0        +6.3      0        0     4066       ``frg_worker_pass.rst``
 pool   first synthesis           synthesis +18      0        n/a       n/a      n/a   23004      ``frg_pool_first.rst``
-pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a   20909      ``frg_pool_first.rst``
-pool   placement, 512 slots      placement +26.3    0        n/a       0.096    n/a   26917      ``frg_pool_first.rst``
-pool   placement, 256 slots      placement +33.0    0        n/a       0.097    n/a   24820      ``frg_pool_first.rst``
+pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a   20877      ``frg_pool_first.rst``
+pool   placement, 512 slots      placement +15.2    0        n/a       0.095    n/a   27076      ``frg_pool_first.rst``
+pool   placement, 256 slots      placement -21.0    -21      n/a       0.095    n/a   25219      ``frg_pool_first.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed

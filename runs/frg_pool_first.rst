@@ -21,15 +21,15 @@ The commit (2,658), the dispatcher (2,411) and the four worker writers (2,264)
 hold most of the rest.
 
 The slot count is to bring the placed instances of the top and four workers
-nearest the estimate of 113,000. Each worker places 17,325 instances, taps
-included. The last runs, on the same RTL and worker view, give:
+nearest the estimate of 113,000. Each worker places 17,369 instances, taps
+included. The last runs, on the same worker view, give:
 
 ========= ================ ================= ========================= ===============
 Slots     Top synthesis    Top placed        Top and four workers      Over 113,000
 ========= ================ ================= ========================= ===============
-512       78,343 cells     111,076           180,376                   +60%
-384       75,044 cells     not placed        about 172,000             +52%
-256       65,067 cells     96,661            165,961                   +47%
+512       78,343 cells     112,073           181,549                   +61%
+384       75,044 cells     not placed        about 176,000             +56%
+256       64,987 cells     100,629           170,105                   +51%
 ========= ================ ================= ========================= ===============
 
 The 384-slot figure comes from an earlier RTL and is interpolated. Every
@@ -44,7 +44,7 @@ Floorplan and grid
 
 The floorplan is derived from the worker's view (122.3 by 61.2 um in the last
 run) and the synthesized cell area, which sizes the spine at 45% utilization. At
-512 slots the die is 258.6 by 290.5 um with a spine of 142.6 um and channels of
+512 slots the die is 258.6 by 290.3 um with a spine of 142.6 um and channels of
 at most 11.9 um. The eight data SRAMs stand in one row, each lane's banks facing
 across a 12.1 um channel, with 22.0 um logic zones at the west end, in the middle
 and at the east end. The descriptor SRAMs are stacked at the east end, pins east.
@@ -87,6 +87,14 @@ pins, so no such wire is longer than the channel. The power intent check passes
 on the placed netlist and traces each worker's clamps to its own sequencer
 register and ``scan_mode``.
 
+With the clamps at the spine edge, the placer still drew all four worker writers
+to the west half of the spine, up to 86 um from the east workers' clamps, and the
+path from a clamp to ``g_writer[3].u_writer.slot_data[121]`` missed by 66 ps
+after repair. The registers that first read each worker's clamped outputs, found
+by tracing from the clamps, are now held in a 6.48 um band behind that worker's
+clamps. The writers' centres moved to within 5 um of their clamps, and the
+placement met timing.
+
 Timing at placement
 -------------------
 
@@ -95,17 +103,17 @@ Slow corner, ideal clocks, 5% OCV, 28 ps setup uncertainty.
 ============================ ================= ================ ================
 Figure                       Before, 512       After, 512       After, 256
 ============================ ================= ================ ================
-Setup WNS (ps)               -545.3            +26.3            +33.0
-Setup TNS (ps)               -178,287          0                0
+Setup WNS (ps)               -516.6            +15.2            -21.0
+Setup TNS (ps)               -156,807          0                -21
 ============================ ================= ================ ================
 
 Hold is left to the clock tree stage and is not given here. The worst paths
 before repair were the free-slot prefetch (20 levels,
 ``u_rob.u_free_slots.free_vec[25]`` to ``ready_slot[17]``, -226 ps in an earlier
 netlist), the worker writers' ``slot_data``, the commit's ``slot_q`` and the
-write port's ``held_q`` and ``w_data``. Repair closes them at placement, but with
-little margin they may reopen after the clock tree, so they were reported for
-the RTL.
+write port's ``held_q`` and ``w_data``. After repair the worst are the
+descriptor queue's ``request_q`` and the write port's ``held_q``. With 15 ps left
+they may reopen after the clock tree, so they were reported for the RTL.
 
 Early sign-off
 --------------
@@ -145,8 +153,8 @@ the specification's powers and each worker at an assumed 30 mW, fed at the bumps
 ========= ================ ==========
 Net       Power (mW)       Worst drop
 ========= ================ ==========
-VDD       72               0.89%
-VSS       191              2.69%
+VDD       72               0.90%
+VSS       192              2.70%
 VDD_FRAG  120              4.90%
 ========= ================ ==========
 

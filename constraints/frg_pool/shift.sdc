@@ -1,0 +1,16 @@
+# Pool scan shift mode
+
+set clk_period 10000
+set hclk_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Shift runs in test mode, which opens the clamps and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan flip-flop takes its scan input while shifting
+set_case_analysis 1 [get_ports scan_en]
+# The clk reset is held released while the chains shift
+set_case_analysis 1 [get_ports rst_n]
+# The hclk reset is held released while the chains shift
+set_case_analysis 1 [get_ports hresetn]
+
+source [file join [file dirname [info script]] interface.sdc]

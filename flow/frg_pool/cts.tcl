@@ -1,0 +1,155 @@
+# Pool clock tree
+
+source flow/frg_pool/settings.tcl
+
+# Read each corner's own worker view
+# The fast view carries the worker's fast clock-to-output and insertion delay, which hold at the
+# top depends on, so the slow view must not stand in at the fast corner.
+set worker_libs [dict create slow $worker_views/frg_worker_slow.lib fast $worker_views/frg_worker_fast.lib]
+set macro_libs [lsearch -all -inline -not -glob $macro_libs *frg_worker*]
+source flow/common/read_kit.tcl
+dict for {corner lib} $worker_libs {
+  read_liberty -corner $corner $lib
+}
+
+read_db $build_dir/4_place.odb
+set mode_sdc $sdc_dir/func.sdc
+read_sdc $mode_sdc
+source $kit_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFFHQN* DFFASRHQN*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Estimate clock wires on M5, whose resistance is well below the kit's clock estimate
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree builder
+# Left on, they would get a macro tree of their own, clocked well ahead of the registers that
+# feed them, and hold repair would then pad every SRAM input.
+set block [ord::get_db_block]
+set sram_masters {fakeram_256x128 fakeram7_256x32}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Build one tree for each clock
+# The workers' clock pins are sinks whose insertion delay comes from their Liberty view, so the
+# tree reaches them earlier than the top's registers by that much.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_max_slew 50
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+# Walk a clock net through tree buffers and return the buffers that drive no further buffer.
+# Clock gates end the walk, so a gated branch is never picked.
+proc tree_leaf_buffers {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set branches 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+        incr branches
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$branches && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Hang each SRAM on a buffer of its own beside its pin, in parallel with the nearest leaf buffer
+# of the register tree, so that it is clocked with the registers around it
+set index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set sram [$iterm getInst]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaf_buffers $root] {
+    lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer on the clock of [$sram getName]"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_${index}_buffer]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$sram getName] clocked by sram_clock_$index beside [$best getName], [expr {$best_distance / 1000.0}] um away"
+  incr index
+}
+global_connect
+detailed_placement
+
+# Time the ports against the built tree, then repair both corners
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before timing repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set setup_margin 10
+set hold_margin 15
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+
+source flow/common/stage_checks.tcl
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def
+
+# Report the tree and the slack at each corner
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+set clocks $reports/5_cts_clocks.txt
+file delete $clocks
+foreach corner {slow fast} {
+  foreach clock {clk hclk} {
+    report_clock_latency -clock $clock -corner $corner -digits 1 >> $clocks
+    report_clock_skew -clock $clock -corner $corner -digits 1 >> $clocks
+    report_clock_skew -clock $clock -corner $corner -digits 1 -include_internal_latency >> $clocks
+  }
+  foreach worker {u_worker0 u_worker1 u_worker2 u_worker3} {
+    report_arrival -scene $corner -digits 1 [get_pins $worker/clk] >> $clocks
+  }
+}
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_cts_setup.txt
+report_checks -path_delay max -corner slow -fields {fanout capacitance slew} -digits 1 >> $reports/5_cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/5_cts_hold.txt
+report_checks -path_delay min -corner fast -fields {fanout capacitance slew} -digits 1 >> $reports/5_cts_hold.txt
+puts "cts: after timing repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+puts "cts: written $build_dir/5_cts.odb"
