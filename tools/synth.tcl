@@ -1,7 +1,4 @@
 # Block synthesis
-# Called as: gatesyn tools/synth.tcl TOP FILELIST SDC OUTDIR
-# Cell flavours come from SYNTH_VT (default "L R"), macro Liberty from SYNTH_MACRO_LIBS, the synchronous reset
-# port from SYNTH_RESET.
 
 lassign $argv top filelist sdc outdir
 file mkdir $outdir

@@ -1,6 +1,4 @@
 # Tool layer
-# Every command line of the synthesis, layout, simulation and equivalence tools stands here, so that a change of
-# tools touches only this folder.
 
 GATESYN := gatesyn
 LAYPNR := laypnr
@@ -68,7 +66,7 @@ folder=$$(realpath $(1)); cd $$folder && $(EQCHECK) --config job.yaml > run.log 
   echo "equivalence: pass"
 endef
 
-# Simulation: $(call simulate,FILELIST,TOP,SEED)
+# Simulation: $(call simulate,FILELISTS,TOP,SEED,PLUSARGS)
 define simulate
-$(POPPY) sim -f $(1) --top $(2) --seed $(3)
+$(POPPY) sim $(addprefix -f ,$(1)) --top $(2) --timescale 1ns/1ps --seed $(3) $(4)
 endef

@@ -1,8 +1,5 @@
 #!/bin/sh
 # Layout log check
-# Usage: check_layout_log.sh LOG STATUS
-# Fails on a failed run, an error, a constraint that matches nothing, an unconstrained endpoint or a route
-# that the router could not close.
 
 log=$1
 status=$2

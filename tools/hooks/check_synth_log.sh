@@ -1,8 +1,5 @@
 #!/bin/sh
 # Synthesis log check
-# Usage: check_synth_log.sh LOG STATUS
-# Fails on a failed run, an SDC line that gatesyn could not apply, or a self-check that was left open.
-# A step that was only simulated passes here, since the equivalence check proves the netlist afterwards.
 
 log=$1
 status=$2
@@ -23,6 +20,7 @@ if grep -E '\[SDC-[0-9]+\]' "$log"; then
   echo "synthesis log check: FAIL, constraints above did not apply"
   exit 1
 fi
+# Pass steps that were only simulated, since the equivalence check proves the netlist afterwards
 if ! grep -q '\[PROOF-001\] self-check: \(proved\|simulated\)' "$log" || grep '\[PROOF-001\].*open' "$log"; then
   echo "synthesis log check: FAIL, the self-check was left open"
   exit 1
