@@ -207,7 +207,14 @@ The latency of a packet is the number of ``clk`` edges from the edge that
 accepts its first beat to the first edge at which that beat is on egress
 (``eg_valid`` and ``eg_sop`` high for it). A passthrough packet whose port has
 no older packet in the pool, and whose port holds a credit, has a latency of at
-most 10, whatever the other 15 ports are doing. The commit sends one beat per
+most 10, whatever the other 15 ports are doing, as long as no port without
+credits keeps the buffer down to its reserve (section Slot reserve): a
+buffer filled by held ports cannot take the beat until their credits return.
+The pool holds ``in_ready`` low before a first beat that it could not move on
+at once, for example behind a worker packet's beats or a write port that is
+losing read cycles, so a sender can see ``in_ready`` low although the buffer
+has room.
+The commit sends one beat per
 cycle while it holds readable beats of ports with credits, except in a cycle
 that it gives to a waiting write because the bank of the buffer that is not
 being read has no free slot. It gives up at most every second cycle.
