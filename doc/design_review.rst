@@ -6,8 +6,9 @@ began, by working concrete cases through it. Cases R1 to R10 came from the
 first review and S1 to S6 from a second one, and the plan was changed as
 shown. A run marked planned does not exist yet. The ``model-*`` runs are
 make targets of the protocol models, and every one of them passes. The
-``test=`` names are runs of the pool testbench, and each directed test named
-after a trace replays that trace from ``tests/cases/model/``.
+``test=`` names are runs of the pool testbench. The counterexample traces in
+``tests/cases/model/`` are replayed as steps of those runs, not as runs of
+their own.
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +26,28 @@ after a trace replays that trace from ``tests/cases/model/``.
      - fatal
      - A writer's tail stays allocated until it is linked or the packet ends,
        and a following port takes its next slot from the link-write record.
-     - ``model-mutant-tail``; ``test=tail_read_before_link`` (planned);
-       ``test=workload`` with ``in_valid`` gaps (planned)
+     - ``model-mutant-tail``; ``test=order`` (passthrough packets with
+       ``in_valid`` gaps and worker packets read while they are written,
+       buffer capacity equal at start and end); ``test=random`` with gaps
    * - R2
      - The clamps open one edge before a gated worker's synchronous reset has
        seen a clock, and unknown ``tx_valid`` writes a phantom beat.
      - fatal
      - Power-up runs the clock with clamps and reset asserted, holds the reset
        8 cycles, opens the clamps, then releases the reset.
-     - ``model-mutant-clamps``; ``test=power_up`` (planned); four-state
-       simulation of the final netlists (planned)
+     - ``model-mutant-clamps``; ``test=power`` (power-up of each worker in
+       traffic, no unknown control output in the four-state simulator);
+       four-state simulation of the final netlists (planned, needs the
+       netlists)
    * - R3
      - Isolating a worker in the middle of a packet stops the ingress for every
        port and leaves a started fragment without an end and its slots unfreed.
      - serious
      - Clearing the enable stops dispatch, and power-down or reset waits until
        the worker is idle and no packet of it is open.
-     - ``model-mutant-drain``; ``test=worker_drain`` on each worker, free count
-       back to 512 at the end (planned)
+     - ``model-mutant-drain``; ``test=power`` (power-down, reset and disable of
+       each worker with a packet open, ENABLE or POWER cleared around a first
+       beat, buffer capacity equal at start and end)
    * - R4
      - The descriptor needs over 40 bits for fragment sizes, cannot describe a
        first fragment that keeps options which later ones drop, and is written
@@ -50,8 +55,9 @@ after a trace replays that trace from ``tests/cases/model/``.
      - fatal
      - Fragment lengths come from each fragment's total length field. The
        descriptor holds head, bytes, kind, punt and error (27 bits).
-     - ``test=fragment_options`` at MTU 68 and 1,500, IHL 5 to 15, copied flag
-       set and clear (planned)
+     - ``test=options`` (IHL 5 to 15, copied flag set and clear, MTU 68, 576
+       and 1,500, the hand-worked cases of
+       ``tests/cases/pool/known_fragments.txt``); ``test=random``
    * - R5
      - One-beat packets draining after a credit hold need a descriptor read and
        write in every cycle on one single-port macro, so egress halves.
@@ -59,16 +65,19 @@ after a trace replays that trace from ``tests/cases/model/``.
      - Queues alternate between the two macros by sequence number, reads have
        priority, writes wait in a searched buffer, two descriptors are
        prefetched per port.
-     - ``model-commit-descriptors``; ``test=workload`` drain of one-beat packets
-       on one and eight ports, ``FIGURE egress_beats_per_cycle`` (planned)
+     - ``model-commit-descriptors``; ``test=drain`` (one-beat packets after a
+       credit hold on one and on eight ports, ``FIGURE
+       drain_one_port_beats_per_cycle`` and
+       ``drain_eight_ports_beats_per_cycle``, 1.0 each)
    * - R6
      - A packet for an idle port behind 15 busy ports leaves after about 25
        cycles, and longer when every free slot is in the bank being read.
      - serious
      - Passthrough has first claim on the write port, a first beat at an idle
        port has priority, and the commit gives a cycle to a blocked write.
-     - ``model-mutant-priority``; ``test=latency``,
-       ``FIGURE first_beat_latency`` at most 10 (planned)
+     - ``model-mutant-priority``; ``test=latency``, ``FIGURE
+       first_beat_latency`` (9, at most 10); the limit is also checked in
+       every other run
    * - R7
      - The clamp enable is itself on a scan chain, so shifting a 1 through it
        forces the worker's ``scan_out`` pins to 0.
@@ -101,8 +110,10 @@ after a trace replays that trace from ``tests/cases/model/``.
      - serious
      - The peak power is assembled from the worker's own workload and a window
        of the top's workload in which egress commits every cycle.
-     - ``power`` and ``ir`` checks at both levels with the worker's workload
-       (planned)
+     - ``test=workload`` prints its window (``FIGURE power_window_start_ns``
+       and ``power_window_end_ns``, egress 1.0 beat per cycle); ``power`` and
+       ``ir`` checks at both levels with the worker's workload (planned, need
+       the layouts)
    * - S1
      - Five writers of oldest packets each hold a tail that has been read. The
        five-slot reserve is used up, every writer waits for a slot, and the
@@ -110,7 +121,9 @@ after a trace replays that trace from ``tests/cases/model/``.
      - fatal
      - A packet that is not the oldest of its port takes a slot only while more
        than six slots are free.
-     - ``model-mutant-reserve``; ``test=reserve_oldest_writers`` (planned)
+     - ``model-mutant-reserve``; ``test=review`` (four worker packets and a
+       passthrough packet with gaps for idle ports while ports 0 and 15 hold
+       all but 12 to 14 slots without credits)
    * - S2
      - The commit gives up its read for any waiting write, also one that
        cannot use the bank or in successive cycles, and the egress rate falls.
@@ -118,16 +131,18 @@ after a trace replays that trace from ``tests/cases/model/``.
      - Give up the bank only for a write that may take a slot in it, never
        twice in a row, and never while a priority first beat waits there.
      - ``model-mutant-give-up``; ``model-mutant-priority-give-up``;
-       ``test=write_waits_on_read_bank``, ``test=first_beat_give_up``
-       (planned)
+       ``test=review`` (ports 0 and 15 hold all but 7 slots while the others
+       run); ``test=latency`` (priority first beats beside worker packets with
+       half the buffer held); ``test=workload``
    * - S3
      - Full-rate passthrough wins the write port in every cycle, a worker's
        fragments are never written and its staging memory fills.
      - serious
      - A worker writer that has waited 8 cycles takes the next write cycle,
        and the passthrough path stalls through ``in_ready``.
-     - ``model-mutant-starvation``; ``test=worker_write_starvation``,
-       ``test=passthrough_write_wait`` (planned)
+     - ``model-mutant-starvation``; ``test=review`` (worker packets of 1,200
+       to 9,000 bytes among full-rate passthrough, each out within 9 cycles a
+       slot plus 200)
    * - S4
      - A port draining its backlog gets priority for the first beat of every
        packet, two priority beats become ready in one cycle, and the idle
@@ -135,15 +150,17 @@ after a trace replays that trace from ``tests/cases/model/``.
      - serious
      - Priority goes only to a first beat whose port had a credit and nothing
        older when it was written.
-     - ``model-mutant-priority-rule``; ``test=first_beat_with_older``
-       (planned); ``test=latency`` (planned)
+     - ``model-mutant-priority-rule``; ``test=latency`` (a first beat among
+       one-beat packets of a port after its credit hold, and credits returned
+       to 15 ports at once around an idle port's first beat)
    * - S5
      - A port MTU below 68 leaves no room for 8 bytes of payload behind a
        60-byte header, so the worker cannot finish the packet.
      - serious
      - The packet takes the punt path, and the worker is given an MTU of at
        least 68.
-     - ``test=mtu_below_68`` at MTU 0, 60 and 67 with IHL 5 and 15 (planned)
+     - ``test=review`` (100-byte packets at MTU 0, 64, 67 and 68);
+       ``test=random`` (MTUs below 68, IHL 5 to 15)
    * - S6
      - The credit counters start from the reset value of ``CREDIT_INIT``
        before software sets the traffic manager's depth, or a second load
@@ -152,7 +169,10 @@ after a trace replays that trace from ``tests/cases/model/``.
      - Counters reset to 0 and ignore credits until ``CREDIT_LOAD``, which
        loads ``CREDIT_INIT`` once after each ``rst_n``.
      - ``model-mutant-credit-reset``; ``model-mutant-credit-reload``;
-       ``test=credits_before_load``, ``test=second_credit_load`` (planned)
+       ``test=registers`` (credits returned before ``CREDIT_LOAD`` ignored,
+       exactly ``CREDIT_INIT`` beats after it, a second load ignored with beats
+       waiting, saturation at 255); ``test=workload`` (a second load during a
+       credit hold)
 
 Two findings were not changed. Ports without credits can hold the reserve and
 delay other ports until their credits return, which is not a deadlock,

@@ -111,7 +111,9 @@ Chains 0 to 15 are the workers' (chain ``4*w+c`` is chain ``c`` of
 ``u_worker<w>``), chains 16 to 30 are on ``clk`` in the top, and chain 31 is on
 ``hclk``. The RTL declares the ports and ties the top's chain outputs to 0;
 the chains are stitched in the layout. ``scan_mode`` and ``scan_en`` are 0 in
-functional operation.
+functional operation. During shift, ``scan_mode`` and ``scan_en`` are 1, and
+``rst_n`` and ``hresetn`` are held high. Each stage of a chain inverts (see
+``frg_worker`` ports), on the top's own chains as in the workers.
 
 Packet handling
 ---------------
@@ -237,7 +239,7 @@ one cycle leave the counter unchanged.
 Slot reserve
 ~~~~~~~~~~~~
 
-The reorder buffer holds 512 slots of 64 bytes. A packet that is not the
+The reorder buffer holds 256 slots of 64 bytes (16 KB). A packet that is not the
 oldest in the pool of its port may take a slot only while more than six slots
 are free. A port without credits can therefore hold slots and delay other
 ports until its credits return; this is not a deadlock, since the traffic
@@ -269,7 +271,10 @@ Address     Name                Access Reset            Fields
 
 ``w`` is 0 to 3 and ``p`` 0 to 15. RW0C counters are 32 bits and wrap; a write
 of any value clears one. A count in the same cycle as the clearing write is
-kept, so the counter then reads 1.
+kept, so the counter then reads 1. ``RX_PKTS`` and ``FRAG_PKTS`` count when a
+packet's first beat is accepted and dispatched, ``TX_PKTS`` and
+``PUNT_PKTS`` when the last beat of a packet or fragment leaves, and
+``ERROR_PKTS`` when a last beat with ``eg_error`` leaves.
 
 Worker control
 ~~~~~~~~~~~~~~
@@ -376,7 +381,7 @@ tx_error         out   With ``tx_eop`` and ``tx_last``: the packet ended before 
 tx_bytes[4:0]    out   Valid bytes of the last beat of a fragment, 0 for 32
 tx_port[3:0]     out   Port tag of the packet, on every beat
 tx_seq[5:0]      out   Sequence tag of the packet, on every beat
-idle             out   No packet is held anywhere in the worker; 0 from the edge after a first beat is taken
+idle             out   No packet is held anywhere in the worker; 1 after reset, 0 from the edge after a first beat is taken
 scan_en          in    Shift enable
 scan_mode        in    Test mode
 scan_in[3:0]     in    Chain inputs

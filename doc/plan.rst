@@ -58,11 +58,11 @@ Reorder buffer
 ================= =================================================================
 Store             Organisation
 ================= =================================================================
-Slot data         512 slots of 64 bytes in two banks of 256 slots, each bank four
-                  ``fakeram_256x128`` side by side
+Slot data         256 slots of 64 bytes in two banks of 128 slots, each bank four
+                  ``fakeram_256x128`` side by side, 128 of their 256 words used
 Descriptor queues 16 ports of 32 entries of 32 bits in two ``fakeram7_256x32``,
                   even sequence numbers in one and odd ones in the other
-Slot links        512 entries of 9 bits in flip-flops, the next slot of a packet
+Slot links        256 entries of 8 bits in flip-flops, the next slot of a packet
 Free slots        one bit per slot in flip-flops, with one prefetched free slot
                   per bank
 ================= =================================================================
@@ -74,7 +74,7 @@ writes the link from the packet's previous slot to the new one in the same
 cycle. A writer owns no slot before it writes it.
 
 A packet's descriptor holds its head slot, the number of bytes written, its
-kind and its punt and error flags, 27 bits at 512 slots. It is written once,
+kind and its punt and error flags, 26 bits at 256 slots. It is written once,
 when the packet's last beat has been written. While a packet is still being
 written, its port finds it by comparing its own port and sequence number
 with the tags of the five writers, and learns the packet's end from that
@@ -290,13 +290,16 @@ Spine utilization          5,000 um² in 28,000 um² less 11,938 um² of macros 
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
 its pins, so that the pin edge is free for the receive and transmit buses.
-The top's own cell count comes to between 20,000 and 25,000 at 512 slots,
-above the 17,000 of the statement of work, because the link table alone is
-about 12,000 cells with its read multiplexer and write enables. The slot
-count is the sizing parameter, between 256 and 768, and the first synthesis
-sets it to bring the placed instance count nearest 113,000. The buffer keeps
-two banks of half the slots, so 512 slots fill the eight macros, fewer leave
-rows unused and 768 would need a second macro row.
+The slot count is the sizing parameter, between 256 and 768, and the first
+synthesis sets it to bring the placed instance count nearest 113,000. The
+first placements of the top with its four workers counted 181,549 instances
+at 512 slots and 170,105 at 256 (runs, record of the top's first synthesis
+and placement), so the buffer has 256 slots. Both counts lie well above the
+estimate because the kit's scan flip-flop has an inverted output only, so
+every register of the top costs a flip-flop and an inverter, and the link
+table, per-port state and the 512-bit data path registers make up about
+17,000 registers. The buffer keeps two banks of half the slots, so at 256
+slots each data macro uses 128 of its 256 words, and the eight macros stay.
 
 Spine
 ~~~~~
