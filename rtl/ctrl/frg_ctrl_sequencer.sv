@@ -28,6 +28,7 @@ module frg_ctrl_sequencer (
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
   logic [3:0] step;
+  logic       closing;
   logic       drained;
 
   assign drained = worker_idle & ~worker_open;
@@ -36,8 +37,11 @@ module frg_ctrl_sequencer (
   assign reset_done = (state == RESETTING) & (step == RESET_EDGES + 4'd2);
 
   // Step through the power and reset sequences
+  // The clamp, reset and clock registers are never read here, so each can be
+  // placed near its loads, far from the bus interface.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      closing <= 1'b0;
       state <= OFF;
       pass <= 1'b0;
       worker_reset_n <= 1'b0;
@@ -73,23 +77,28 @@ module frg_ctrl_sequencer (
         end
 
         DRAINING: begin
-          if (pass) begin
-            if (!drained) begin
-              step <= '0;
-            end else if (step == DRAIN_CYCLES - 4'd1) begin
-              pass <= 1'b0;
-              step <= '0;
-              if (reset_request) begin
-                state <= RESETTING;
-              end
-            end else begin
-              step <= step + 4'd1;
+          if (closing) begin
+            step <= step + 4'd1;
+            if (step == 4'd0) begin
+              worker_reset_n <= 1'b0;
             end
-          end else if (worker_reset_n) begin
-            worker_reset_n <= 1'b0;
+            if (step == 4'd1) begin
+              clock_enable <= 1'b0;
+              closing <= 1'b0;
+              state <= OFF;
+            end
+          end else if (!drained) begin
+            step <= '0;
+          end else if (step == DRAIN_CYCLES - 4'd1) begin
+            pass <= 1'b0;
+            step <= '0;
+            if (reset_request) begin
+              state <= RESETTING;
+            end else begin
+              closing <= 1'b1;
+            end
           end else begin
-            clock_enable <= 1'b0;
-            state <= OFF;
+            step <= step + 4'd1;
           end
         end
 
@@ -108,6 +117,7 @@ module frg_ctrl_sequencer (
         end
 
         default: begin
+          closing <= 1'b0;
           pass <= 1'b0;
           worker_reset_n <= 1'b0;
           clock_enable <= 1'b0;

@@ -1,13 +1,14 @@
 // Commit ports and pick
 
 module frg_commit #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS),
   localparam int CB = SB + 2,
   localparam int DW = SB + CB + 9
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Descriptor loads
   input  logic                  direct_valid,
@@ -45,6 +46,8 @@ module frg_commit #(
   input  logic                  give_up,
   input  logic                  give_up_bank,
   output logic                  read_lost,
+  input  logic [1:0]            bank_sure,
+  output logic                  lost_risk,
 
   // Credits
   input  logic [15:0]           credit_return,
@@ -90,6 +93,7 @@ module frg_commit #(
   logic [15:0][5:0]         rd_q;
   logic [15:0][SB-1:0]      slot_q;
   logic [15:0][CB-1:0]      rcount_q;
+  logic [15:0][CB-1:0]      rcount_next_q;
   logic [15:0][2:0]         writer_q;
   logic [15:0]              kind_q;
   logic [15:0]              punt_q;
@@ -126,11 +130,12 @@ module frg_commit #(
   logic [SB-1:0]            pick_slot;
   logic [3:0]               pick_port;
 
-  // Look at each port's current packet
+  // Look at each port's current packet; one equality test against the registered count plus one
+  // tells whether the slot about to be read is the last one written
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       logic [CB-1:0] avail;
-      logic [CB-1:0] left;
+      logic          tail;
       logic          writing;
 
       current[p]         = entry_q[p][rd_q[p][1:0]];
@@ -139,12 +144,12 @@ module frg_commit #(
       following_valid[p] = entry_valid_q[p][rd_q[p][1:0] + 2'd1];
 
       avail   = desc_mode[p] ? current[p][COUNT +: CB] : st_count[writer_q[p]];
-      left    = avail - rcount_q[p];
+      tail    = avail == rcount_next_q[p];
       writing = w_valid && (w_writer == writer_q[p]);
 
-      is_last[p] = desc_mode[p] && (left == CB'(1));
-      more[p]    = desc_mode[p] ? (left >= CB'(2)) : ((left >= CB'(2)) || writing);
-      hold[p]    = !desc_mode[p] && (left == CB'(1)) && !writing;
+      is_last[p] = desc_mode[p] && tail;
+      more[p]    = !tail || (!desc_mode[p] && writing);
+      hold[p]    = !desc_mode[p] && tail && !writing;
 
       snoop[p] = w_valid && w_first && (w_port == 4'(p)) && (w_seq == rd_q[p]);
 
@@ -168,6 +173,19 @@ module frg_commit #(
 
   // A read counts as lost when every ready port waits on the bank the write needs, or a first beat with priority does
   assign read_lost = give_up && (((|ready_q) && !(|(ready_q & other_bank))) || (|(ready_q & prio_q & ~other_bank)));
+
+  // Predict a lost read for a write that would need the one usable bank
+  always_comb begin
+    lost_risk = 1'b0;
+    if (!(bank_sure[0] && bank_sure[1]) && (|ready_q)) begin
+      lost_risk = 1'b1;
+      for (int p = 0; p < 16; p++) begin
+        if (ready_q[p] && (mode_q[p] == SLOT) && (slot_q[p][0] != bank_sure[1])) begin
+          lost_risk = 1'b0;
+        end
+      end
+    end
+  end
 
   // Pick one port, a first beat with priority ahead of the round robin
   assign candidate      = give_up ? (ready_q & other_bank) : ready_q;
@@ -293,6 +311,7 @@ module frg_commit #(
       mode_q        <= {16{IDLE}};
       rd_q          <= '0;
       rcount_q      <= '0;
+      rcount_next_q <= {16{CB'(1)}};
       ready_q       <= '0;
       prio_q        <= '0;
       entry_valid_q <= '0;
@@ -332,8 +351,9 @@ module frg_commit #(
           SLOT, LINK: begin
             if (pick[p]) begin
               if (is_last[p]) begin
-                rd_q[p]     <= rd_q[p] + 6'd1;
-                rcount_q[p] <= '0;
+                rd_q[p]          <= rd_q[p] + 6'd1;
+                rcount_q[p]      <= '0;
+                rcount_next_q[p] <= CB'(1);
                 entry_valid_q[p][rd_q[p][1:0]] <= 1'b0;
                 if (following_valid[p]) begin
                   mode_next = SLOT;
@@ -344,7 +364,8 @@ module frg_commit #(
                   mode_next = IDLE;
                 end
               end else begin
-                rcount_q[p] <= rcount_q[p] + CB'(1);
+                rcount_q[p]      <= rcount_next_q[p];
+                rcount_next_q[p] <= rcount_next_q[p] + CB'(1);
                 mode_next = more[p] ? LINK : WAIT;
               end
             end else if (mode_q[p] == LINK) begin
@@ -381,14 +402,31 @@ module frg_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (direct_valid) begin
-      entry_q[direct_port][direct_index] <= direct_desc;
-    end
-    for (int par = 0; par < 2; par++) begin
-      if (capture_valid[par]) begin
-        entry_q[capture_port[par]][capture_index[par]] <= capture_desc[par];
+  // Each descriptor entry loads through its own clock gate
+  for (genvar p = 0; p < 16; p++) begin : g_port
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      logic          direct_here;
+      logic          capture0_here;
+      logic          capture1_here;
+      logic          entry_clk;
+      logic [DW-1:0] value;
+
+      assign direct_here   = direct_valid && (direct_port == 4'(p)) && (direct_index == 2'(i));
+      assign capture0_here = capture_valid[0] && (capture_port[0] == 4'(p)) && (capture_index[0] == 2'(i));
+      assign capture1_here = capture_valid[1] && (capture_port[1] == 4'(p)) && (capture_index[1] == 2'(i));
+
+      frg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (direct_here || capture0_here || capture1_here),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= direct_here ? direct_desc : (capture0_here ? capture_desc[0] : capture_desc[1]);
       end
+
+      assign entry_q[p][i] = value;
     end
   end
 

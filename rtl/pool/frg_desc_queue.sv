@@ -1,19 +1,21 @@
 // Packet descriptor queues
 
 module frg_desc_queue #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS),
   localparam int CB = SB + 2,
   localparam int DW = SB + CB + 9
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Finished packet from the write port
   input  logic                 d_valid,
   input  logic [3:0]           d_port,
-  input  logic [5:0]           d_seq,
+  input  logic [4:0]           d_seq,
   input  logic [DW-1:0]        d_desc,
+  input  logic                 d_direct,
 
   // Port progress
   input  logic [15:0][5:0]     rd_seq,
@@ -29,7 +31,8 @@ module frg_desc_queue #(
   output logic [1:0][1:0]      capture_index,
   output logic [1:0][DW-1:0]   capture_desc,
 
-  output logic                 room
+  output logic                 room,
+  output logic [15:0][5:0]     fetch_seq
 );
 
   localparam int DEPTH = 4;
@@ -41,7 +44,6 @@ module frg_desc_queue #(
   logic [1:0]                  issue_any;
   logic [1:0][3:0]             issue_port;
   logic [15:0]                 direct;
-  logic [5:0]                  direct_distance;
 
   logic [1:0][DEPTH-1:0][3:0]    buf_port;
   logic [1:0][DEPTH-1:0][4:0]    buf_seq;
@@ -56,9 +58,9 @@ module frg_desc_queue #(
   logic [1:0][7:0]             ram_addr;
   logic [1:0][31:0]            ram_rdata;
 
-  // Load a descriptor straight into its port when it is the next one the port fetches
-  assign direct_distance = d_seq - rd_seq[d_port];
-  assign direct_valid    = d_valid && (fetch_q[d_port] == d_seq) && (direct_distance < 6'd4);
+  // Load a descriptor straight into its port when it is the next one the port fetches;
+  // the write port checks this a cycle ahead, when it loads the slot
+  assign direct_valid    = d_valid && d_direct;
   assign direct_port     = d_port;
   assign direct_index    = d_seq[1:0];
   assign direct_desc     = d_desc;
@@ -135,12 +137,28 @@ module frg_desc_queue #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (buf_push[par]) begin
-        buf_port[par][buf_tail[par]] <= d_port;
-        buf_seq[par][buf_tail[par]]  <= d_seq[4:0];
-        buf_desc[par][buf_tail[par]] <= d_desc;
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic          entry_clk;
+      logic [3:0]    port_value;
+      logic [4:0]    seq_value;
+      logic [DW-1:0] desc_value;
+
+      frg_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (buf_push[par] && (buf_tail[par] == 2'(e))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        port_value <= d_port;
+        seq_value  <= d_seq;
+        desc_value <= d_desc;
       end
+
+      assign buf_port[par][e] = port_value;
+      assign buf_seq[par][e]  = seq_value;
+      assign buf_desc[par][e] = desc_value;
     end
 
     // Hand the read data to the port that asked
@@ -168,6 +186,8 @@ module frg_desc_queue #(
       room <= (buf_count_next[0] <= 3'd2) && (buf_count_next[1] <= 3'd2);
     end
   end
+
+  assign fetch_seq = fetch_q;
 
   // Per-port fetch state
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module frg_dispatch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Ingress
   input  logic             in_valid,
@@ -17,6 +18,8 @@ module frg_dispatch (
   input  logic [16*14-1:0] mtu,
   input  logic [3:0]       worker_accept,
   input  logic [15:0][5:0] rd_seq,
+  input  logic             write_throttled,
+  input  logic             near_reserve,
 
   // Packets leaving on egress
   input  logic             packet_done,
@@ -81,6 +84,9 @@ module frg_dispatch (
   logic [15:0][5:0]      count_next;
   logic                  any_31;
   logic                  any_32;
+  logic                  inside_q;
+  logic                  inside_next;
+  logic                  first_ok;
 
   // Packet in progress
   logic         in_packet_q;
@@ -166,29 +172,45 @@ module frg_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      if (skid_valid) begin
-        head_data  <= skid_data;
-        head_sop   <= skid_sop;
-        head_eop   <= skid_eop;
-        head_bytes <= skid_bytes;
-        head_port  <= skid_port;
-      end else if (push) begin
-        head_data  <= in_data;
-        head_sop   <= in_sop;
-        head_eop   <= in_eop;
-        head_bytes <= in_bytes;
-        head_port  <= in_port;
-      end
+  logic head_clk;
+  logic skid_clk;
+
+  frg_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((!head_valid || pop) && (skid_valid || push)),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  frg_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push && (skid_valid || (head_valid && !pop))),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data  <= skid_data;
+      head_sop   <= skid_sop;
+      head_eop   <= skid_eop;
+      head_bytes <= skid_bytes;
+      head_port  <= skid_port;
+    end else begin
+      head_data  <= in_data;
+      head_sop   <= in_sop;
+      head_eop   <= in_eop;
+      head_bytes <= in_bytes;
+      head_port  <= in_port;
     end
-    if (push && (skid_valid || (head_valid && !pop))) begin
-      skid_data  <= in_data;
-      skid_sop   <= in_sop;
-      skid_eop   <= in_eop;
-      skid_bytes <= in_bytes;
-      skid_port  <= in_port;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data  <= in_data;
+    skid_sop   <= in_sop;
+    skid_eop   <= in_eop;
+    skid_bytes <= in_bytes;
+    skid_port  <= in_port;
   end
 
   assign fill_next = 2'(head_valid) + 2'(skid_valid) + 2'(push) - 2'(pop);
@@ -217,14 +239,27 @@ module frg_dispatch (
     end
   end
 
-  // A first beat accepted now is counted only next cycle, so hold one packet early
+  // Hold only where the next beat can be a first beat; one accepted now is counted only next cycle
+  assign inside_next = push ? !in_eop : inside_q;
+
+  // Take no beat behind a head that stalls, and a first beat only where it will not wait behind
+  // a worker packet, a stalled passthrough slot, a write port that loses read cycles or a buffer
+  // close to its reserve, so that its latency starts when it can move
+  assign first_ok = !((push && in_sop) ? any_31 : any_32)
+                  && !(to_worker_q && (fill_next != 2'd0))
+                  && !(pass_valid && !pass_take)
+                  && !write_throttled
+                  && !near_reserve;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q  <= '0;
+      inside_q <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       count_q  <= count_next;
-      in_ready <= (fill_next <= 2'd1) && !((push && in_sop) ? any_31 : any_32);
+      inside_q <= inside_next;
+      in_ready <= (fill_next <= 2'd1) && !(head_valid && !pop) && (inside_next || first_ok);
     end
   end
 
@@ -306,8 +341,15 @@ module frg_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (start && (load_pass || start_worker)) begin
+    if (!rst_n) begin
+      to_worker_q <= 1'b0;
+    end else if (start && (load_pass || start_worker)) begin
       to_worker_q <= start_worker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && (load_pass || start_worker)) begin
       worker_q    <= worker_index;
       port_q      <= head_port;
       seq_q       <= next_seq_q[head_port];
@@ -331,18 +373,25 @@ module frg_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_pass) begin
-      pass_data  <= head_data;
-      pass_port  <= start ? head_port : port_q;
-      pass_seq   <= start ? next_seq_q[head_port] : seq_q;
-      pass_first <= start;
-      pass_last  <= head_eop;
-      pass_bytes <= head_eop ? head_bytes : 6'd0;
-      pass_punt  <= start ? punt : punt_q;
-      pass_error <= start ? first_error : next_error;
-      pass_oldest <= start && (next_seq_q[head_port] == rd_seq[head_port]);
-    end
+  logic pass_clk;
+
+  frg_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (load_pass),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_data   <= head_data;
+    pass_port   <= start ? head_port : port_q;
+    pass_seq    <= start ? next_seq_q[head_port] : seq_q;
+    pass_first  <= start;
+    pass_last   <= head_eop;
+    pass_bytes  <= head_eop ? head_bytes : 6'd0;
+    pass_punt   <= start ? punt : punt_q;
+    pass_error  <= start ? first_error : next_error;
+    pass_oldest <= start && (next_seq_q[head_port] == rd_seq[head_port]);
   end
 
   assign pass_new = load_pass && start;
@@ -384,38 +433,54 @@ module frg_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!q0_valid || queue_pop) begin
-      if (q1_valid) begin
-        q0_target <= q1_target;
-        rx_data   <= q1_data;
-        rx_sop    <= q1_sop;
-        rx_eop    <= q1_eop;
-        rx_bytes  <= q1_bytes;
-        rx_port   <= q1_port;
-        rx_seq    <= q1_seq;
-        rx_mtu    <= q1_mtu;
-      end else if (queue_push) begin
-        q0_target <= queue_target_in;
-        rx_data   <= queue_data_in;
-        rx_sop    <= queue_sop_in;
-        rx_eop    <= queue_eop_in;
-        rx_bytes  <= queue_bytes_in;
-        rx_port   <= queue_port_in;
-        rx_seq    <= queue_seq_in;
-        rx_mtu    <= queue_mtu_in;
-      end
+  logic q0_clk;
+  logic q1_clk;
+
+  frg_clock_gate u_q0_gate (
+    .clk         (clk),
+    .enable      ((!q0_valid || queue_pop) && (q1_valid || queue_push)),
+    .test_enable (scan_en),
+    .gclk        (q0_clk)
+  );
+
+  frg_clock_gate u_q1_gate (
+    .clk         (clk),
+    .enable      (queue_push && (q1_valid || (q0_valid && !queue_pop))),
+    .test_enable (scan_en),
+    .gclk        (q1_clk)
+  );
+
+  always_ff @(posedge q0_clk) begin
+    if (q1_valid) begin
+      q0_target <= q1_target;
+      rx_data   <= q1_data;
+      rx_sop    <= q1_sop;
+      rx_eop    <= q1_eop;
+      rx_bytes  <= q1_bytes;
+      rx_port   <= q1_port;
+      rx_seq    <= q1_seq;
+      rx_mtu    <= q1_mtu;
+    end else begin
+      q0_target <= queue_target_in;
+      rx_data   <= queue_data_in;
+      rx_sop    <= queue_sop_in;
+      rx_eop    <= queue_eop_in;
+      rx_bytes  <= queue_bytes_in;
+      rx_port   <= queue_port_in;
+      rx_seq    <= queue_seq_in;
+      rx_mtu    <= queue_mtu_in;
     end
-    if (queue_push && (q1_valid || (q0_valid && !queue_pop))) begin
-      q1_target <= queue_target_in;
-      q1_data   <= queue_data_in;
-      q1_sop    <= queue_sop_in;
-      q1_eop    <= queue_eop_in;
-      q1_bytes  <= queue_bytes_in;
-      q1_port   <= queue_port_in;
-      q1_seq    <= queue_seq_in;
-      q1_mtu    <= queue_mtu_in;
-    end
+  end
+
+  always_ff @(posedge q1_clk) begin
+    q1_target <= queue_target_in;
+    q1_data   <= queue_data_in;
+    q1_sop    <= queue_sop_in;
+    q1_eop    <= queue_eop_in;
+    q1_bytes  <= queue_bytes_in;
+    q1_port   <= queue_port_in;
+    q1_seq    <= queue_seq_in;
+    q1_mtu    <= queue_mtu_in;
   end
 
   always_comb begin

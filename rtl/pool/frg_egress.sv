@@ -3,6 +3,7 @@
 module frg_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Beat description from the pick
   input  logic         m_valid,
@@ -133,10 +134,17 @@ module frg_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      eg_data <= read_data;
-    end
+  logic data_clk;
+
+  frg_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    eg_data <= read_data;
   end
 
   // Count packets and fragments as they leave

@@ -1,7 +1,7 @@
 // Free slot list
 
 module frg_free_slots #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS)
 ) (
   input  logic               clk,
@@ -32,6 +32,8 @@ module frg_free_slots #(
   logic [1:0][DEPTH-1:0] first;
   logic [1:0][SB-2:0]    first_index;
   logic [1:0]            load;
+  logic [1:0][1:0]       count_q;
+  logic [1:0][SB-1:0]    second_q;
 
   // Register the frees before they reach the vector
   always_ff @(posedge clk) begin
@@ -69,8 +71,9 @@ module frg_free_slots #(
       end
     end
 
-    assign load[bank]      = found[bank] && (!ready_valid[bank] || (take && (take_bank == 1'(bank))));
-    assign bank_sure[bank] = found[bank] || (ready_valid[bank] && !write_pending);
+    // Refill from the registered count alone, so that the late bank choice never reaches the vector
+    assign load[bank]      = found[bank] && (count_q[bank] != 2'd2);
+    assign bank_sure[bank] = (2'(count_q[bank]) + 2'(load[bank])) > 2'(write_pending);
   end
 
   // Update the vector with the frees and the prefetched slots
@@ -97,23 +100,34 @@ module frg_free_slots #(
     end
   end
 
-  // Refill each bank's prefetched slot
+  // Keep two prefetched slots per bank, the first offered to the write port
   for (genvar bank = 0; bank < 2; bank++) begin : g_ready
+    logic          taken;
+    logic [SB-1:0] found_slot;
+
+    assign taken      = take && (take_bank == 1'(bank));
+    assign found_slot = {first_index[bank], 1'(bank)};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ready_valid[bank] <= 1'b0;
-      end else if (load[bank]) begin
-        ready_valid[bank] <= 1'b1;
-      end else if (take && (take_bank == 1'(bank))) begin
-        ready_valid[bank] <= 1'b0;
+        count_q[bank] <= 2'd0;
+      end else begin
+        count_q[bank] <= count_q[bank] + 2'(load[bank]) - 2'(taken);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load[bank]) begin
-        ready_slot[bank] <= {first_index[bank], 1'(bank)};
+      if (taken) begin
+        ready_slot[bank] <= (count_q[bank] == 2'd2) ? second_q[bank] : found_slot;
+      end else if (count_q[bank] == 2'd0) begin
+        ready_slot[bank] <= found_slot;
+      end
+      if (count_q[bank] == (taken ? 2'd2 : 2'd1)) begin
+        second_q[bank] <= found_slot;
       end
     end
+
+    assign ready_valid[bank] = count_q[bank] != 2'd0;
   end
 
   // Count every slot that no packet holds

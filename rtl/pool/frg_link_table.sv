@@ -1,10 +1,11 @@
 // Slot link table
 
 module frg_link_table #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS)
 ) (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          record_valid,
   input  logic [SB-1:0] record_from,
   input  logic [SB-1:0] record_to,
@@ -16,11 +17,23 @@ module frg_link_table #(
   logic [SB-1:0] link [SLOTS];
   logic [SB-1:0] read_addr_q;
 
-  // Write the registered link record
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      link[record_from] <= record_to;
+  // Write the registered link record; each entry loads through its own clock gate
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    logic          entry_clk;
+    logic [SB-1:0] value;
+
+    frg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_valid && (record_from == SB'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= record_to;
     end
+
+    assign link[i] = value;
   end
 
   // Keep the slot just read for the next cycle

@@ -1,7 +1,7 @@
 // Fragmentation pool
 
 module frg_pool #(
-  parameter int SLOTS = 512
+  parameter int SLOTS = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -87,6 +87,8 @@ module frg_pool #(
   logic                  pass_new;
   logic                  pass_oldest;
   logic [15:0][5:0]      rd_seq;
+  logic                  write_throttled;
+  logic                  near_reserve;
   logic                  pass_take;
   logic [3:0]            rx_valid;
   logic [255:0]          rx_data;
@@ -158,6 +160,7 @@ module frg_pool #(
     .hclk          (hclk),
     .hresetn       (hresetn),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -191,6 +194,7 @@ module frg_pool #(
   frg_dispatch u_dispatch (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_data          (in_data),
@@ -201,6 +205,8 @@ module frg_pool #(
     .mtu              (mtu),
     .worker_accept    (worker_accept),
     .rd_seq           (rd_seq),
+    .write_throttled  (write_throttled),
+    .near_reserve     (near_reserve),
     .packet_done      (packet_done),
     .packet_done_port (packet_done_port),
     .pass_valid       (pass_valid),
@@ -386,6 +392,7 @@ module frg_pool #(
     frg_worker_writer u_writer (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .tag_push   (tag_push[w]),
       .tag_port   (tag_port),
       .tag_seq    (tag_seq),
@@ -418,6 +425,7 @@ module frg_pool #(
   ) u_rob (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .pass_valid       (pass_valid),
     .pass_data        (pass_data),
     .pass_port        (pass_port),
@@ -443,6 +451,8 @@ module frg_pool #(
     .credit_init      (credit_init),
     .credit_load      (credit_load),
     .rd_seq           (rd_seq),
+    .write_throttled  (write_throttled),
+    .near_reserve     (near_reserve),
     .eg_valid         (eg_valid),
     .eg_data          (eg_data),
     .eg_sop           (eg_sop),

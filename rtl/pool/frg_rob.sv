@@ -1,10 +1,11 @@
 // Reorder buffer
 
 module frg_rob #(
-  parameter int SLOTS = 512
+  parameter int SLOTS = 256
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Passthrough writer
   input  logic              pass_valid,
@@ -36,6 +37,8 @@ module frg_rob #(
   input  logic [7:0]        credit_init,
   input  logic              credit_load,
   output logic [15:0][5:0]  rd_seq,
+  output logic              write_throttled,
+  output logic              near_reserve,
 
   // Egress
   output logic              eg_valid,
@@ -84,8 +87,10 @@ module frg_rob #(
   logic [SB-1:0]         release_slot;
   logic                  d_valid;
   logic [3:0]            d_port;
-  logic [5:0]            d_seq;
+  logic [4:0]            d_seq;
   logic [DW-1:0]         d_desc;
+  logic                  d_direct;
+  logic [15:0][5:0]      fetch_seq;
   logic                  give_up;
   logic                  give_up_bank;
   logic                  read_lost;
@@ -125,11 +130,32 @@ module frg_rob #(
   logic                  m_error;
   logic [5:0]            m_bytes;
 
+  // Remember a lost read for one more cycle; writes then come at most every other cycle
+  logic read_lost_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lost_q <= 1'b0;
+    end else begin
+      read_lost_q <= read_lost;
+    end
+  end
+
+  logic lost_risk;
+
+  assign write_throttled = read_lost || read_lost_q || lost_risk;
+
+  // Flag a young passthrough slot that the beats already in the dispatcher could hold at the reserve
+  logic pass_young;
+
+  assign near_reserve = pass_young && (free_count < (SB+1)'(12));
+
   frg_write_port #(
     .SLOTS (SLOTS)
   ) u_write_port (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pass_valid    (pass_valid),
     .pass_data     (pass_data),
     .pass_port     (pass_port),
@@ -152,6 +178,7 @@ module frg_rob #(
     .work_new      (work_new),
     .work_take     (work_take),
     .rd_seq        (rd_seq),
+    .fetch_seq     (fetch_seq),
     .bank_sure     (bank_sure),
     .free_count    (free_count),
     .desc_room     (desc_room),
@@ -163,6 +190,7 @@ module frg_rob #(
     .give_up       (give_up),
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
+    .pass_young    (pass_young),
     .w_valid       (w_valid),
     .w_bank        (w_bank),
     .w_slot        (w_slot),
@@ -187,7 +215,8 @@ module frg_rob #(
     .d_valid       (d_valid),
     .d_port        (d_port),
     .d_seq         (d_seq),
-    .d_desc        (d_desc)
+    .d_desc        (d_desc),
+    .d_direct      (d_direct)
   );
 
   frg_free_slots #(
@@ -212,6 +241,7 @@ module frg_rob #(
     .SLOTS (SLOTS)
   ) u_link_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .record_valid (rec_valid),
     .record_from  (rec_from),
     .record_to    (rec_to),
@@ -224,6 +254,7 @@ module frg_rob #(
     .SLOTS (SLOTS)
   ) u_slot_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read_en    (read_en),
     .read_slot  (read_slot),
     .write_en   (w_valid),
@@ -237,10 +268,12 @@ module frg_rob #(
   ) u_desc_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .d_valid       (d_valid),
     .d_port        (d_port),
     .d_seq         (d_seq),
     .d_desc        (d_desc),
+    .d_direct      (d_direct),
     .rd_seq        (rd_seq),
     .pop           (pop),
     .direct_valid  (direct_valid),
@@ -251,7 +284,8 @@ module frg_rob #(
     .capture_port  (capture_port),
     .capture_index (capture_index),
     .capture_desc  (capture_desc),
-    .room          (desc_room)
+    .room          (desc_room),
+    .fetch_seq     (fetch_seq)
   );
 
   frg_commit #(
@@ -259,6 +293,7 @@ module frg_rob #(
   ) u_commit (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .direct_valid  (direct_valid),
     .direct_port   (direct_port),
     .direct_index  (direct_index),
@@ -287,6 +322,8 @@ module frg_rob #(
     .give_up       (give_up),
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
+    .bank_sure     (bank_sure),
+    .lost_risk     (lost_risk),
     .credit_return (credit_return),
     .credit_init   (credit_init),
     .credit_load   (credit_load),
@@ -309,6 +346,7 @@ module frg_rob #(
   frg_egress u_egress (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .m_valid          (m_valid),
     .m_port           (m_port),
     .m_first          (m_first),

@@ -1,10 +1,11 @@
 // Reorder slot memory
 
 module frg_slot_ram #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS)
 ) (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          read_en,
   input  logic [SB-1:0] read_slot,
   input  logic          write_en,
@@ -62,11 +63,18 @@ module frg_slot_ram #(
   end
 
   // Register the read data next to the macros
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        read_data[128*lane +: 128] <= lane_data[read_bank_q][read_row_q][lane];
-      end
+  logic read_clk;
+
+  frg_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_data[128*lane +: 128] <= lane_data[read_bank_q][read_row_q][lane];
     end
   end
 

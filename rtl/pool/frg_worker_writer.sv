@@ -3,6 +3,7 @@
 module frg_worker_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Tags of the packets sent to the worker
   input  logic         tag_push,
@@ -115,17 +116,38 @@ module frg_worker_writer (
   end
 
   // The high half repeats a lone low half so that no byte is left unknown
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_data[511:256] <= tx_data;
-      if (fill_q == EMPTY) begin
-        slot_data[255:0] <= tx_data;
-        slot_first       <= fresh_q;
-      end
-      slot_last  <= tx_eop && tx_last;
-      slot_error <= tx_eop && tx_last && tx_error;
-    end
+  logic high_clk;
+  logic low_clk;
+
+  frg_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  frg_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (accept && (fill_q == EMPTY)),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  logic [255:0] high_q;
+  logic [255:0] low_q;
+
+  always_ff @(posedge high_clk) begin
+    high_q     <= tx_data;
+    slot_last  <= tx_eop && tx_last;
+    slot_error <= tx_eop && tx_last && tx_error;
   end
+
+  always_ff @(posedge low_clk) begin
+    low_q      <= tx_data;
+    slot_first <= fresh_q;
+  end
+
+  assign slot_data = {high_q, low_q};
 
   assign slot_valid = fill_q == FULL;
 

@@ -1,13 +1,14 @@
 // Reorder buffer write port
 
 module frg_write_port #(
-  parameter int SLOTS = 512,
+  parameter int SLOTS = 256,
   localparam int SB = $clog2(SLOTS),
   localparam int CB = SB + 2,
   localparam int DW = SB + CB + 9
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Passthrough writer
   input  logic                  pass_valid,
@@ -36,6 +37,7 @@ module frg_write_port #(
 
   // Buffer state
   input  logic [15:0][5:0]      rd_seq,
+  input  logic [15:0][5:0]      fetch_seq,
   input  logic [1:0]            bank_sure,
   input  logic [SB:0]           free_count,
   input  logic                  desc_room,
@@ -49,6 +51,7 @@ module frg_write_port #(
   output logic                  give_up,
   output logic                  give_up_bank,
   input  logic                  read_lost,
+  output logic                  pass_young,
 
   // Slot write
   output logic                  w_valid,
@@ -82,8 +85,9 @@ module frg_write_port #(
   // Finished packet
   output logic                  d_valid,
   output logic [3:0]            d_port,
-  output logic [5:0]            d_seq,
-  output logic [DW-1:0]         d_desc
+  output logic [4:0]            d_seq,
+  output logic [DW-1:0]         d_desc,
+  output logic                  d_direct
 );
 
   logic [4:0]       cand_valid;
@@ -110,7 +114,10 @@ module frg_write_port #(
   logic [5:0]       w_bytes;
   logic             w_error;
 
+  logic             last_bank_q;
   logic [4:0]       held_q;
+  logic [4:0]       direct_ok;
+  logic             w_direct;
   logic [4:0][SB-1:0] tail_q;
 
   // Offer every full writer slot
@@ -139,7 +146,8 @@ module frg_write_port #(
     end
   end
 
-  assign use_starve     = (|starving) && !starve_q;
+  // After a starved grant the passthrough, if it can write, takes the next write
+  assign use_starve     = (|starving) && !(starve_q && eligible[0]);
   assign worker_request = use_starve ? starving : eligible[4:1];
 
   frg_rr_arbiter #(
@@ -171,7 +179,9 @@ module frg_write_port #(
       starve_q  <= 1'b0;
     end else begin
       give_up_q <= load && !both_banks;
-      starve_q  <= load && use_starve;
+      if (load) begin
+        starve_q <= use_starve;
+      end
     end
   end
 
@@ -205,6 +215,22 @@ module frg_write_port #(
     end
   end
 
+  // A passthrough slot of a packet that is not the oldest of its port can stall at the reserve
+  assign pass_young = pass_valid && !(oldest_q[0] || pass_oldest);
+
+  // Check a cycle ahead whether each offered packet end can go straight to its port; the port's
+  // fetch point can not pass an unfinished packet and its read point only moves on, so the check holds
+  always_comb begin
+    logic [5:0] distance;
+
+    distance     = pass_seq - rd_seq[pass_port];
+    direct_ok[0] = (fetch_seq[pass_port] == pass_seq) && (distance < 6'd4);
+    for (int i = 0; i < 4; i++) begin
+      distance       = work_seq[i] - rd_seq[work_port[i]];
+      direct_ok[i+1] = (fetch_seq[work_port[i]] == work_seq[i]) && (distance < 6'd4);
+    end
+  end
+
   // Load the write register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,10 +240,23 @@ module frg_write_port #(
     end
   end
 
+  logic data_clk;
+
+  frg_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    w_data <= load_data;
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      w_data <= load_data;
       if (grant_pass) begin
+        w_direct <= direct_ok[0];
         w_writer <= 3'd0;
         w_port   <= pass_port;
         w_seq    <= pass_seq;
@@ -229,6 +268,7 @@ module frg_write_port #(
       end else begin
         for (int i = 0; i < 4; i++) begin
           if (grant_work[i]) begin
+            w_direct <= direct_ok[i+1];
             w_writer <= 3'(i + 1);
             w_port   <= work_port[i];
             w_seq    <= work_seq[i];
@@ -243,8 +283,16 @@ module frg_write_port #(
     end
   end
 
-  // Write to the bank that is not being read
-  assign w_bank = read_en ? !read_bank : (ready_valid[1] && !ready_valid[0]);
+  // Write to the bank that is not being read; without a read, alternate so that packets spread over both banks
+  assign w_bank = read_en ? !read_bank : (ready_valid[!last_bank_q] ? !last_bank_q : last_bank_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bank_q <= 1'b1;
+    end else if (w_valid) begin
+      last_bank_q <= w_bank;
+    end
+  end
   assign w_slot = ready_slot[w_bank];
 
   // Track each writer's open packet
@@ -309,7 +357,8 @@ module frg_write_port #(
   // Describe the packet when its last slot is written
   assign d_valid = w_valid && w_last;
   assign d_port  = w_port;
-  assign d_seq   = w_seq;
+  assign d_seq   = w_seq[4:0];
+  assign d_direct = w_direct;
   assign d_desc  = {w_error,
                     w_punt,
                     (w_writer != 3'd0),

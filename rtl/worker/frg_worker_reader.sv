@@ -131,8 +131,9 @@ module frg_worker_reader (
   assign truncated = status_short & (status_received < {1'b0, end_position});
   assign packet_end = final_fragment | truncated;
 
-  // Take the next fragment once this one's header words are on their way to the aligner
-  assign start_clear = ~(token1.valid & token1.start);
+  // Take the next fragment once this one's header words are on their way to the aligner,
+  // which a one-beat fragment without a prime read is not yet in its only step.
+  assign start_clear = ~(token1.valid & token1.start) & ~(issue & token_next.start);
   assign next_ready = advance & fragment_valid & start_clear & packet_busy;
   assign take_at_end = issue & last_beat & ~packet_end;
   assign fragment_take = next_ready & ((state == FRAGMENT) | take_at_end);
