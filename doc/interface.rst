@@ -258,7 +258,7 @@ Address     Name                Access Reset            Fields
 0x000       ID                  RO     0x4652_4701      identification
 0x004       STATUS              RO     0                bit 0: credits loaded; bits 7:4: worker enabled and on
 0x010       CREDIT_INIT         RW     0x40             bits 7:0: credit count loaded by ``CREDIT_LOAD``
-0x014       CREDIT_LOAD         WO     0                bit 0: write 1 to load the credit counters
+0x014       CREDIT_LOAD         WO     0                bit 0: write 1 to load the credit counters; reads 0
 0x020+4w    WORKER_CTRL[w]      RW     0                bit 0 ENABLE, bit 1 POWER, bit 2 RESET (self-clearing)
 0x030+4w    WORKER_STATUS[w]    RO     0x1              bits 2:0 STATE, bit 4 IDLE, bit 5 OPEN
 0x040       FRAG_PKTS           RW0C   0                packets sent to a worker
