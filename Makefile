@@ -11,8 +11,10 @@ all: worker
 include tools/tools.mk
 include model/model.mk
 include flow/frg_pool/pool.mk
+include tools/gate.mk
 
-SIGNOFF := signoff
+# Two sign-off runs started together lost files of their own folders, so they take turns
+SIGNOFF := mkdir -p build && flock build/signoff.lock signoff
 WORKER := build/frg_worker
 WORKER_RTL := $(shell grep -v '^ *\#' rtl/worker/frg_worker.f)
 POOL_EARLY_INPUT ?= build/frg_pool/1_synth.v
@@ -105,21 +107,22 @@ worker-equivalence: $(WORKER)/eq/pass
 worker-early: $(WORKER)/early.pass
 worker: worker-place
 
-# Function and lock at both levels
+# Function, mutants and lock at both levels
 signoff-ci: signoff-ci-worker signoff-ci-pool
 
 signoff-ci-worker:
-	$(SIGNOFF) run signoff/frg_worker.toml --only lock,design,bench --out build/signoff/frg_worker.ci
+	$(SIGNOFF) run signoff/frg_worker.toml --only lock,design,bench,mutants --out build/signoff/frg_worker.ci
 
 signoff-ci-pool:
-	$(SIGNOFF) run signoff/frg_pool.toml --only lock,design,bench --out build/signoff/frg_pool.ci
+	$(SIGNOFF) run signoff/frg_pool.toml --only lock,design,bench,mutants --out build/signoff/frg_pool.ci
 
 # Top constraints on its synthesized netlist
 pool-early: $(POOL_EARLY_INPUT)
 	$(SIGNOFF) run signoff/frg_pool.toml --early $(POOL_EARLY_INPUT) --out build/signoff/frg_pool.early
 
 # Checks of every landing
-ci: signoff-ci worker-place worker-equivalence worker-early pool-early check-floorplan check-floorplan-cases
+ci: signoff-ci worker-place worker-equivalence worker-early pool-early check-floorplan check-floorplan-cases \
+	pool-power-intent pool-power-intent-cases
 
 # Worker clock tree, routing and finishing
 $(WORKER)/stamps/cts: $(WORKER)/3_place.odb FORCE
@@ -175,4 +178,4 @@ signoff-worker: $(WORKER)/6_final.def $(WORKER)/6_final.gds
 signoff-pool: signoff-worker worker-views pool-final
 	$(SIGNOFF) run signoff/frg_pool.toml --out build/signoff/frg_pool
 
-signoff: signoff-worker signoff-pool check-floorplan
+signoff: signoff-worker signoff-pool check-floorplan check-gate

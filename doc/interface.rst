@@ -88,7 +88,9 @@ The slave follows AMBA 3 AHB-Lite with ``ahb_hsel``, ``ahb_haddr[11:0]``,
 ``hprot`` are not used. Only 32-bit accesses (``hsize`` = 2) at word-aligned
 addresses are legal; any other size or alignment ends with an ERROR response
 and has no effect. Every transfer inserts wait states (``ahb_hreadyout`` low)
-while it crosses to ``clk`` and back, typically five ``hclk`` cycles.
+while it crosses to ``clk`` and back: an isolated read takes 4 wait states
+and a write 5, and a transfer that follows at once waits until the previous
+handshake is at rest. BUSY transfers are ignored and SEQ is taken as NONSEQ.
 
 An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. Reads of an address with no register
@@ -308,8 +310,14 @@ clock; the state is then OFF and the rail may be turned off. Reset: writing 1
 to ``RESET`` in state ON waits like a power-down, then asserts clamps and
 reset with the clock running for 8 cycles, releases the clamps, releases the
 reset one cycle later, clears ``RESET`` and returns to ON. ``RESET`` written in
-any other state is ignored. A ``POWER`` change written during STARTING,
-DRAINING or RESETTING is acted on when that sequence ends.
+any other state is ignored, and writing 0 to it does not cancel a pending
+reset. If ``RESET`` and a ``POWER`` drop are written together in ON, the reset
+runs first and the power-down after it. A ``POWER`` change written during
+STARTING, DRAINING or RESETTING is acted on when that sequence ends. STATE
+reads DRAINING through the power-down steps, which are one cycle apart, and
+then OFF. At power-up the clamps open 9 cycles after the clock starts and the
+reset is released one cycle later; RESETTING lasts 11 cycles. ``ENABLE`` and
+STATE reach the dispatcher one cycle after they change.
 
 After ``rst_n`` every worker is OFF. While no worker is ON and enabled, packets
 that need fragmentation take the punt path.
@@ -390,7 +398,11 @@ scan_out[3:0]    out   Chain outputs, tied to 0 in the RTL
 
 A worker receives only packets that need fragmentation, with version 4, a
 valid ``ihl`` and ``total_length``, DF clear, ``total_length`` above
-``rx_mtu`` and ``rx_mtu`` of at least 68. It sends the fragments of one packet
+``rx_mtu`` and ``rx_mtu`` of at least 68. Inputs outside this contract never hang the
+worker: an ``ihl`` below 5 is taken as 5, a total length below the header
+length is raised to it, fewer than 8 payload bytes per fragment become 8,
+missing header bytes read as 0, an ``rx_sop`` inside a packet is ignored and
+beats outside a packet are dropped. It sends the fragments of one packet
 before any of the next, in order, with the header and payload rules above.
 ``tx_valid`` and the outputs that go with it do not change while
 ``tx_valid`` is high and ``tx_ready`` low. ``tx_valid`` does not depend on
@@ -399,7 +411,10 @@ sends, so it overlaps the output of one packet with the input of the next.
 With ``tx_ready`` held high it sends one beat per cycle inside a fragment and
 between the fragments of one packet, and idles only for a few cycles before
 the first fragment of a packet while it builds that packet's headers. A
-sender on ``rx`` holds a beat until it is taken.
+sender on ``rx`` holds a beat until it is taken. Bytes beyond ``tx_bytes`` on the last
+beat of a fragment are 0. The worker holds at most two packets, so
+``rx_ready`` also falls at a packet boundary while a second whole packet
+waits.
 
 Each worker scan chain has about 1,100 flip-flops. The kit's scan flip-flop
 has an inverted output only, so every stage of a chain inverts, and a bit

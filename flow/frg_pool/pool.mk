@@ -83,6 +83,7 @@ pool-power-intent: $(POOL)/4_place.v
 		$(call layout_stage,flow/frg_pool/check_power_intent.tcl,$(POOL)/logs/power_intent.log)
 
 pool-power-intent-cases: $(POOL)/1_synth.v
+	@mkdir -p $(POOL)/logs
 	@for case in tests/cases/frg_pool/power_intent_*.upf; do \
 		echo "power intent case $$case, expected to fail"; \
 		if POOL_UPF=$$case POOL_NETLIST=$(POOL)/1_synth.v POOL_BUILD=$(POOL) WORKER_VIEWS=$(WORKER_VIEWS) \
