@@ -83,6 +83,7 @@ package frg_pool_env_pkg;
     // Latency and reset observation
     int                latency_worst = -1;
     int unsigned       latency_samples = 0;
+    int                held_fill_worst = 0;
     int unsigned       reset_edges = 0;
     int unsigned       release_edges = 100;
     bit                ready_after_release = 1'b1;
@@ -371,6 +372,9 @@ package frg_pool_env_pkg;
         capture[port] = {};
         if (expected[port].size() > 0) begin
           item = expected[port][0];
+          if (item.first_item) begin
+            item.source.first_beat_cycle = cycle;
+          end
           // Ports held without credits that fill the buffer to its reserve may delay other ports, as
           // the specification allows, so a first beat that waited through such a stall is not timed.
           if (item.first_item && item.source.measure_latency && !(item.source.hold_since >= 0 && last_stall_cycle >= item.source.hold_since)) begin

@@ -38,6 +38,9 @@ interface frg_pool_if;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+
   // The only slave on the bus drives its own HREADY
   assign ahb_hready = ahb_hreadyout;
 

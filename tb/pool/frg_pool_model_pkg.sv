@@ -55,6 +55,7 @@ package frg_pool_model_pkg;
     int unsigned gap_percent;
     bit          measure_latency;
     longint      accept_cycle = -1;
+    longint      first_beat_cycle = -1;
     longint      last_accept_cycle = -1;
     int unsigned items_left;
     longint      idle_since;

@@ -8,8 +8,6 @@ module frg_pool_tb;
   import frg_pool_env_pkg::*;
 
   frg_pool_if   bus ();
-  logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
   logic [31:0]  scan_in = '0;
   logic [31:0]  scan_out;
   real          period_ns = 0.941;
@@ -50,8 +48,8 @@ module frg_pool_tb;
     .ahb_hreadyout (bus.ahb_hreadyout),
     .ahb_hresp     (bus.ahb_hresp),
     .ahb_hrdata    (bus.ahb_hrdata),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
+    .scan_en       (bus.scan_en),
+    .scan_mode     (bus.scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );

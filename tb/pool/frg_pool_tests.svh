@@ -225,6 +225,9 @@
       hold_credits(16'hFFFC, 1'b0);
       wait_drained(100000, "latency give-up");
 
+      held_fill_latency();
+      worker_ingress_rate();
+
       // One-beat packets of a port after a credit hold, with an idle port's packet among them
       for (int i = 0; i < 4; i++) begin
         hold_credits(16'h0020, 1'b1);
@@ -242,6 +245,53 @@
         fail($sformatf("latency: only %0d packets met the latency conditions", latency_samples));
       end
       finish_run("latency");
+    endtask
+
+    // First beats of an idle port beside a streaming port, with held ports filling the buffer short of its reserve
+    task held_fill_latency();
+      frg_packet   packet;
+      int          latency;
+      held_fill_worst = 0;
+      for (int level = 0; level < 3; level++) begin
+        hold_credits(16'hFFFC, 1'b1);
+        fill_held(16'hFFFC, SLOTS - RESERVE - 16 - 12 * level, $sformatf("held fill %0d", level));
+        for (int i = 0; i < 12; i++) begin
+          send(plain(1, rng.range(1024, 4096)));
+          wait_cycles(rng.range(8, 40));
+          packet = plain(0, 64 * rng.range(1, 3));
+          send(packet);
+          wait_packet_done(packet, 2000, "held fill");
+          latency = int'(packet.first_beat_cycle - packet.accept_cycle);
+          if (latency > held_fill_worst) begin
+            held_fill_worst = latency;
+          end
+          if (latency > LATENCY_LIMIT) begin
+            fail($sformatf("held fill: first beat latency %0d of port 0 with %0d beats of held ports in the buffer", latency, buffered_beats()));
+          end
+        end
+        $display("[%0.1f ns] latency: worst %0d so far beside %0d beats of held ports", $realtime, held_fill_worst, buffered_beats());
+        hold_credits(16'hFFFC, 1'b0);
+        wait_drained(100000, "held fill");
+      end
+    endtask
+
+    // A worker packet into an idle pool is held for one cycle after each of its beats, no more
+    task worker_ingress_rate();
+      frg_packet   packet;
+      int unsigned beats;
+      longint      span;
+      for (int i = 0; i < 8; i++) begin
+        wait_drained(20000, "worker ingress rate");
+        packet = datagram(rng.below(PORTS), rng.range(1600, 4000), rng.range(5, 15));
+        beats = beat_count(packet);
+        send(packet);
+        wait_packet_done(packet, 5000, "worker ingress rate");
+        span = packet.last_accept_cycle - packet.accept_cycle;
+        $display("[%0.1f ns] latency: worker packet of %0d beats taken in %0d cycles", $realtime, beats, span + 1);
+        if (span > 2 * (beats - 1)) begin
+          fail($sformatf("worker ingress rate: %0d beats taken over %0d cycles, expected at most %0d", beats, span + 1, 2 * beats - 1));
+        end
+      end
     endtask
 
     // Random credit holds while the generator runs
@@ -442,6 +492,37 @@
       finish_run("options");
     endtask
 
+    // Read packets of one port while they are written, worker packets and passthrough mixed
+    task cut_through(input int unsigned rounds);
+      int unsigned port;
+      frg_packet   packet;
+      frg_packet   last;
+      generator_fragment_percent = 0;
+      factory.max_size = 1500;
+      generator_max_gap = 0;
+      for (int round = 0; round < rounds; round++) begin
+        port = 1 + rng.below(6);
+
+        // Keep the neighbouring ports writing at full rate
+        generator_ports = 16'(16'h00FF & ~(16'h1 << port));
+        generator_on = round % 2 == 1;
+        for (int i = 0; i < 4; i++) begin
+          send(datagram(port, rng.range(1200, 3000), 5));
+          send(datagram(port, rng.range(600, 1400), rng.range(5, 8)));
+          packet = plain(port, rng.range(64, 2000));
+          packet.gap_percent = rng.chance(50) ? 0 : rng.range(20, 60);
+          send(packet);
+          send(datagram(port, rng.range(600, 2000), 5));
+          last = plain(port, rng.range(64, 640));
+          send(last);
+          send(datagram(port - 1 + 2 * rng.below(2), rng.range(600, 2000), 5));
+        end
+        wait_packet_done(last, 20000, "cut-through");
+        generator_on = 1'b0;
+        wait_drained(100000, $sformatf("cut-through round %0d on port %0d", round, port));
+      end
+    endtask
+
     // Out-of-order completion in the workers and gaps inside passthrough packets
     task test_order();
       longint kept_before;
@@ -474,6 +555,8 @@
         end
         wait_drained(100000, "order out-of-order completion");
       end
+
+      cut_through(6);
 
       // A slow port that finishes one packet while the next two are still being cut
       for (int p = 0; p < PORTS; p++) begin
@@ -618,6 +701,7 @@
       end
       generator_on = 1'b0;
       wait_drained(200000, "power");
+      reset_between_packets();
       drain_sweep();
       check_workers_settled("power");
       capacity_probe(kept_after, "power probe after");
@@ -625,6 +709,35 @@
         fail($sformatf("power: the buffer kept %0d beats at the start and %0d at the end", kept_before, kept_after));
       end
       finish_run("power");
+    endtask
+
+    // Set ENABLE on the workers of a mask and clear it on the others
+    task enable_only(input logic [3:0] mask);
+      for (int w = 0; w < WORKERS; w++) begin
+        worker_ctrl[w] = {1'b0, worker_ctrl[w][1], mask[w]};
+        reg_write(ADDR_WORKER_CTRL + 12'(4 * w), {29'd0, worker_ctrl[w]});
+      end
+      update_worker_on();
+    endtask
+
+    // Reset an idle worker between packets, then send traffic through it alone
+    task reset_between_packets();
+      for (int w = WORKERS - 1; w >= 0; w--) begin
+        enable_only(4'(1 << w));
+        for (int i = 0; i < 3; i++) begin
+          send(datagram(12 + rng.below(4), rng.range(600, 3000), rng.range(5, 9)));
+        end
+        wait_drained(50000, $sformatf("worker %0d before its reset", w));
+        worker_reset(w);
+        $display("[%0.1f ns] power: worker %0d reset between packets", $realtime, w);
+        for (int i = 0; i < 6; i++) begin
+          send(datagram(12 + rng.below(4), rng.range(600, 3000), rng.range(5, 9)));
+          send(plain(12 + rng.below(4), rng.range(64, 600)));
+        end
+        wait_drained(50000, $sformatf("worker %0d after its reset", w));
+        check_workers_settled($sformatf("worker %0d after its reset", w));
+      end
+      enable_only(4'hF);
     endtask
 
     // Clear ENABLE or POWER of a worker in the cycles around a packet's first beat, with one other worker on
@@ -692,6 +805,107 @@
       vif.hresetn = 1'b0;
       #(real'(cycles) * 4.0);
       vif.hresetn = 1'b1;
+    endtask
+
+    // Assert rst_n in the middle of a packet that one worker takes, then send that worker more
+    task reset_in_worker_packet(input int unsigned worker);
+      frg_packet packet;
+      generator_on = 1'b0;
+      wait_drained(100000, "before rst_n in a worker packet");
+      enable_only(4'(1 << worker));
+      packet = datagram(rng.below(PORTS), rng.range(6000, 9216), 5);
+      send(packet);
+      wait_accepted(packet, 5000, "rst_n in a worker packet");
+      wait_cycles(rng.range(4, 60));
+      ingress_enable = 1'b0;
+      pulse_rst_n(20);
+      first_access(ADDR_ID, 32'h4652_4701, "rst_n in a worker packet");
+      restart_after_rst_n("rst_n in a worker packet");
+      enable_only(4'(1 << worker));
+      for (int i = 0; i < 6; i++) begin
+        send(datagram(rng.below(PORTS), rng.range(1600, 4000), rng.range(5, 9)));
+        send(plain(rng.below(PORTS), rng.range(64, 600)));
+      end
+      wait_drained(50000, $sformatf("worker %0d after rst_n in its packet", worker));
+      $display("[%0.1f ns] resets: worker %0d passes traffic after rst_n in its packet", $realtime, worker);
+      enable_only(4'hF);
+    endtask
+
+    // Assert and release rst_n with scan_mode high and scan_en low, then pass traffic in test mode
+    task scan_mode_reset();
+      int unsigned low_edges;
+      int unsigned busy_edges;
+      int unsigned ready_edge;
+      int unsigned state;
+      logic [31:0] status;
+      frg_packet   packets[$];
+      vif.scan_mode = 1'b1;
+      wait_cycles(8);
+      ingress_enable = 1'b0;
+      low_edges = 0;
+      busy_edges = 0;
+      ready_edge = 0;
+      fork
+        pulse_rst_n(20);
+        begin
+          // Sample the outputs at every edge of the reset after the first
+          @(negedge vif.rst_n);
+          @(posedge vif.clk);
+          while (!vif.rst_n) begin
+            @(posedge vif.clk);
+            if (vif.rst_n) begin
+              break;
+            end
+            low_edges += 1;
+            if (vif.in_ready !== 1'b0 || vif.eg_valid !== 1'b0) begin
+              busy_edges += 1;
+            end
+          end
+        end
+      join
+
+      // Count the edges from the release to in_ready
+      while (vif.in_ready !== 1'b1 && ready_edge < 50) begin
+        @(posedge vif.clk);
+        ready_edge += 1;
+      end
+      $display("[%0.1f ns] scan mode: %0d edges in rst_n, in_ready high at edge %0d after the release", $realtime, low_edges, ready_edge);
+      if (low_edges < 15 || busy_edges > 0) begin
+        fail($sformatf("scan mode: in_ready or eg_valid high at %0d of %0d edges of rst_n", busy_edges, low_edges));
+      end
+      if (ready_edge > 5) begin
+        fail($sformatf("scan mode: in_ready high only %0d edges after the release of rst_n", ready_edge));
+      end
+
+      // Check the reset values; test mode opens the clamps, so IDLE shows the worker's own output
+      first_access(ADDR_ID, 32'h4652_4701, "scan mode");
+      reg_expect(ADDR_STATUS, 32'd0, "scan mode: STATUS");
+      reg_expect(ADDR_CREDIT_INIT, 32'h40, "scan mode: CREDIT_INIT");
+      for (int w = 0; w < WORKERS; w++) begin
+        worker_state(w, state, status);
+        if (state != STATE_OFF || status[5]) begin
+          fail($sformatf("scan mode: WORKER_STATUS[%0d] reads %08x after rst_n, expected OFF", w, status));
+        end
+      end
+
+      // Send passthrough and punted packets with every worker off
+      software_start(64, 4'h0);
+      ingress_enable = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        packets.push_back(i % 3 == 0 ? datagram(rng.below(PORTS), rng.range(1600, 3000), 5) : plain(rng.below(PORTS), rng.range(64, 1500)));
+        send(packets[i]);
+      end
+      foreach (packets[i]) begin
+        wait_packet_done(packets[i], 5000, "scan mode");
+      end
+      wait_drained(50000, "scan mode");
+
+      // Leave test mode and power the workers up
+      vif.scan_mode = 1'b0;
+      wait_cycles(8);
+      for (int w = 0; w < WORKERS; w++) begin
+        worker_power_up(w, 1'b1);
+      end
     endtask
 
     // An access at once after a reset: a correct OKAY or an ERROR, never a wrong OKAY
@@ -804,6 +1018,17 @@
       join
       first_access(ADDR_ID, 32'h4652_4701, "both resets");
       restart_after_rst_n("both resets");
+
+      // rst_n while a single worker takes a packet, then traffic through that worker
+      for (int w = WORKERS - 1; w >= 0; w--) begin
+        reset_in_worker_packet(w);
+      end
+
+      // rst_n in test mode with the shift off
+      generator_on = 1'b0;
+      wait_drained(100000, "before scan mode");
+      scan_mode_reset();
+      generator_on = 1'b1;
 
       // hresetn in each cycle of a write crossing the clocks, to MTUs of ports without traffic
       generator_on = 1'b0;
