@@ -11,6 +11,7 @@ all: worker
 include tools/tools.mk
 include model/model.mk
 include flow/frg_pool/pool.mk
+include flow/frg_pool/backend.mk
 include tools/gate.mk
 
 # Two sign-off runs started together lost files of their own folders, so they take turns

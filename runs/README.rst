@@ -22,6 +22,11 @@ pool   first synthesis           synthesis +18      0        n/a       n/a      
 pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a   20877      ``frg_pool_first.rst``
 pool   placement, 512 slots      placement +15.2    0        n/a       0.095    n/a   27076      ``frg_pool_first.rst``
 pool   placement, 256 slots      placement -21.0    -21      n/a       0.095    n/a   25219      ``frg_pool_first.rst``
+pool   RVT clock tree            global    -92.7    -53597   +8.1      0        n/a   28530      ``frg_pool_backend_1.rst``
+pool   LVT clock tree            global    -84.8    -14277   +9.7      0        n/a   27746      ``frg_pool_backend_1.rst``
+pool   first route               routed    -11.4    -24      +2.9      0        1     28100      ``frg_pool_backend_1.rst``
+pool   second route              routed    +7.5     0        +7.4      0        1     28225      ``frg_pool_backend_2.rst``
+pool   placement, 114 um spine   global    n/a      n/a      n/a       7061     n/a   n/a        ``frg_pool_backend_2.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed

@@ -22,10 +22,50 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Estimate clock wires on M5, whose resistance is well below the kit's clock estimate
 set_wire_rc -clock -layer M5
 
+# Buffer the output ports that the clamps drive
+# The clamps are kept as built under dont_touch, so each buffer is joined in the database, with the
+# clamp released only while its output pin moves to the new net.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  set clamp [$driver getInst]
+  set held [$clamp isDoNotTouch]
+  $clamp setDoNotTouch 0
+  $driver disconnect
+  $driver connect $inner
+  $clamp setDoNotTouch $held
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "cts: $port_buffers output ports buffered behind their clamps"
+
+# Repair slew on the test controls as well
+# scan_mode and scan_en are constant in every mode's constraints, so the resizer would pass over
+# their nets, which still switch when the tester changes mode.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+read_sdc $mode_sdc
+global_connect
+detailed_placement
+
 # Take the SRAM clock pins off the tree builder
 # Left on, they would get a macro tree of their own, clocked well ahead of the registers that
 # feed them, and hold repair would then pad every SRAM input.
-set block [ord::get_db_block]
 set sram_masters {fakeram_256x128 fakeram7_256x32}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -38,11 +78,12 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # Build one tree for each clock
 # The workers' clock pins are sinks whose insertion delay comes from their Liberty view, so the
-# tree reaches them earlier than the top's registers by that much.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# tree reaches them earlier than the top's registers by that much. The buffers are LVT because
+# the 5% derate acts on the whole insertion delay, of which only the shared trunk is credited back.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_max_slew 50
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
+set clock_max_slew 60
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
@@ -115,8 +156,11 @@ estimate_parasitics -placement
 puts "cts: before timing repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set setup_margin 10
-set hold_margin 15
+
+# Repair setup with a wide margin here, where it works on estimated wires, because the
+# global routes of the spine's long paths took 80 to 100 ps more than the estimate.
+set setup_margin 50
+set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -140,6 +184,9 @@ foreach corner {slow fast} {
     report_clock_skew -clock $clock -corner $corner -digits 1 -include_internal_latency >> $clocks
   }
   foreach worker {u_worker0 u_worker1 u_worker2 u_worker3} {
+    set handle [open $clocks a]
+    puts $handle "Worker clock pin $worker/clk, corner $corner"
+    close $handle
     report_arrival -scene $corner -digits 1 [get_pins $worker/clk] >> $clocks
   }
 }

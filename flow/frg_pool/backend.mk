@@ -1,0 +1,91 @@
+# Pool clock tree, routing, finishing and views
+
+.PHONY: pool-cts pool-global-route pool-route pool-final pool-views pool-picture-final
+
+POOL_BACKEND ?= build/pool_backend
+POOL_BACKEND_SCRIPTS := flow/frg_pool/settings.tcl flow/common/read_kit.tcl flow/common/stage_checks.tcl
+POOL_WORKER_LIBS := $(WORKER_VIEWS)/frg_worker_slow.lib $(WORKER_VIEWS)/frg_worker_fast.lib
+POOL_WORKER_GDS ?= build/frg_worker/6_final.gds
+pool_backend_stage = POOL_BUILD=$(POOL_BACKEND) WORKER_VIEWS=$(WORKER_VIEWS) $(call layout_stage,$(1),$(POOL_BACKEND)/logs/$(2).log)
+
+# Copy the placed layout, so that the placement can be redone meanwhile
+$(POOL_BACKEND)/stamps/input: $(POOL)/4_place.odb FORCE
+	$(call content_stamp,$@,$(POOL)/4_place.odb $(POOL)/4_place.def)
+
+$(POOL_BACKEND)/4_place.odb: $(POOL_BACKEND)/stamps/input
+	@mkdir -p $(POOL_BACKEND)/logs $(POOL_BACKEND)/reports
+	cp $(POOL)/4_place.def $(POOL_BACKEND)/4_place.def
+	cp $(POOL)/4_place.odb $@
+
+# Clock tree, SRAM clocks and repair
+$(POOL_BACKEND)/stamps/cts: $(POOL_BACKEND)/4_place.odb $(WORKER_VIEWS)/frg_worker.lef FORCE
+	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl \
+		$(POOL_WORKER_LIBS))
+
+$(POOL_BACKEND)/5_cts.odb: $(POOL_BACKEND)/stamps/cts
+	$(call pool_backend_stage,flow/frg_pool/cts.tcl,5_cts)
+
+$(POOL_BACKEND)/5_cts.def: $(POOL_BACKEND)/5_cts.odb
+
+# Global route and repair, which stops on overflow, then detailed route and fill
+$(POOL_BACKEND)/stamps/route: $(POOL_BACKEND)/5_cts.odb FORCE
+	$(call content_stamp,$@,$(POOL_BACKEND)/5_cts.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/route.tcl \
+		$(POOL_WORKER_LIBS))
+
+$(POOL_BACKEND)/6_1_grt.odb: $(POOL_BACKEND)/stamps/route
+	POOL_ROUTE_STEP=global $(call pool_backend_stage,flow/frg_pool/route.tcl,6_1_grt)
+
+$(POOL_BACKEND)/6_2_route.odb: $(POOL_BACKEND)/6_1_grt.odb
+	POOL_ROUTE_STEP=detail $(call pool_backend_stage,flow/frg_pool/route.tcl,6_2_route)
+
+$(POOL_BACKEND)/6_2_route.def: $(POOL_BACKEND)/6_2_route.odb
+
+# Final database, netlist and timing on extracted wires
+$(POOL_BACKEND)/stamps/finish: $(POOL_BACKEND)/6_2_route.odb FORCE
+	$(call content_stamp,$@,$(POOL_BACKEND)/6_2_route.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/finish.tcl \
+		$(POOL_WORKER_LIBS))
+
+$(POOL_BACKEND)/6_final.odb: $(POOL_BACKEND)/stamps/finish
+	$(call pool_backend_stage,flow/frg_pool/finish.tcl,6_final)
+
+$(POOL_BACKEND)/6_final.def $(POOL_BACKEND)/6_final.v: $(POOL_BACKEND)/6_final.odb
+
+# KLayout technology naming every LEF of the DEF, made at run time, because the kit's
+# copy finds its LEFs relative to the DEF and would drop the vias
+POOL_GDS_LEFS := $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef \
+	$(WORKER_VIEWS)/frg_worker.lef)
+$(POOL_BACKEND)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(POOL_BACKEND)/4_place.odb
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(POOL_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+	@test "$$(grep -o '<lef-files>/[^<]*' $@ | wc -l)" = $(words $(POOL_GDS_LEFS)) || { echo "gds: FAIL, LEF list not set in $@"; exit 1; }
+
+# Stream out, merged with the cells' and the worker's layouts
+# The SRAMs and the worker's register files are abstracts of the kit without a layout, so they stay empty.
+POOL_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+$(POOL_BACKEND)/6_final.gds: $(POOL_BACKEND)/6_final.def $(POOL_BACKEND)/klayout.lyt $(POOL_WORKER_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=frg_pool -rd in_def=$< \
+		-rd in_files="$(POOL_CELL_GDS) $(POOL_WORKER_GDS)" -rd seal_file= -rd layer_map= \
+		-rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(POOL_BACKEND)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(POOL_BACKEND)/logs/6_gds.log 2>&1 || \
+		{ grep -E 'ERROR|rror' $(POOL_BACKEND)/logs/6_gds.log | head; echo "gds: FAIL"; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+	@echo "gds: written $@"
+
+# Hand-off views: netlist, SPEF of each corner, SDC and LEF, one session a corner
+$(POOL_BACKEND)/views/frg_pool.lef: $(POOL_BACKEND)/6_final.odb flow/frg_pool/views.tcl
+	@mkdir -p $(dir $@)
+	VIEW_CORNER=slow $(call pool_backend_stage,flow/frg_pool/views.tcl,7_views_slow)
+	VIEW_CORNER=typical $(call pool_backend_stage,flow/frg_pool/views.tcl,7_views_typical)
+	VIEW_CORNER=fast $(call pool_backend_stage,flow/frg_pool/views.tcl,7_views_fast)
+
+$(POOL_BACKEND)/6_final.png: $(POOL_BACKEND)/6_final.def flow/frg_pool/picture.tcl
+	POOL_STAGE=6_final POOL_BUILD=$(POOL_BACKEND) WORKER_VIEWS=$(WORKER_VIEWS) \
+		$(call picture,flow/frg_pool/picture.tcl,$(POOL_BACKEND)/logs/picture_final.log)
+
+pool-cts: $(POOL_BACKEND)/5_cts.odb
+pool-global-route: $(POOL_BACKEND)/6_1_grt.odb
+pool-route: $(POOL_BACKEND)/6_2_route.odb
+pool-final: $(POOL_BACKEND)/6_final.odb $(POOL_BACKEND)/6_final.gds
+	@echo "pool-final: $(POOL_BACKEND)/6_final.def and $(POOL_BACKEND)/6_final.gds"
+pool-views: $(POOL_BACKEND)/views/frg_pool.lef
+pool-picture-final: $(POOL_BACKEND)/6_final.png

@@ -1,0 +1,142 @@
+# Pool routing
+
+source flow/frg_pool/settings.tcl
+set worker_libs [dict create slow $worker_views/frg_worker_slow.lib fast $worker_views/frg_worker_fast.lib]
+set macro_libs [lsearch -all -inline -not -glob $macro_libs *frg_worker*]
+source flow/common/read_kit.tcl
+dict for {corner lib} $worker_libs {
+  read_liberty -corner $corner $lib
+}
+
+# Start from the clock tree for the global route, or from the global route for the detailed one
+set step global
+if {[info exists ::env(POOL_ROUTE_STEP)]} {
+  set step $::env(POOL_ROUTE_STEP)
+}
+if {$step eq "global"} {
+  read_db $build_dir/5_cts.odb
+} else {
+  read_db $build_dir/6_1_grt.odb
+}
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFFHQN* DFFASRHQN*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set reports $build_dir/reports
+file mkdir $reports
+
+# Reduce M5 to M7 less than the pin layers
+# The long buses of the spine detoured round edges that were full only by the reduction.
+set_global_routing_layer_adjustment $min_routing_layer-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.10
+
+if {$step eq "global"} {
+  # Route globally; the route fails on overflow, with the crowded places in the report
+  global_route -congestion_report_file $reports/6_1_congestion.rpt
+  estimate_parasitics -global_routing
+  puts "route: global route, before timing repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+
+  # Repair on the global routes and route the changed nets again
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/6_1_grt_setup.txt
+  report_checks -path_delay max -corner slow -fields {fanout capacitance slew} -digits 1 >> $reports/6_1_grt_setup.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/6_1_grt_hold.txt
+  report_clock_skew -digits 1 > $reports/6_1_grt_skew.txt
+  puts "route: global route, after timing repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_design_area
+
+  source flow/common/stage_checks.tcl
+  write_db $build_dir/6_1_grt.odb
+  puts "route: written $build_dir/6_1_grt.odb"
+  exit
+}
+
+# Route globally again, so that the router has its guides in this session
+global_route -congestion_report_file $reports/6_2_congestion.rpt
+
+# Route in detail up to M7; the M8 and M9 straps stay power only
+detailed_route -output_drc $reports/6_2_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter 64
+
+# Repair once more on extracted wires, which move the slack by tens of ps from the global routes
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_2_route.spef
+}
+puts "route: detailed route, before timing repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+global_route -start_incremental
+
+# Buffer the test-control nets that routing made too slow
+# They are constant under every mode's case analysis, which is lifted to find them. repair_design
+# is not used here, because on routed wires it also buffers thousands of nets for crosstalk.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set slew_report $reports/6_2_test_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set handle [open $slew_report]
+set slow_nets {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+close $handle
+set index 0
+foreach net_name [dict keys $slow_nets] {
+  insert_buffer -net $net_name -buffer_cell BUFx12_ASAP7_75t_R -buffer_name test_slew_buffer_$index -net_name test_slew_net_$index
+  incr index
+}
+puts "route: $index test-control nets buffered for slew"
+
+# Restore the mode's case analysis without reading the constraints again, which would leave
+# the port loads unmatched to the parasitics just read
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+# Route the changed nets in detail
+detailed_route -output_drc $reports/6_2_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter 64
+
+# Check antennas; the kit's LEF states no antenna rules, so no diodes are placed
+check_antennas
+
+# Fill the rows and join the new cells to the supplies
+set fillers {}
+foreach vt $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+source flow/common/stage_checks.tcl
+write_db $build_dir/6_2_route.odb
+write_def $build_dir/6_2_route.def
+puts "route: written $build_dir/6_2_route.odb"
