@@ -27,6 +27,8 @@ pool   LVT clock tree            global    -84.8    -14277   +9.7      0        
 pool   first route               routed    -11.4    -24      +2.9      0        1     28100      ``frg_pool_backend_1.rst``
 pool   second route              routed    +7.5     0        +7.4      0        1     28225      ``frg_pool_backend_2.rst``
 pool   placement, 114 um spine   global    n/a      n/a      n/a       7061     n/a   n/a        ``frg_pool_backend_2.rst``
+worker sign-off, current RTL     routed    +51.6    0        +6.3      0        0     4066       ``frg_worker_pass.rst``
+pool   256 slots, gated          placement +5.4     0        n/a       n/a      n/a   n/a        ``frg_pool_256_slots.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed

@@ -18,9 +18,11 @@ Neither level is signed off as a whole design yet. The worker passes a
 whole sign-off run (`SIGNOFF PASS frg_worker`, 28 checks) on the current RTL.
 The top is placed at 256 slots and passes the early sign-off in every mode,
 the size, structure and crossings checks, and its testbench, coverage and
-mutants; it was routed once at 512 slots, and its whole sign-off run, the IR
-drop of its rails and the final four-state simulation on routed netlists are
-still open. `signoff/pending` lists what fails, and `runs/` has a record of
+mutants. It was routed at 512 slots, where setup and hold pass in `func` and
+`iso` but hold in `shift` and one router violation fail; the 256-slot
+placement overflows at global route. Its whole sign-off run, the IR drop of
+its rails and the final four-state simulation on routed netlists are still
+open. `signoff/pending` lists what fails, and `runs/` has a record of
 each deciding run. The RTL is not frozen.
 
 ## Targets and results
@@ -31,8 +33,8 @@ SRAMs and register files rest on typical-only macro views and are estimates.
 
 | Target (specification) | Worker | Top | Run, commit |
 |---|---|---|---|
-| `clk` 941 ps at SS 0.63 V 100 C, 28 ps setup uncertainty, 5% OCV | +51.6 ps setup, signed off | +5.4 ps at placement (256 slots); +6.8 ps routed at 512 slots | worker sign-off, `3a7dba7`; top placement, `c596913`; second route |
-| Hold at FF, 8 ps uncertainty | +6.3 ps, signed off | +7.4 ps routed at 512 slots | same |
+| `clk` 941 ps at SS 0.63 V 100 C, 28 ps setup uncertainty, 5% OCV | +51.6 ps setup, signed off | +5.4 ps at placement (256 slots); +7.5 ps routed at 512 slots (sign-off subset) | worker sign-off, `3a7dba7`; top placement, `c596913`; second route |
+| Hold at FF, 8 ps uncertainty | +6.3 ps, signed off | +7.4 ps in `func`, `iso`; -193 ps in `shift` (open), routed at 512 slots | same |
 | `hclk` 250 MHz, asynchronous | n/a | crossings bounded, 10 of 10 crossing items pass | `frg_pool_256_slots.rst`, `c596913` |
 | Modes `func`, `iso`, `shift` (100 MHz) | `func`, `shift` signed off | early sign-off passes in all three | CI early runs |
 | I/O budgets 425 / 470 / 1,600 ps | n/a | `sdc` and `constrained` pass (early) | CI early runs |
