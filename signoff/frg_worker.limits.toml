@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Worker outline at the specification's 53% utilization (2:1), from the frozen RTL's synthesized area
+[[goal]]
+figure = "die_area_um2"
+min = 7250
+max = 7700
