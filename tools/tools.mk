@@ -20,6 +20,9 @@ SYNTH_MACRO_LIBS="$(5)" SYNTH_RESET=rst_n $(GATESYN) tools/synth.tcl $(1) $(2) $
   sh tools/hooks/check_synth_log.sh $(4)/synth.log $$?
 endef
 
+# Layout session for a script, for rules that judge its exit status themselves
+LAYOUT_RUN := $(LAYPNR) -threads $(TOOL_THREADS) -exit
+
 # Layout stage: $(call layout_stage,SCRIPT,LOG), with the stage's variables in the environment
 define layout_stage
 $(LAYPNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1; \
