@@ -89,7 +89,7 @@ pool-power-intent-cases: $(POOL)/1_synth.v
 	@for case in tests/cases/frg_pool/power_intent_*.upf; do \
 		echo "power intent case $$case, expected to fail"; \
 		if POOL_UPF=$$case POOL_NETLIST=$(POOL)/1_synth.v POOL_BUILD=$(POOL) WORKER_VIEWS=$(WORKER_VIEWS) \
-			$(LAYPNR) -threads $(TOOL_THREADS) -exit flow/frg_pool/check_power_intent.tcl > $(POOL)/logs/power_intent_case.log 2>&1; then \
+			$(LAYOUT_RUN) flow/frg_pool/check_power_intent.tcl > $(POOL)/logs/power_intent_case.log 2>&1; then \
 			echo "power intent case $$case: FAIL, the check passed a bad power intent"; exit 1; \
 		fi; \
 		grep 'power intent check:' $(POOL)/logs/power_intent_case.log; \
