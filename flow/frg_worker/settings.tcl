@@ -53,7 +53,7 @@ set place_density 0.62
 
 # Clock tree
 set min_clock_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
 set setup_margin 10

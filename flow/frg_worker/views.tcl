@@ -29,6 +29,10 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
+# Time the model on the extracted wires, which the timer sees only once they are read back
+write_spef $views/frg_worker_$corner.model.spef
+read_spef $views/frg_worker_$corner.model.spef
+
 write_timing_model -corner $corner -library_name frg_worker_$corner $views/frg_worker_$corner.lib
 
 # Keep M6 shapes exact so that the top sees the tracks left free for it
