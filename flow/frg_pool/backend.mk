@@ -22,7 +22,7 @@ $(POOL_BACKEND)/4_place.odb: $(POOL_BACKEND)/stamps/input
 
 # Clock tree, SRAM clocks and repair
 $(POOL_BACKEND)/stamps/cts: $(POOL_BACKEND)/4_place.odb $(WORKER_VIEWS)/frg_worker.lef FORCE
-	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl \
+	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl flow/frg_pool/scan_order.tcl \
 		$(POOL_WORKER_LIBS))
 
 $(POOL_BACKEND)/5_cts.odb: $(POOL_BACKEND)/stamps/cts
@@ -130,3 +130,24 @@ doc/images/frg_pool_final.png: $(POOL_BACKEND)/6_final.png
 
 pool-picture-doc: doc/images/frg_pool_final.png
 .PHONY: pool-picture-doc
+
+# Hold buffers by class at a saved stage, and the placed instances by kind
+POOL_HOLD_STAGE ?= 6_final
+pool-hold-report: $(POOL_BACKEND)/$(POOL_HOLD_STAGE).odb
+	POOL_STAGE=$(POOL_HOLD_STAGE) $(call pool_backend_stage,flow/frg_pool/hold_report.tcl,hold_report_$(POOL_HOLD_STAGE))
+	@grep '^hold report:' $(POOL_BACKEND)/logs/hold_report_$(POOL_HOLD_STAGE).log
+
+pool-instances: $(POOL_BACKEND)/6_final.def $(WORKER)/6_final.def scripts/instance_breakdown.py
+	python3 scripts/instance_breakdown.py --def $(POOL_BACKEND)/6_final.def --csv $(POOL_BACKEND)/reports/instances.csv
+	python3 scripts/instance_breakdown.py --def $(WORKER)/6_final.def --csv $(WORKER)/reports/instances.csv
+
+.PHONY: pool-hold-report pool-instances
+
+# The breakdown must refuse a layout without components
+pool-instances-case:
+	@echo "instance breakdown case no_components.def, expected to fail"
+	@if python3 scripts/instance_breakdown.py --def tests/cases/instances/no_components.def; then \
+		echo "instance breakdown case: FAIL, the breakdown passed an empty layout"; exit 1; fi
+	@echo "instance breakdown case: rejected as expected"
+
+.PHONY: pool-instances-case

@@ -160,6 +160,9 @@ foreach entry $sram_clock_pins {
 global_connect
 detailed_placement
 
+# Order each scan chain leaf by leaf
+source flow/frg_pool/scan_order.tcl
+
 # Time the ports against the built tree, then repair both corners
 set ::clock_tree_built 1
 read_sdc $mode_sdc
@@ -171,10 +174,17 @@ report_worst_slack -min -digits 1
 
 # Repair setup with a wide margin here, where it works on estimated wires, because the
 # global routes of the spine's long paths took 80 to 100 ps more than the estimate.
+# Hold is repaired without margin, since global route and route repair it again on their
+# own wires, and the 10 ps margin here left most endpoints 10 to 30 ps over at sign-off.
 set setup_margin 50
-set hold_margin 10
+set hold_margin 0
 repair_timing -setup -setup_margin $setup_margin
+
+# Let hold repair take the kit's delay cells, each about three small buffers' delay
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 global_connect
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,8 @@ set db [ord::get_db]
 
 # Cells on the paths that flat timing finds failing, with the worker's own netlist in place of
 # its timing view, which the block-level repair cannot see. Each buffer on such a path gets a
-# stronger one and each other RVT cell its LVT twin; clock gates and the clamps stay as built.
+# stronger one and each other RVT cell its LVT twin; the clock network, clock gates and the
+# clamps stay as built.
 set stronger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx12f BUFx8 BUFx12f BUFx10 BUFx12f}
 set resizes {}
 set handle [open $::env(ECO_PATHS)]
@@ -30,6 +31,15 @@ foreach line [split [read $handle] "\n"] {
     error "eco: flat timing names $name, which the layout lacks"
   }
   if {[$inst isDoNotTouch] || [string match ICG* $master_name] || [dict exists $resizes $name]} continue
+
+  # Leave the clock network alone, since its buffers are shared with paths that did not fail
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell || [regexp {^(clkbuf_|clkload|sram_clock_)} $name]} continue
   if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master_name -> base vt]} continue
   if {[string match BUF* $base] && [dict exists $stronger $base]} {
     set target [dict get $stronger $base]_ASAP7_75t_$vt

@@ -24,6 +24,20 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFFHQN* DFFASRHQN*}
+
+# Repair hold with the kit's delay cells and a margin of the stage's own
+# With any margin of 0 or more, the repair also pads each endpoint that it judges too narrow,
+# which left most endpoints 10 to 40 ps over at sign-off. A margin just under 0 turns that off,
+# so the stage's margin is added to the SDC's hold uncertainty (8 ps) for the repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  set_clock_uncertainty -hold [expr {8 + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1
+  set_clock_uncertainty -hold 8 [all_clocks]
+  set_dont_use $::hold_cells
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set reports $build_dir/reports
 file mkdir $reports
@@ -42,9 +56,10 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 
-  # Repair on the global routes and route the changed nets again
+  # Repair setup on the global routes and route the changed nets again
+  # Hold waits for the extracted wires, since the buffers that hold repair inserted on global
+  # routes ended about 50 ps over their requirement once routed.
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
   global_connect
   detailed_placement
   check_placement -verbose
@@ -114,7 +129,9 @@ puts "route: $index test-control nets buffered for slew"
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+
+# Keep 5 ps at the last repair, since flat timing read hold 4 ps below the flow's own figure
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 
