@@ -79,6 +79,18 @@ if {[info exists ::env(FLAT_PATHS)]} {
   close $handle
   puts "flat timing: failing paths written to $::env(FLAT_PATHS)"
 }
+# List the top's own endpoints within 3 ps of failing, for the hold ECO of the layout
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  set handle [open $::env(FLAT_ENDPOINTS) w]
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 3] {
+    set pin [[$path_end vertex] pin]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [string first / [get_full_name $inst]] >= 0} continue
+    puts $handle "[get_full_name $pin] [format %.1f [sta::time_sta_ui [$path_end slack]]]"
+  }
+  close $handle
+  puts "flat timing: failing endpoints written to $::env(FLAT_ENDPOINTS)"
+}
 puts [format "flat timing: %s %s %s slack %.1f ps, TNS %.1f ps, %d endpoints below 0" \
   $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $slack] [sta::time_sta_ui $total] $failing]
 if {$slack < 0} {

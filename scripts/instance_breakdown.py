@@ -43,10 +43,10 @@ def read_def(path):
 NAME_KINDS = [
     (r"^FILLER|^DECAP", "fill"),
     (r"^TAP", "taps"),
-    (r"^hold\d+$", "hold buffers"),
+    (r"^(hold\d+$|eco_hold_buffer_)", "hold buffers"),
     (r"^(clkbuf|clkload|sram_clock_|worker_clock_)", "clock tree"),
     (r"u_clamp\.", "clamps"),
-    (r"^(rebuffer|load_slew|max_length|max_cap|split|wire|input|output|port_buffer_|test_slew_buffer_)", "repair buffers"),
+    (r"^(rebuffer|load_slew|max_length|max_cap|split|wire|input|output|port_buffer_|test_slew_buffer_|eco_slew_buffer_)", "repair buffers"),
 ]
 CELL_KINDS = [
     (r"^TAPCELL", "taps"),

@@ -47,7 +47,8 @@ $(POOL_BACKEND)/6_2_route.def: $(POOL_BACKEND)/6_2_route.odb
 # and sign-off parasitics, at the slow corner in func and iso, lists the failing paths; the ECO
 # resizes the top's cells on them and routes their nets again.
 POOL_WORKER_SPEF := build/signoff/frg_worker/parasitics/SS.spef
-$(POOL_WORKER_SPEF):
+POOL_WORKER_FAST_SPEF := build/signoff/frg_worker/parasitics/FF.spef
+$(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF):
 	$(MAKE) signoff-worker
 
 $(POOL_BACKEND)/stamps/eco_input: $(POOL_BACKEND)/6_2_route.odb FORCE
@@ -56,22 +57,29 @@ $(POOL_BACKEND)/stamps/eco_input: $(POOL_BACKEND)/6_2_route.odb FORCE
 $(POOL_BACKEND)/6_3_eco_input.v: $(POOL_BACKEND)/stamps/eco_input
 	$(call pool_backend_stage,flow/frg_pool/eco_input.tcl,6_3_eco_input)
 
-$(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_WORKER_SPEF) scripts/flat_timing.tcl $(POOL_SDC)
+$(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF) \
+		scripts/flat_timing.tcl $(POOL_SDC)
 	@rm -f $@.*
 	for mode in func iso; do \
 		FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_WORKER_NETLIST=$(WORKER)/6_final.v FLAT_TOP_NETLIST=$< \
 		FLAT_WORKER_SPEF=$(POOL_WORKER_SPEF) FLAT_TOP_SPEF=$(POOL_BACKEND)/6_3_eco_input.spef FLAT_PATHS=$@.$$mode \
 		sta -no_splash -exit scripts/flat_timing.tcl > $(POOL_BACKEND)/logs/6_3_eco_flat_$$mode.log 2>&1 & \
+		FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_WORKER_NETLIST=$(WORKER)/6_final.v FLAT_TOP_NETLIST=$< \
+		FLAT_WORKER_SPEF=$(POOL_WORKER_FAST_SPEF) FLAT_TOP_SPEF=$(POOL_BACKEND)/6_3_eco_input.spef \
+		FLAT_ENDPOINTS=$@.$$mode.hold \
+		sta -no_splash -exit scripts/flat_timing.tcl > $(POOL_BACKEND)/logs/6_3_eco_flat_$${mode}_hold.log 2>&1 & \
 	done; wait; grep -h '^flat timing: .* slack' $(POOL_BACKEND)/logs/6_3_eco_flat_*.log
-	@for mode in func iso; do test -f $@.$$mode || { echo "eco: FAIL, flat timing of $$mode wrote no path list"; exit 1; }; done
+	@for file in func iso func.hold iso.hold; do test -f $@.$$file || { echo "eco: FAIL, flat timing wrote no list $@.$$file"; exit 1; }; done
 	cat $@.func $@.iso > $@
+	cat $@.func.hold $@.iso.hold > $(POOL_BACKEND)/6_3_eco_hold.txt
 
 $(POOL_BACKEND)/stamps/eco: $(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_paths.txt FORCE
-	$(call content_stamp,$@,$(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_paths.txt $(POOL_SDC) \
+	$(call content_stamp,$@,$(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_paths.txt $(POOL_BACKEND)/6_3_eco_hold.txt $(POOL_SDC) \
 		$(POOL_BACKEND_SCRIPTS) flow/frg_pool/eco.tcl $(POOL_WORKER_LIBS))
 
 $(POOL_BACKEND)/6_3_eco.odb: $(POOL_BACKEND)/stamps/eco
-	ECO_PATHS=$(POOL_BACKEND)/6_3_eco_paths.txt $(call pool_backend_stage,flow/frg_pool/eco.tcl,6_3_eco)
+	ECO_PATHS=$(POOL_BACKEND)/6_3_eco_paths.txt ECO_HOLD=$(POOL_BACKEND)/6_3_eco_hold.txt \
+		$(call pool_backend_stage,flow/frg_pool/eco.tcl,6_3_eco)
 
 # Final database, netlist and timing on extracted wires
 $(POOL_BACKEND)/stamps/finish: $(POOL_BACKEND)/6_3_eco.odb FORCE

@@ -54,7 +54,42 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "eco: [dict size $resizes] cells to resize"
-if {![dict size $resizes]} {
+
+# Find the pins whose slew is over its limit on the routed wires
+# scan_mode and scan_en are constant in every mode, so the case analysis is lifted to time their
+# nets. The route stage buffers those nets, but a far pin on a long net can still miss.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_3_eco_input.spef
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set slew_report $build_dir/reports/6_3_eco_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set handle [open $slew_report]
+set slow_pins {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    lappend slow_pins $pin_name
+  }
+}
+close $handle
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+puts "eco: [llength $slow_pins] pins over their slew limit"
+
+# Endpoints that flat timing finds within 3 ps of a hold miss at the fast corner
+# Flat timing counts the port budgets from the mean arrival over the workers' registers as well,
+# which is earlier than at the top's registers alone, so inputs read hold up to 10 ps worse there.
+set hold_pins [dict create]
+set handle [open $::env(ECO_HOLD)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] != 2} continue
+  lassign $line pin_name slack
+  if {![dict exists $hold_pins $pin_name] || $slack < [dict get $hold_pins $pin_name]} {
+    dict set hold_pins $pin_name $slack
+  }
+}
+close $handle
+puts "eco: [dict size $hold_pins] endpoints to delay for hold"
+if {![dict size $resizes] && ![llength $slow_pins] && ![dict size $hold_pins]} {
   write_db $build_dir/6_3_eco.odb
   puts "eco: nothing to change, written $build_dir/6_3_eco.odb"
   exit
@@ -76,6 +111,38 @@ dict for {name master_name} $resizes {
   $inst setPlacementStatus PLACED
   lappend changed $inst
 }
+
+# Drive each slow pin from a buffer of its own beside it
+set index 0
+foreach pin_name [lsort -unique $slow_pins] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set buffer_name eco_slew_buffer_$index
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $buffer_name -net_name eco_slew_net_$index
+  set load [sta::sta_to_db_inst [$pin instance]]
+  set buffer [[[[$load findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
+  lassign [$load getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  puts "eco: $pin_name driven by $buffer_name"
+  incr index
+}
+
+# Delay each hold endpoint by a delay cell beside it, the larger for a larger miss
+set index 0
+dict for {pin_name slack} $hold_pins {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set cell [expr {$slack > -8 ? "HB2xp67_ASAP7_75t_R" : "HB3xp67_ASAP7_75t_R"}]
+  insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+  set load [sta::sta_to_db_inst [$pin instance]]
+  set buffer [[[[$load findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
+  lassign [$load getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  incr index
+}
+puts "eco: $index hold delay cells inserted"
 
 # Legalise the resized cells, then release the others again
 detailed_placement
