@@ -708,7 +708,63 @@
       if (kept_after != kept_before) begin
         fail($sformatf("power: the buffer kept %0d beats at the start and %0d at the end", kept_before, kept_after));
       end
+      reset_during_ingress();
       finish_run("power");
+    endtask
+
+    // Request a reset of each worker while a packet still enters it, then send that worker packets at once
+    task reset_during_ingress();
+      frg_packet   packet;
+      int unsigned state;
+      logic [31:0] status;
+      logic [31:0] data;
+      string       step;
+      for (int w = WORKERS - 1; w >= 0; w--) begin
+        step = $sformatf("reset of worker %0d during ingress", w);
+        enable_only(4'(1 << w));
+        packet = datagram(12 + rng.below(4), rng.range(4000, 6000), 5);
+        send(packet);
+        wait_accepted(packet, 5000, step);
+        wait_cycles(rng.range(2, 24));
+
+        // The reset waits in DRAINING until the packet has left the write logic
+        worker_is_on[w] = 1'b0;
+        update_worker_on();
+        reg_write(ADDR_WORKER_CTRL + 12'(4 * w), {29'd0, 1'b1, worker_ctrl[w][1:0]});
+        worker_state(w, state, status);
+        if (state != STATE_DRAINING || !status[5]) begin
+          fail($sformatf("%s: WORKER_STATUS reads %08x with the packet still entering, expected DRAINING and OPEN", step, status));
+        end
+        for (int poll = 0; poll < 400; poll++) begin
+          reg_read(ADDR_WORKER_CTRL + 12'(4 * w), data);
+          if (data[2] == 1'b0) begin
+            break;
+          end
+        end
+        worker_wait(w, STATE_ON, 8'b0011_1000);
+        worker_is_on[w] = 1'b1;
+        update_worker_on();
+        if (packet.items_left > 0) begin
+          fail($sformatf("%s: worker back ON with %0d fragments of its packet still to leave", step, packet.items_left));
+        end
+
+        // Short and long packets through the worker just out of reset
+        send(datagram(12 + rng.below(4), rng.range(69, 127), 5));
+        for (int i = 0; i < 5; i++) begin
+          send(datagram(12 + rng.below(4), rng.range(600, 3000), rng.range(5, 9)));
+          send(plain(12 + rng.below(4), rng.range(64, 300)));
+        end
+        wait_drained(50000, step);
+        check_workers_settled(step);
+        $display("[%0.1f ns] power: %s done", $realtime, step);
+      end
+      enable_only(4'hF);
+    endtask
+
+    task test_worker_reset();
+      software_start(64, 4'hF);
+      reset_during_ingress();
+      finish_run("worker reset");
     endtask
 
     // Set ENABLE on the workers of a mask and clear it on the others
@@ -906,6 +962,52 @@
       for (int w = 0; w < WORKERS; w++) begin
         worker_power_up(w, 1'b1);
       end
+    endtask
+
+    // Assert rst_n clear of the clk edges, then count the edges until in_ready is seen high between edges
+    task release_to_ready(input bit test_mode, output int unsigned edges);
+      vif.scan_mode = test_mode;
+      wait_cycles(8);
+      ingress_enable = 1'b0;
+      @(posedge vif.clk);
+      #(real'(rng.range(clk_period_ps / 8, clk_period_ps * 7 / 8)) / 1000.0);
+      vif.rst_n = 1'b0;
+      #(real'(20 * clk_period_ps) / 1000.0);
+      vif.rst_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge vif.clk);
+        edges += 1;
+        @(negedge vif.clk);
+      end while (vif.in_ready !== 1'b1 && edges < 50);
+      vif.scan_mode = 1'b0;
+      wait_cycles(8);
+      first_access(ADDR_ID, 32'h4652_4701, test_mode ? "release in test mode" : "release in functional mode");
+      restart_after_rst_n(test_mode ? "release in test mode" : "release in functional mode");
+    endtask
+
+    // The synchronizer of rst_n is bypassed in scan_mode, which takes its two stages out of the release
+    task scan_release();
+      int unsigned functional_edges;
+      int unsigned test_edges;
+      generator_on = 1'b0;
+      wait_drained(100000, "before the release timing");
+      for (int round = 0; round < 2; round++) begin
+        release_to_ready(1'b0, functional_edges);
+        release_to_ready(1'b1, test_edges);
+        $display("[%0.1f ns] resets: in_ready high at edge %0d after the release in functional mode and at edge %0d in test mode",
+          $realtime, functional_edges, test_edges);
+        if (functional_edges > 5) begin
+          fail($sformatf("release timing: in_ready high only at edge %0d after the release of rst_n", functional_edges));
+        end
+        if (test_edges + 2 > functional_edges) begin
+          fail($sformatf("release timing: in_ready high at edge %0d in test mode and %0d in functional mode, expected two edges earlier in test mode",
+            test_edges, functional_edges));
+        end
+      end
+      send(datagram(rng.below(PORTS), rng.range(1600, 3000), 5));
+      send(plain(rng.below(PORTS), rng.range(64, 1500)));
+      wait_drained(50000, "after the release timing");
     endtask
 
     // An access at once after a reset: a correct OKAY or an ERROR, never a wrong OKAY
@@ -1107,6 +1209,7 @@
       if (kept_after != kept_before) begin
         fail($sformatf("resets: the buffer kept %0d beats at the start and %0d at the end", kept_before, kept_after));
       end
+      scan_release();
       finish_run("resets");
     endtask
 
@@ -1325,6 +1428,38 @@
       end
     endtask
 
+    // Reuse the top slots of a nearly full buffer: worker packets of a port with credits end in them
+    // and leave while later ones wait in order, and two-beat packets of a held port take them over
+    task link_reuse();
+      int unsigned link_port;
+      set_mtu(12, 68);
+      hold_credits(16'hEF00, 1'b1);
+
+      // Leave 17 slots free, so that every burst below cycles through the same few slots of each bank
+      fill_held(16'hE000, SLOTS - 17, "link reuse");
+      for (int burst = 0; burst < 32; burst++) begin
+        link_port = 8 + burst % 4;
+        for (int i = 0; i < 4; i++) begin
+          send(datagram(12, rng.range(69, 600), 5));
+          send(plain(link_port, 128));
+        end
+
+        // Release the linking port alone, so that the fill stays for the next burst
+        while ((ingress_queue.size() > 0 || in_active) && stall_cycles < 100) begin
+          @(posedge vif.clk);
+        end
+        wait_cycles(40);
+        hold_credits(16'(1 << link_port), 1'b0);
+        wait_ports_empty(16'(1 << link_port) | 16'h1000, 5000, "link reuse");
+        hold_credits(16'(1 << link_port), 1'b1);
+        if (burst % 8 == 7) begin
+          $display("[%0.1f ns] starve: link reuse burst %0d done, %0d packets in", $realtime, burst, packets_accepted);
+        end
+      end
+      wait_drained(50000, "link reuse");
+      set_mtu(12, 1500);
+    endtask
+
     // Ports without credits hold the reserve and delay only through it
     task test_starve();
       logic [15:0] held;
@@ -1374,6 +1509,7 @@
         hold_credits(held, 1'b0);
         wait_drained(200000, "starve");
       end
+      link_reuse();
       finish_run("starve");
     endtask
 
@@ -1479,6 +1615,45 @@
       finish_run("review");
     endtask
 
+    // Idle-port first beats while ports with credits keep the buffer at its reserve behind their own
+    // slow worker packets, and workers wait on full-rate passthrough writes
+    task test_throttle();
+      frg_packet packet;
+      int        port;
+      for (int p = 1; p < 8; p++) begin
+        model.mtu[p] = 576;
+      end
+      for (int p = 8; p < 12; p++) begin
+        model.mtu[p] = 68;
+      end
+      software_start(64, 4'hF);
+      fork
+        begin
+          for (int i = 0; i < 400; i++) begin
+            wait_cycles(rng.range(0, 12));
+            packet = plain(0, 64 * rng.range(1, 2));
+            ingress_queue.push_front(packet);
+            wait_packet_done(packet, 20000, "throttle");
+          end
+        end
+        begin
+          for (int round = 0; round < 6; round++) begin
+            port = 8 + round % 4;
+            send(datagram(port, 9000, 5));
+            for (int j = 0; j < 30; j++) begin
+              send(plain(port, 1024));
+              send(rng.chance(40) ? datagram(1 + rng.below(7), rng.range(600, 1500), 5) : plain(1 + rng.below(7), 64 * rng.range(1, 4)));
+            end
+            while (ingress_queue.size() > 2) begin
+              @(posedge vif.clk);
+            end
+            $display("[%0.1f ns] throttle: round %0d queued, worst first-beat latency %0d so far", $realtime, round, latency_worst);
+          end
+        end
+      join
+      finish_run("throttle");
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -1492,6 +1667,8 @@
         "registers": test_registers();
         "starve": test_starve();
         "review": test_review();
+        "throttle": test_throttle();
+        "worker_reset": test_worker_reset();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
