@@ -147,7 +147,8 @@ pool-early: $(POOL_EARLY_INPUT) $(MACRO_LIBS)
 
 # Checks of every landing
 ci: signoff-ci worker-place worker-equivalence worker-early pool-early check-floorplan check-floorplan-cases \
-	pool-power-intent pool-power-intent-cases check-layout-log-cases macro-libs-case pool-sources-check
+	pool-power-intent pool-power-intent-cases check-layout-log-cases macro-libs-case pool-sources-check views-case \
+	pool-instances-case
 
 # Worker clock tree, routing and finishing
 $(WORKER)/stamps/cts: $(WORKER)/3_place.odb FORCE
@@ -261,3 +262,4 @@ flat-timing-case-run:
 	$(call flat_timing,func,slow,FLAT_SDC=tests/cases/flat_timing/func_fast_clock.sdc,$(FLAT)/case_func_fast_clock.log)
 
 .PHONY: flat-timing flat-timing-case flat-timing-case-run
+include flow/views.mk
