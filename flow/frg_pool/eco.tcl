@@ -112,16 +112,19 @@ dict for {name master_name} $resizes {
   lappend changed $inst
 }
 
-# Drive each slow pin from a buffer of its own beside it
+# Drive each slow pin from a buffer of its own, halfway along the wire from the net's driver
+# Beside the pin, the buffer's own input took the slow edge that the long wire gives.
 set index 0
 foreach pin_name [lsort -unique $slow_pins] {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-  set buffer_name eco_slew_buffer_$index
-  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $buffer_name -net_name eco_slew_net_$index
   set load [sta::sta_to_db_inst [$pin instance]]
+  set driver [[[$load findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+  lassign [$load getLocation] load_x load_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set buffer_name eco_slew_buffer_$index
+  insert_buffer -load_pins $pin -buffer_cell BUFx12_ASAP7_75t_R -buffer_name $buffer_name -net_name eco_slew_net_$index
   set buffer [[[[$load findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
-  lassign [$load getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
   $buffer setPlacementStatus PLACED
   lappend changed $buffer
   puts "eco: $pin_name driven by $buffer_name"
