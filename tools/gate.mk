@@ -67,12 +67,19 @@ check-fourstate-pool:
 	$(call gate_simulate,$(GATE_BUILD)/fourstate_pool,fourstate_pool,gate_fourstate_pool_tb,\
 		$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_fourstate_pool_tb.sv)
 
-# Worker power-off with its outputs unknown
+# Worker power-off with its outputs, flops and register files unknown
+# $(call gate_poweroff_queries,FOLDER,POOL_NETLIST): the worker outputs and state, and the top flops
+define gate_poweroff_queries
+$(GATE_QUERY) outputs --netlist $(2) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
+	--module frg_worker --out $(1)/worker_outputs.svh
+$(GATE_QUERY) flops --netlist $(2) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
+	--module frg_worker --private clk,scan_en,scan_in --out $(1)/worker_state.svh
+$(GATE_QUERY) flops --netlist $(2) --top frg_pool --out $(1)/top_flops.svh
+endef
+
 check-poweroff-pool:
 	$(call gate_netlists,$(GATE_BUILD)/poweroff_pool,$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST))
-	$(GATE_QUERY) outputs --netlist $(GATE_POOL_NETLIST) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
-		--module frg_worker --out $(GATE_BUILD)/poweroff_pool/worker_outputs.svh
-	$(GATE_QUERY) flops --netlist $(GATE_POOL_NETLIST) --top frg_pool --out $(GATE_BUILD)/poweroff_pool/top_flops.svh
+	$(call gate_poweroff_queries,$(GATE_BUILD)/poweroff_pool,$(GATE_POOL_NETLIST))
 	$(call gate_simulate,$(GATE_BUILD)/poweroff_pool,poweroff_pool,gate_poweroff_pool_tb,\
 		$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv)
 
@@ -90,13 +97,25 @@ check-gate-cases:
 		echo "gate case worker without reset: FAIL, the four-state check passed"; exit 1; fi
 	@echo "gate case worker without reset: rejected as expected"
 
-# The power-off check must reject a worker whose outputs go unknown while it is on
+# The power-off check must reject a worker whose outputs go unknown while it is on, and a clamp built as a
+# buffer; the clamp case counts only when the watch on the top's flops and outputs is what stops it
+GATE_CLAMP_CASE := tests/cases/gate/worker_clamp_buffer.txt
+
 check-gate-cases-pool: check-poweroff-pool
 	@if $(MAKE) -f $(GATE_MAKEFILE) --no-print-directory gate-case-worker-on; then \
 		echo "gate case worker left on: FAIL, the power-off check passed"; exit 1; fi
 	@echo "gate case worker left on: rejected as expected"
+	$(call gate_netlists,$(GATE_BUILD)/poweroff_clamp,$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST))
+	$(GATE_QUERY) open-clamp --case $(GATE_CLAMP_CASE) --netlist $(GATE_POOL_NETLIST) --netlist $(GATE_WORKER_NETLIST) \
+		--top frg_pool --out $(GATE_BUILD)/poweroff_clamp/open_clamp.v
+	$(call gate_poweroff_queries,$(GATE_BUILD)/poweroff_clamp,$(GATE_BUILD)/poweroff_clamp/open_clamp.v)
+	@if $(MAKE) -f $(GATE_MAKEFILE) --no-print-directory gate-case-clamp-buffer; then \
+		echo "gate case worker_clamp_buffer: FAIL, the power-off check passed"; exit 1; fi
+	@if ! grep -q '^CHECK FAIL: the top lost a value' $(GATE_BUILD)/poweroff_clamp/poweroff_clamp.log; then \
+		echo "gate case worker_clamp_buffer: FAIL, the run failed for another reason"; exit 1; fi
+	@echo "gate case worker_clamp_buffer: rejected as expected"
 
-.PHONY: check-gate-cases-pool gate-case-scan-cut gate-case-no-reset gate-case-worker-on
+.PHONY: check-gate-cases-pool gate-case-scan-cut gate-case-no-reset gate-case-worker-on gate-case-clamp-buffer
 gate-case-scan-cut:
 	$(call gate_simulate,$(GATE_BUILD)/scan_cut,scan_cut,gate_scan_tb,$(GATE_BUILD)/scan_cut/cut.v tb/gate/gate_scan_tb.sv)
 
@@ -108,5 +127,9 @@ gate-case-worker-on:
 	$(call gate_simulate,$(GATE_BUILD)/poweroff_pool,poweroff_worker_on,gate_poweroff_pool_tb,\
 		$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv,\
 		+skip_power_down +watchdog_ns=20000)
+
+gate-case-clamp-buffer:
+	$(call gate_simulate,$(GATE_BUILD)/poweroff_clamp,poweroff_clamp,gate_poweroff_pool_tb,\
+		$(GATE_BUILD)/poweroff_clamp/open_clamp.v $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv)
 
 check-gate: check-scan-worker check-fourstate-worker check-scan-pool check-fourstate-pool check-poweroff-pool
