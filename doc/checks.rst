@@ -28,9 +28,10 @@ Target                      What it proves                                      
 ``check-scan-pool``         all 32 chains of the top shift through their lengths      2 s
 ``check-fourstate-worker``  worker control outputs are known after an 8-cycle reset   1 s
 ``check-fourstate-pool``    top control outputs are known after both resets           10 s
-``check-poweroff-pool``     a worker off with unknown outputs disturbs no top state   40 s
+``check-poweroff-pool``     workers off with unknown state disturb no top state       2.5 min
 ``check-gate-cases``        the scan and worker four-state checks reject bad inputs   5 s
-``check-gate-cases-pool``   the power-off check rejects a worker left on              2 min
+``check-gate-cases-pool``   the power-off check rejects a worker left on and an open  3.5 min
+                            clamp
 =========================== ========================================================= =========
 
 ``make check-gate`` runs the first five. The LVT and SLVT cells have no model
@@ -89,37 +90,44 @@ also checked against the model, and the counters are read back.
 Worker power-off
 ----------------
 
-The top starts as in the four-state check, with MTU 576 on ports 8 to 15 and
-all four workers on. After traffic through every worker, ``u_worker1`` is
-powered down through ``WORKER_CTRL`` and polled until its state is OFF. At
-that moment the testbench records which top flops and top outputs are known,
-and then forces every output port of the worker instance to X. The output
-ports are found in the worker's netlist, and the top flops in the top's
-netlist (``tb/gate/netlist_query.py outputs`` and ``flops``). While the worker
-is off, 8 packets for fragmentation and 16 passthrough packets are sent, and
-the run continues for 3,000 more cycles. A top flop or top output that was
-known and becomes unknown fails the check, as does ``eg_data`` unknown on a
-valid beat. The force is then released, the worker is powered up through
-``WORKER_CTRL`` and polled until ON, and the other three workers are disabled.
-Then 12 packets for fragmentation must all pass through ``u_worker1`` and
-leave in order with the right bytes, as the scoreboard checks. The watch on
-the top flops stays on to the end of the run.
+A powered-off worker loses its state, so the check makes the worker's
+outputs, every one of its flops and every word of its register files unknown
+for the whole off window, and the worker's reset must clear them after
+power-up. At each rail-off the testbench holds the worker's clock,
+``scan_en`` and ``scan_in`` and shifts unknowns through the worker's own scan
+chains (1,216 cycles) until every flop reads X, leaves the clock low as a
+stopped clock would be, and sets all 512 register-file words unknown. Each
+flop then keeps its X until it is clocked. All 4,824 flops and 512 words of the
+worker (``tb/gate/netlist_query.py flops --module frg_worker``) must read
+unknown just after rail-off, at the end of the window and after rail-on. The
+query checks that the three held ports reach that worker alone.
+
+A warm-up fills the buffer twice with every port's credits held and sends
+fragments on all 16 ports, and it must leave all 14,419 top flops and every top
+output known. From then on every top flop, every top output and ``eg_data`` on
+valid beats are checked in every ``clk`` cycle, and the first unknown value
+fails the run. Each power-down is written while a 9,000-byte packet is open in
+that worker, and the next status read must show DRAINING. The cases are
+``u_worker1`` off for 3,000 cycles while the other three cut packets, a power-up
+of ``u_worker1`` in the middle of traffic after which it alone carries the
+fragments, and all four workers off with the fragmentation packets punted,
+after which each worker is powered up and carries fragments alone. Every
+egress beat is checked against the reference model.
 
 What the checks do not cover
 ----------------------------
 
 - The simulation runs without cell delays, so it proves function and
   not timing. Hold on the chains is a matter for the timing sign-off.
-- The power-off check makes the worker's outputs unknown but keeps the
-  state of its flops and memories, so the power-up starts from the state that
-  the worker had when it was stopped. The reset sequence is therefore not
-  shown to clear an unknown worker state on these netlists.
-- A top flop that is unknown when the worker is switched off is not watched.
-  In the 07:01 run 11,115 of 14,419 top flops were known at that point, and
-  most of the others are slot links and data registers that the traffic had
-  not written yet.
-- Only ``u_worker1`` is powered off, and only the top's flops, not the
-  workers' own, are watched.
+- The worker's state is made unknown through its scan chains, not by a force
+  on each flop, because forces on every flop output made the run exceed its
+  30-minute limit. The eight clock-gate latches of each worker are not made
+  unknown.
+- A clamp fault that the top's logic masks is not seen. A ``tx_valid`` clamp
+  built as a buffer passed, because the writer takes ``tx_valid`` only with its
+  own ``tx_ready``, which is 0 while no packet is tagged to that worker.
+- Top flops are watched from the end of the warm-up, before which some table
+  entries are unknown by design.
 - The four-state checks start from X everywhere, not from random start
   states.
 - The trace treats every AND gate on a scan path as a clamp that is open in
@@ -131,7 +139,9 @@ and the scan check then fails on 26 of 80 bits of that chain. The worker
 four-state check fails when the reset is left off (``+reset_cycles=0``). The
 power-off check fails when the outputs are forced while the worker is still
 on (``+skip_power_down``), because the top's writer registers and
-``in_ready`` then go unknown.
+``in_ready`` then go unknown, and when the ``idle`` clamp of ``u_worker1`` is
+built as a buffer (``tests/cases/gate/worker_clamp_buffer.txt``), because
+``u_ctrl.worker_idle_q[1]`` then goes unknown at rail-off.
 
 Results
 -------
@@ -196,9 +206,17 @@ The layout flow runs the same script on the routed top before its timing ECO
 (stage ``6_3_eco``), in ``func`` and ``iso`` at the slow corner with the flow's
 own extraction, and writes the top's cells on each failing path to
 ``6_3_eco_paths.txt``. The ECO strengthens the buffers on those paths and
-gives their other RVT cells the LVT twin. On route 11 this flat run gave
-the same -10.9 ps as the one on sign-off parasitics; on route 13 it found no
-failing path.
+gives their other RVT cells the LVT twin, and it leaves the clock network
+alone. On route 11 this flat run gave the same -10.9 ps as the one on sign-off
+parasitics; on routes 13 and 14 it found no failing setup path.
+
+The ECO's flat runs also time hold in ``func`` and ``iso`` at the fast corner
+and list the top's endpoints within 3 ps of a miss (``6_3_eco_hold.txt``).
+Flat timing counts the port budgets from the mean arrival over the workers'
+registers too, which lies earlier than over the top's registers alone, so the
+inputs read hold up to 10 ps worse than in the top's own timing. The ECO puts a
+delay cell before each listed endpoint (106 on route 14), and it buffers each
+pin over its slew limit on the routed wires halfway along its wire.
 
 Top targets
 -----------
@@ -215,6 +233,30 @@ of both) against 2.4% at the peak power. It reads the sign-off reports of
 both levels, so it runs after them. It must fail on a report without the
 clock figures (``make check-top-case``, ``tests/cases/check_top``, a copy of
 a top report trimmed to its drop check).
+
+Hand-off views
+--------------
+
+``make views`` copies or writes every hand-off view of both levels into
+``build/views/frg_worker`` and ``build/views/frg_pool`` and runs
+``scripts/check_views.py`` on each folder. The check fails when a view is
+missing or empty, when the ports of the netlist, the LEF, the Liberty of each
+corner and the SPEF differ in name, direction or bus width, when the supply
+pins of LEF, Liberty and UPF differ, when a corner's Liberty does not carry its
+own process, voltage and temperature, and when an SDC names a port that the
+netlist lacks. ``make views-case`` must see it reject a flipped direction, a
+dropped port and a narrowed bus in a small case design (``tests/cases/views``),
+and it runs in ``make ci``.
+
+Placed instances
+----------------
+
+``make pool-instances`` counts the placed instances of both levels by kind
+(``scripts/instance_breakdown.py``), and fails on a layout without components
+(``make pool-instances-case``). ``make pool-hold-report`` classes the hold
+buffers of a saved stage by the endpoints and start points of their paths
+(``flow/frg_pool/hold_report.tcl``). Both are reports for the records in
+``runs/`` and judge nothing.
 
 Other checks of the flow
 ------------------------

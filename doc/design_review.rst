@@ -4,11 +4,15 @@ Monterova-FRG design review
 The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it. Cases R1 to R10 came from the
 first review and S1 to S6 from a second one, and the plan was changed as
-shown. A run marked planned does not exist yet. The ``model-*`` runs are
-make targets of the protocol models, and every one of them passes. The
-``test=`` names are runs of the pool testbench. The counterexample traces in
-``tests/cases/model/`` are replayed as steps of those runs, not as runs of
-their own.
+shown. The ``model-*`` names are make targets of the protocol models.
+``make model`` runs them all, and every run passes and every mutant is
+caught. The ``test=`` names are runs of the pool testbench, listed in
+``designs/frg_pool.json`` and run by every sign-off of the top. The
+``check-*`` names are the gate-level checks of the routed netlists
+(Gate-level checks). The counterexample of each model mutant is kept as a
+trace in ``tests/cases/model/``. The testbench does not read the traces, and
+the runs named beside each model target build the same situation in the pool
+with their own stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +38,21 @@ their own.
        seen a clock, and unknown ``tx_valid`` writes a phantom beat.
      - fatal
      - Power-up runs the clock with clamps and reset asserted, holds the reset
-       8 cycles, opens the clamps, then releases the reset.
+       for at least 8 worker clock edges, opens the clamps, then releases the
+       reset.
      - ``model-mutant-clamps``; ``test=power`` (power-up of each worker in
-       traffic, no unknown control output in the four-state simulator);
-       four-state simulation of the final netlists (planned, needs the
-       netlists)
+       traffic, every beat checked against the model); in the four-state
+       simulator on the routed netlists of route 14, ``check-poweroff-pool``
+       (the worker's outputs, flops and register-file words unknown while it
+       is off, no top flip-flop or output unknown in any cycle, ordered
+       traffic through it after power-up and reset) and
+       ``check-fourstate-pool``
    * - R3
      - Isolating a worker in the middle of a packet stops the ingress for every
        port and leaves a started fragment without an end and its slots unfreed.
      - serious
      - Clearing the enable stops dispatch, and power-down or reset waits until
-       the worker is idle and no packet of it is open.
+       the worker has been idle, with no packet of it open, for 8 cycles.
      - ``model-mutant-drain``; ``test=power`` (power-down, reset and disable of
        each worker with a packet open, ENABLE or POWER cleared around a first
        beat, buffer capacity equal at start and end)
@@ -54,7 +62,8 @@ their own.
        too late for cut-through.
      - fatal
      - Fragment lengths come from each fragment's total length field. The
-       descriptor holds head, bytes, kind, punt and error (27 bits).
+       descriptor holds head, bytes, kind, punt and error (27 bits at 256
+       slots).
      - ``test=options`` (IHL 5 to 15, copied flag set and clear, MTU 68, 576
        and 1,500, the hand-worked cases of
        ``tests/cases/pool/known_fragments.txt``); ``test=random``
@@ -68,7 +77,8 @@ their own.
      - ``model-commit-descriptors``; ``test=drain`` (one-beat packets after a
        credit hold on one and on eight ports, ``FIGURE
        drain_one_port_beats_per_cycle`` and
-       ``drain_eight_ports_beats_per_cycle``, 1.0 each)
+       ``drain_eight_ports_beats_per_cycle``, 1.0 each in the top's whole
+       sign-off of route 13)
    * - R6
      - A packet for an idle port behind 15 busy ports leaves after about 25
        cycles, and longer when every free slot is in the bank being read.
@@ -76,24 +86,29 @@ their own.
      - Passthrough has first claim on the write port, a first beat at an idle
        port has priority, and the commit gives a cycle to a blocked write.
      - ``model-mutant-priority``; ``test=latency``, ``FIGURE
-       first_beat_latency`` (9, at most 10); the limit is also checked in
-       every other run
+       first_beat_latency`` (9 in the top's whole sign-off of route 13, goal
+       at most 10); the limit is also checked in every other run
    * - R7
      - The clamp enable is itself on a scan chain, so shifting a 1 through it
        forces the worker's ``scan_out`` pins to 0.
      - serious
      - The clamps are forced open, worker resets released and worker clocks
        running in ``scan_mode``. Scan runs with the rail on.
-     - scan shift simulation through every chain on the final netlists
-       (planned)
+     - ``check-scan-pool`` (all 32 chains of the top, the workers' through
+       their clamps) and ``check-scan-worker`` on the routed netlists of
+       route 13
    * - R8
      - A worker covers about 3.6 bump sites, so it gets about one ``VDD_FRAG``
        bump, and one worker may have none near it.
      - serious
-     - The bump grid's phase puts a ``VDD_FRAG`` bump 23 um from each worker's
-       centre, and the drop is split 0.4% worker and 2.0% top.
-     - ``ir`` check at both levels with the bumps as sources, IR figures per
-       rail (planned)
+     - The bump grid's phase, with ``VDD`` and ``VDD_FRAG`` alternating down
+       each column, puts a ``VDD_FRAG`` bump 21.3 um from each worker's
+       centre. Over the workers M8 carries two ``VDD_FRAG`` straps to each
+       ``VSS`` strap. The drop is split 0.4% worker and 2.0% top.
+     - ``ir`` check of the worker's sign-off (0.28% worst) and of the top's
+       whole sign-off of route 13 (``VDD`` 1.37%, ``VDD_FRAG`` 1.18%,
+       ``VSS`` 1.39%), fed at the bumps; ``make check-top`` with both levels
+       added (1.67% worst, at most 2.4%)
    * - R9
      - At 512 slots the link table, free vector, port state and data-path
        registers alone exceed the top's 17,000-cell estimate.
@@ -101,8 +116,9 @@ their own.
      - The plan derives the count, the first synthesis sets the slot count
        between 256 and 768, and macro clock pins join the tree after it is
        built to save hold buffers.
-     - cell counts of the first synthesis and placement at both levels, with
-       the slot count chosen (planned)
+     - runs, record of the top's first synthesis and placement (181,549
+       placed instances at 512 slots and 170,105 at 256, so 256 slots);
+       167,878 with the workers at route 13, still above the estimate
    * - R10
      - A 9,000-byte packet exceeds a worker's staging and the ingress feeds one
        worker at a time, so the top's testbench cannot keep four workers
@@ -112,8 +128,9 @@ their own.
        of the top's workload in which egress commits every cycle.
      - ``test=workload`` prints its window (``FIGURE power_window_start_ns``
        and ``power_window_end_ns``, egress 1.0 beat per cycle); ``power`` and
-       ``ir`` checks at both levels with the worker's workload (planned, need
-       the layouts)
+       ``ir`` checks of the worker's sign-off at its own workload (17.3 mW)
+       and of the top's whole sign-off of route 13 in that window
+       (127.4 mW with the four workers)
    * - S1
      - Five writers of oldest packets each hold a tail that has been read. The
        five-slot reserve is used up, every writer waits for a slot, and the
@@ -140,9 +157,10 @@ their own.
      - serious
      - A worker writer that has waited 8 cycles takes the next write cycle,
        and the passthrough path stalls through ``in_ready``.
-     - ``model-mutant-starvation``; ``test=review`` (worker packets of 1,200
-       to 9,000 bytes among full-rate passthrough, each out within 9 cycles a
-       slot plus 200)
+     - ``model-mutant-starvation``; ``model-mutant-pass-wait`` (the
+       passthrough wait that follows); ``test=review`` (worker packets of
+       1,200 to 9,000 bytes among full-rate passthrough, each out within 9
+       cycles a slot plus 200)
    * - S4
      - A port draining its backlog gets priority for the first beat of every
        packet, two priority beats become ready in one cycle, and the idle
@@ -176,11 +194,15 @@ their own.
 
 Two findings were not changed. Ports without credits can hold the reserve and
 delay other ports until their credits return, which is not a deadlock,
-because the traffic manager must return credits. The die height first
-counted only one channel, and it is now about 258 um.
+because the traffic manager must return credits (``test=starve``: 32 packets
+of a held port and a 33rd held back, then ports without credits holding the
+reserve while the others drain). The die height first counted only one
+channel. The routed die is 288.1 um high, with a spine of 140.4 um.
 
-Model checking then added four rules, which the design specification lists
+Model checking then added five rules, which the design specification lists
 in its section Decisions: the commit never gives up its bank while a
 priority first beat waits in it, a waiting passthrough beat has the write
-cycle after a starved worker's, the drain of a power-down or reset starts one cycle after the
-enable clears, and ``tx_ready`` goes only to a worker whose clamps are open.
+cycle after a starved worker's, a power-down or reset drains only after
+dispatch to the worker has stopped, ``tx_ready`` goes only to a worker whose
+clamps are open, and the free count for the reserve includes the prefetched
+slots.

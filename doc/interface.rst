@@ -81,16 +81,30 @@ port. Every registered output is 0 while ``eg_valid`` is low, except
 AHB-Lite slave (south edge, ``hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave follows AMBA 3 AHB-Lite with ``ahb_hsel``, ``ahb_haddr[11:0]``,
-``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
-``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` in, and
-``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[31:0]`` out. ``hburst`` and
-``hprot`` are not used. Only 32-bit accesses (``hsize`` = 2) at word-aligned
-addresses are legal; any other size or alignment ends with an ERROR response
-and has no effect. Every transfer inserts wait states (``ahb_hreadyout`` low)
-while it crosses to ``clk`` and back: an isolated read takes 4 wait states
-and a write 5, and a transfer that follows at once waits until the previous
-handshake is at rest. BUSY transfers are ignored and SEQ is taken as NONSEQ.
+================== ===== =========================================================
+Port               Dir   Description
+================== ===== =========================================================
+ahb_hsel           in    Slave select
+ahb_haddr[11:0]    in    Byte address; bits 11:2 select the register
+ahb_htrans[1:0]    in    Transfer type; only bit 1 is used
+ahb_hwrite         in    Write
+ahb_hsize[2:0]     in    Transfer size; only 2 (32 bits) is legal
+ahb_hburst[2:0]    in    Not used
+ahb_hprot[3:0]     in    Not used
+ahb_hwdata[31:0]   in    Write data; bits 13:0 are stored, the widest field
+ahb_hready         in    Previous transfer complete
+ahb_hreadyout      out   Transfer complete; low during wait states
+ahb_hresp          out   ERROR when high
+ahb_hrdata[31:0]   out   Read data
+================== ===== =========================================================
+
+The slave follows AMBA 3 AHB-Lite. Only 32-bit accesses (``hsize`` = 2) at
+word-aligned addresses are legal. Any other size or alignment ends with an
+ERROR response and has no effect. BUSY transfers are ignored and SEQ is taken
+as NONSEQ. Every transfer inserts wait states (``ahb_hreadyout`` low) while it
+crosses to ``clk`` and back. At the nominal clocks an isolated read takes 4
+wait states and a write 5, and a transfer that follows at once waits until
+the previous handshake is at rest.
 
 An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. Reads of an address with no register
@@ -110,12 +124,16 @@ scan_out[31:0]  out   Chain outputs
 =============== ===== ==============================================================
 
 Chains 0 to 15 are the workers' (chain ``4*w+c`` is chain ``c`` of
-``u_worker<w>``), chains 16 to 30 are on ``clk`` in the top, and chain 31 is on
-``hclk``. The RTL declares the ports and ties the top's chain outputs to 0;
-the chains are stitched in the layout. ``scan_mode`` and ``scan_en`` are 0 in
-functional operation. During shift, ``scan_mode`` and ``scan_en`` are 1, and
-``rst_n`` and ``hresetn`` are held high. Each stage of a chain inverts (see
-``frg_worker`` ports), on the top's own chains as in the workers.
+``u_worker<w>``, through its clamps), chains 16 to 30 are on ``clk`` in the
+top, and chain 31 is on ``hclk``. The RTL declares the ports and ties
+``scan_out[31:16]`` to 0, and the top's chains are stitched in the layout, so
+their order and length are those of the routed netlist. ``scan_mode`` and
+``scan_en`` are 0 in functional operation. During shift, ``scan_mode`` and
+``scan_en`` are 1, and ``rst_n`` and ``hresetn`` are held high. Every stage of
+a chain inverts, on the top's own chains as in the workers (see
+``frg_worker`` ports). In ``scan_mode`` both reset synchronizers pass their
+reset pin straight through, and the workers are held running as section
+Worker control states.
 
 Packet handling
 ---------------
@@ -258,7 +276,7 @@ them.
 Address     Name                Access Reset            Fields
 =========== =================== ====== ================ ==========================================================
 0x000       ID                  RO     0x4652_4701      identification
-0x004       STATUS              RO     0                bit 0: credits loaded; bits 7:4: worker enabled and on
+0x004       STATUS              RO     0                bit 0: credits loaded; bit 4+w: worker ``w`` takes packets
 0x010       CREDIT_INIT         RW     0x40             bits 7:0: credit count loaded by ``CREDIT_LOAD``
 0x014       CREDIT_LOAD         WO     0                bit 0: write 1 to load the credit counters; reads 0
 0x020+4w    WORKER_CTRL[w]      RW     0                bit 0 ENABLE, bit 1 POWER, bit 2 RESET (self-clearing)
@@ -288,7 +306,7 @@ Code  State     Meaning
 ===== ========= =====================================================================
 1     OFF       clamps on, reset asserted, clock stopped; the rail may be turned off
 2     STARTING  clock running, clamps and reset asserted, then clamps and reset released
-3     ON        running; takes packets while ENABLE is 1
+3     ON        running; takes packets while ENABLE and POWER are 1
 4     DRAINING  a power-down or reset is waiting for the worker to empty
 5     RESETTING clamps on and reset asserted with the clock running
 ===== ========= =====================================================================
@@ -296,28 +314,37 @@ Code  State     Meaning
 ``IDLE`` is the worker's own idle output, read as 0 while clamped. ``OPEN`` is
 1 while a packet sent to the worker has not yet left the pool's write logic.
 
-A worker takes new packets only while ``ENABLE`` is 1 and ``STATE`` is ON.
-Clearing ``ENABLE`` stops dispatch at once; a packet already being sent to
-the worker is finished.
+A worker takes new packets only while ``ENABLE`` and ``POWER`` are 1, no
+``RESET`` is pending and ``STATE`` is ON, which ``STATUS`` bit 4+w shows.
+Clearing ``ENABLE`` stops dispatch at once, and a packet already being sent
+to the worker is finished.
 
-Power-up: with the rail on, writing ``POWER`` from 0 to 1 in state OFF starts
-the clock with clamps and reset asserted, holds the reset for 8 cycles,
-releases the clamps, and releases the reset one cycle later; the state is then
-ON. Power-down: writing ``POWER`` from 1 to 0 stops dispatch to the worker,
-waits until the worker is idle and no packet of it is open in the pool
-(state DRAINING), then asserts the clamps, then the reset, then stops the
-clock; the state is then OFF and the rail may be turned off. Reset: writing 1
-to ``RESET`` in state ON waits like a power-down, then asserts clamps and
-reset with the clock running for 8 cycles, releases the clamps, releases the
-reset one cycle later, clears ``RESET`` and returns to ON. ``RESET`` written in
-any other state is ignored, and writing 0 to it does not cancel a pending
-reset. If ``RESET`` and a ``POWER`` drop are written together in ON, the reset
-runs first and the power-down after it. A ``POWER`` change written during
-STARTING, DRAINING or RESETTING is acted on when that sequence ends. STATE
-reads DRAINING through the power-down steps, which are one cycle apart, and
-then OFF. At power-up the clamps open 9 cycles after the clock starts and the
-reset is released one cycle later; RESETTING lasts 11 cycles. ``ENABLE`` and
-STATE reach the dispatcher one cycle after they change.
+========== ====================== ==================================================================
+Sequence   Started by             Steps
+========== ====================== ==================================================================
+Power-up   ``POWER`` 0 to 1 in    STARTING, 10 cycles. The clock gate is enabled with the clamps and
+           OFF, rail on           the reset asserted. The clamps open 9 cycles later, after at least
+                                  8 worker clock edges in reset, and the reset is released one cycle
+                                  after them. STATE is then ON.
+Power-down ``POWER`` 1 to 0 in ON DRAINING until ``IDLE`` has been 1 and ``OPEN`` 0 for 8 cycles in a
+                                  row, which covers a packet that the dispatcher chose just before
+                                  dispatch stopped. The clamps close, the reset is asserted and the
+                                  clock stops, one cycle apart, while STATE still reads DRAINING.
+                                  STATE is then OFF, and the rail may be turned off.
+Reset      1 to ``RESET`` in ON   DRAINING as for a power-down, then RESETTING, 11 cycles. The clamps
+                                  close as RESETTING begins and the reset is asserted one cycle later
+                                  with the clock running. The clamps open 9 cycles after that and the
+                                  reset is released one cycle later, so it is held for 10 cycles.
+                                  ``RESET`` then clears and STATE is ON.
+========== ====================== ==================================================================
+
+``RESET`` written in any other state is ignored, and writing 0 to it does not
+cancel a pending reset. If ``RESET`` and a ``POWER`` drop are written together
+in ON, the reset runs first and the power-down after it. A ``POWER`` change
+written during STARTING, DRAINING or RESETTING is acted on when that sequence
+ends. ``ENABLE`` and STATE reach the dispatcher one cycle after they change,
+and ``IDLE`` and ``OPEN`` reach the sequencer and ``WORKER_STATUS`` one cycle
+after they change.
 
 After ``rst_n`` every worker is OFF. While no worker is ON and enabled, packets
 that need fragmentation take the punt path.
@@ -389,7 +416,7 @@ tx_error         out   With ``tx_eop`` and ``tx_last``: the packet ended before 
 tx_bytes[4:0]    out   Valid bytes of the last beat of a fragment, 0 for 32
 tx_port[3:0]     out   Port tag of the packet, on every beat
 tx_seq[5:0]      out   Sequence tag of the packet, on every beat
-idle             out   No packet is held anywhere in the worker; 1 after reset, 0 from the edge after a first beat is taken
+idle             out   No packet is held anywhere in the worker; 0 during reset, 1 after it, 0 from the edge after a first beat is taken
 scan_en          in    Shift enable
 scan_mode        in    Test mode
 scan_in[3:0]     in    Chain inputs
@@ -416,6 +443,10 @@ beat of a fragment are 0. The worker holds at most two packets, so
 ``rx_ready`` also falls at a packet boundary while a second whole packet
 waits.
 
-Each worker scan chain has about 1,100 flip-flops. The kit's scan flip-flop
-has an inverted output only, so every stage of a chain inverts, and a bit
-that passes an odd number of stages comes out inverted.
+The kit's scan flip-flop has an inverted output only, so every stage of a
+chain inverts. Whether a whole chain inverts follows from the number of its
+stages and of any inverters between them, as stitched. The chains are
+stitched in the layout, so their lengths are those of the routed netlist.
+Each worker chain holds 1,206 flip-flops and does not invert, and the top's
+``clk`` chains hold 952 to 955 and its ``hclk`` chain 93 (Gate-level checks,
+section Results).

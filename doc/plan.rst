@@ -6,7 +6,7 @@ eight pools, each serving 16 egress ports. It takes the parser's packet
 stream, sends IPv4 packets longer than their port's MTU to one of four
 fragmentation workers, and hands every packet and fragment to the traffic
 manager in per-port order. The pool is built on ASAP7 for ``clk`` at
-1.0625 GHz (941 ps) and holds about 113,000 placed instances and 26 SRAM
+1.0625 GHz (941 ps), planned at about 113,000 placed instances, with 26 SRAM
 macros. What you see at its ports and registers is given in the interface
 specification (Monterova-FRG interface). This document describes how the
 pool is built, and it uses the names below throughout.
@@ -43,7 +43,8 @@ original one and sends the fragments as 32-byte beats. It shifts the payload
 in 4-byte steps behind each new header, since every fragment's payload is a
 multiple of 8 bytes and a header is a multiple of 4. The top keeps the port
 and sequence tag of every packet sent to a worker in a queue of four entries
-for that worker, and a worker holds at most four packets.
+for that worker, so at most four packets of a worker are between the
+dispatcher and the write logic. The worker itself holds at most two.
 
 Five writers feed the reorder buffer through one write port: the passthrough
 writer and the four worker writers. A worker writer packs two 32-byte beats
@@ -74,7 +75,7 @@ writes the link from the packet's previous slot to the new one in the same
 cycle. A writer owns no slot before it writes it.
 
 A packet's descriptor holds its head slot, the number of bytes written, its
-kind and its punt and error flags, 26 bits at 256 slots. It is written once,
+kind and its punt and error flags, 27 bits at 256 slots. It is written once,
 when the packet's last beat has been written. While a packet is still being
 written, its port finds it by comparing its own port and sequence number
 with the tags of the five writers, and learns the packet's end from that
@@ -168,8 +169,9 @@ the traffic manager's depth before any beat leaves.
 Worker
 ------
 
-The worker is one hardened partition of about 24,000 cells with its four
-staging macros. It takes a packet's beats while it sends the fragments of
+The worker is one hardened partition, planned at about 24,000 cells with its
+four staging macros. Synthesis of the frozen RTL gives 14,822 cells (runs,
+record of the worker's first passing sign-off). It takes a packet's beats while it sends the fragments of
 earlier packets, and it sends the fragments of one packet in offset order.
 Header replication, the options copied into later fragments, the lengths,
 offsets and checksums, and the handling of a packet that ends early are
@@ -193,17 +195,18 @@ clamps, its reset and the enable of its clock gate, through the states of
 the interface specification, section Worker control.
 
 Power-up, with the rail already on, starts the clock with the clamps and the
-reset asserted, holds the reset for 8 cycles, releases the clamps and
-releases the reset one cycle later. The first value that passes a clamp is
-therefore a reset value. The write logic gives ``tx_ready`` only to a worker
+reset asserted, holds the reset for at least 8 worker clock edges, releases
+the clamps and releases the reset one cycle later. The first value that
+passes a clamp is therefore a reset value. The write logic gives ``tx_ready`` only to a worker
 whose clamps are open, so a beat held by a clamped worker is never taken.
 
 Clearing a worker's enable stops dispatch to it in the next cycle. A
-power-down or reset request starts its drain one cycle after the enable
-clears, so that a packet dispatched in that cycle is seen as open, and then
-waits until the worker is idle and no packet of it is open in the top. No
-packet is ever cut. Power-down then asserts the clamps, then the reset, then
-stops the clock, and the status tells software that the board may turn
+power-down or reset request stops dispatch in the same way and then waits
+until the worker has been idle, with no packet of it open in the top, for 8
+cycles in a row. The window covers a packet that the dispatcher chose just
+before dispatch stopped and has not yet marked open. No packet is ever cut.
+Power-down then asserts the clamps, then the reset, then stops the clock,
+one cycle apart, and the status tells software that the board may turn
 ``VDD_FRAG`` off. While no worker is on and enabled, packets that need
 fragmentation take the punt path.
 
@@ -211,10 +214,14 @@ Resets and crossings
 --------------------
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
-are asserted asynchronously and released through ``frg_reset_sync``, which is
-bypassed in ``scan_mode``. Every other flip-flop has a synchronous reset or
-none, because the kit's scan flip-flops have no reset pin. The worker's reset
-is synchronous and driven by its sequencer. The minimum length and the
+are asserted asynchronously and released through ``frg_reset_sync``, two
+stages on the clock of the domain, which passes the reset pin straight
+through in ``scan_mode``. The bypass is built from an AND and an OR cell of
+the kit, because synthesis otherwise merged it into one hazard-free gate that
+left the raw pin on the reset of every register. Every other flip-flop has a
+synchronous reset or none, because the kit's scan flip-flops have no reset
+pin. The worker's reset is synchronous and driven by its sequencer, and the
+worker registers it once before it fans out. The minimum length and the
 effect of each reset are given in the interface specification, section
 Resets.
 
@@ -227,32 +234,44 @@ Acknowledge back into ``hclk``       acknowledge through ``frg_sync2``, read dat
 ``rst_n`` and ``hresetn`` release    ``frg_reset_sync``
 ==================================== ================================================================
 
-No other signal crosses between the clocks.
+No other signal crosses between the clocks. The constraints bound each
+crossing by one ``clk`` period and each reset by one period of its own clock.
 
 Clocks and modes
 ----------------
 
-``clk`` enters on the south edge and its tree is rooted at the centre of the
-spine. Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top,
-whose enable comes from the worker's sequencer and whose test enable is held
-high in ``scan_mode``. Inside each partition, clock gates are
-``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with ``scan_en`` on the test
-enable. ``hclk`` feeds only the AHB slave and its synchronizers at the south
-edge of the spine.
+``clk`` enters on the south edge below the channel between the south
+workers. One tree feeds the top's registers and the four worker clock gates.
+It is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
+``BUFx12`` at the root) for at most 30 ps of skew and 60 ps of slew. LVT is
+used because the 5% derate acts on the whole insertion delay, of which only
+the shared trunk is credited back. A worker's clock pin is a sink whose
+insertion delay comes from the worker's timing view, so the tree reaches it
+earlier than the top's registers by that much.
+
+Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top. The
+gate's enable comes from the worker's sequencer and is forced high in
+``scan_mode``, and its test enable is ``scan_en``. Inside each partition,
+clock gates are ``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with
+``scan_en`` on the test enable, and the worker builds its own tree of RVT
+buffers for at most 30 ps of skew and 50 ps of slew. ``hclk`` feeds only the
+AHB slave and its synchronizers.
 
 ===== ============= ============ =============================================================
 Mode  ``clk``       ``hclk``     Conditions
 ===== ============= ============ =============================================================
 func  941 ps        4 ns         ``scan_mode`` and ``scan_en`` 0, workers on
-iso   941 ps        4 ns         as func with every worker off, clamps active, worker clocks
-                                 stopped, paths from worker outputs not timed
-shift 10 ns         10 ns        ``scan_mode`` and ``scan_en`` 1, clamps open, worker clocks
-                                 running
+iso   941 ps        4 ns         as func with every clamp closed (enable pin held at 0), so no
+                                 path from a worker output is timed
+shift 10 ns         10 ns        ``scan_mode`` and ``scan_en`` 1, ``rst_n`` and ``hresetn`` 1,
+                                 clamps open, worker clocks running
 ===== ============= ============ =============================================================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, and hold
 is also checked at the fast corner. The two clocks are asynchronous, so only
-the crossings above join them, each through a synchronizer.
+the crossings above join them, each through a synchronizer. The SRAMs and
+register files have one timing view for every corner, so their cells take
+twice the 5% derate.
 
 Floorplan
 ---------
@@ -264,29 +283,35 @@ worker's pin edge faces the spine, so the south workers are mirrored about
 the x axis and the east workers about the y axis, and every worker's pins lie
 toward the centre of the die. The channel between two workers, and between a
 worker and the spine, is at most 12 um wide and holds only wires and
-buffers.
+buffers, which soft blockages enforce.
+
+The floorplan takes the die from the worker's abstract. The width is two
+workers and one channel, and the height two workers, two channels and the
+spine. The channels are about 11.8 um, snapped to the sites and rows so
+that the workers sit on the top's tracks. The spine is
+at least 140.4 um high, and higher if the top's cells at 45% utilization and
+the SRAMs need more.
 
 Sizes
 ~~~~~
 
-These first estimates are redone from the first synthesis and placement.
+The table gives the first estimates and the sizes that the routed layouts
+measure (route 14, ``make pool-instances``).
 
-========================== ========================================================= =================
-Item                       Derivation                                                Result
-========================== ========================================================= =================
-Worker cells               24,000 cells at about 0.15 um² each                       3,600 um²
-Worker macros              4 x 8.36 x 33.6 um                                        1,124 um²
-Worker outline             4,724 um² at 53% utilization, 2:1                          134 x 67 um
-Worker pins                2 + 289 receive + 277 transmit + 1 + 10 test              579
-Pin edge                   579 pins at every fourth M5 track (48 nm)                 111 of 134 um
-Spine height               84 um data macros plus a cell row band above and below    about 100 um
-Die width                  2 x 134 um workers + one 12 um channel                    about 280 um
-Die height                 2 x 67 um workers + two 12 um channels + 100 um spine     about 258 um
-Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um                      11,938 um²
-Top cells                  20,000 to 25,000 cells with the link table's 4,608        about 5,000 um²
-                           flip-flops
-Spine utilization          5,000 um² in 28,000 um² less 11,938 um² of macros         about 31%
-========================== ========================================================= =================
+========================== ============================================== =================== ===================
+Item                       Derivation of the estimate                     Estimate            Measured
+========================== ============================================== =================== ===================
+Worker cells               24,000 cells at about 0.15 um² each            3,600 um²           14,822 cells
+Worker macros              4 x 8.36 x 33.6 um                             1,124 um²           1,124 um²
+Worker outline             4,724 um² at 53% utilization, 2:1              134 x 67 um         122.3 x 61.2 um
+Worker pins                2 + 289 receive + 277 transmit + 1 + 10 test   579                 579
+Spine height               84 um data macros and a row band each side     about 100 um        140.4 um
+Die width                  2 workers and one 12 um channel                about 280 um        258.6 um
+Die height                 2 workers, two 12 um channels and the spine    about 258 um        288.1 um
+Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um           11,938 um²          11,938 um²
+Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,975 cells
+Placed instances           top and four workers                           about 113,000       163,311
+========================== ============================================== =================== ===================
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
 its pins, so that the pin edge is free for the receive and transmit buses.
@@ -294,192 +319,103 @@ The slot count is the sizing parameter, between 256 and 768, and the first
 synthesis sets it to bring the placed instance count nearest 113,000. The
 first placements of the top with its four workers counted 181,549 instances
 at 512 slots and 170,105 at 256 (runs, record of the top's first synthesis
-and placement), so the buffer has 256 slots. Both counts lie well above the
-estimate because the kit's scan flip-flop has an inverted output only, so
-every register of the top costs a flip-flop and an inverter, and the link
-table, per-port state and the 512-bit data path registers make up about
-17,000 registers. The buffer keeps two banks of half the slots, so at 256
-slots each data macro uses 128 of its 256 words, and the eight macros stay.
+and placement), so the buffer has 256 slots. The buffer keeps two banks of
+half the slots, so at 256 slots each data macro uses 128 of its 256 words,
+and the eight macros stay.
 
-The routed layout departs from these estimates. The signed-off worker is
-122.3 x 61.2 um. The spine is 140.4 um high, set by the rows that the buses
-need above and below the SRAM row (28 um each side), because at 116 um the
-global route overflowed beside lane 3. The die is 258.6 x 288.1 um, and the
-top places 98,406 instances without fill, of which about 15,000 are hold
-buffers that the tree, global route and route stages inserted.
+The placed instances split as follows, without fill. The worker column is
+one worker, and the total counts each worker's cells and not its block.
 
-Spine
-~~~~~
+========================== ============ ============ ============
+Kind                       Top          Worker       Total
+========================== ============ ============ ============
+Registers                  14,419       4,824        33,715
+Register inverters         4,667        3,417        18,335
+Logic                      30,409       6,982        58,337
+Clamps                     1,064        0            1,064
+Clock tree and gates       1,418        196          2,202
+Repair buffers             24,317       991          28,281
+Hold buffers               4,692        1,172        9,380
+Taps                       7,395        1,144        11,971
+Macros                     10           4            26
+Worker blocks              4            n/a          not counted
+Total                      88,395       18,730       163,311
+========================== ============ ============ ============
 
-The data macros stand in one row in the middle of the spine. A
-``fakeram_256x128`` has all its pins on one long side, so the bank 0 and
-bank 1 macros of each 128-bit lane face each other across a logic channel
-that holds the lane's write data register and read multiplexer. The
-dispatcher sits at the west end behind the ingress pins, the write logic and
-the link table in the middle, and the commit, the descriptor macros (stacked,
-84 um together) and the egress register at the east end in front of the
-egress pins. The AHB slave sits at the south edge of the spine where the
-channel between the south workers reaches it.
-
-The data macros' pins need about 50 ps of hold. Their clock pins join the
-register tree after it is built, so that they are clocked with the registers
-that feed them and hold repair does not need a buffer on each of the 1,104
-macro inputs. Each SRAM gets a BUFx12 of its own beside its clock pin, driven
-from the net of the nearest leaf buffer that clocks flip-flops, so it is
-clocked one buffer after those registers. An SRAM clock pin loads 25 fF, too
-much for a leaf net to carry with its registers, and a leaf that feeds only
-clock gates arrives a gate ahead of the registers and is never taken.
-
-Clearing a worker's enable stops dispatch to it in the next cycle. A
-power-down or reset request starts its drain one cycle after the enable
-clears, so that a packet dispatched in that cycle is seen as open, and then
-waits until the worker is idle and no packet of it is open in the top. No
-packet is ever cut. Power-down then asserts the clamps, then the reset, then
-stops the clock, and the status tells software that the board may turn
-``VDD_FRAG`` off. While no worker is on and enabled, packets that need
-fragmentation take the punt path.
-
-Resets and crossings
---------------------
-
-``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
-are asserted asynchronously and released through ``frg_reset_sync``, which is
-bypassed in ``scan_mode``. Every other flip-flop has a synchronous reset or
-none, because the kit's scan flip-flops have no reset pin. The worker's reset
-is synchronous and driven by its sequencer. The minimum length and the
-effect of each reset are given in the interface specification, section
-Resets.
-
-==================================== ================================================================
-Crossing                             Scheme
-==================================== ================================================================
-AHB request into ``clk``             four-phase request through ``frg_sync2``, address and data held
-Acknowledge back into ``hclk``       acknowledge through ``frg_sync2``, read data held
-``clk`` domain in reset, in ``hclk`` level through ``frg_sync2``
-``rst_n`` and ``hresetn`` release    ``frg_reset_sync``
-==================================== ================================================================
-
-No other signal crosses between the clocks.
-
-Clocks and modes
-----------------
-
-``clk`` enters on the south edge and its tree is rooted at the centre of the
-spine. Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top,
-whose enable comes from the worker's sequencer and whose test enable is held
-high in ``scan_mode``. Inside each partition, clock gates are
-``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with ``scan_en`` on the test
-enable. ``hclk`` feeds only the AHB slave and its synchronizers at the south
-edge of the spine.
-
-===== ============= ============ =============================================================
-Mode  ``clk``       ``hclk``     Conditions
-===== ============= ============ =============================================================
-func  941 ps        4 ns         ``scan_mode`` and ``scan_en`` 0, workers on
-iso   941 ps        4 ns         as func with every worker off, clamps active, worker clocks
-                                 stopped, paths from worker outputs not timed
-shift 10 ns         10 ns        ``scan_mode`` and ``scan_en`` 1, clamps open, worker clocks
-                                 running
-===== ============= ============ =============================================================
-
-Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, and hold
-is also checked at the fast corner. The two clocks are asynchronous, so only
-the crossings above join them, each through a synchronizer.
-
-Floorplan
----------
-
-The top is a rectangle with a spine across its middle from west to east and
-the four workers in a 2x2 around it: ``u_worker0`` north-west, ``u_worker1``
-north-east, ``u_worker2`` south-west and ``u_worker3`` south-east. Each
-worker's pin edge faces the spine, so the south workers are mirrored about
-the x axis and the east workers about the y axis, and every worker's pins lie
-toward the centre of the die. The channel between two workers, and between a
-worker and the spine, is at most 12 um wide and holds only wires and
-buffers.
-
-Sizes
-~~~~~
-
-These first estimates are redone from the first synthesis and placement.
-
-========================== ========================================================= =================
-Item                       Derivation                                                Result
-========================== ========================================================= =================
-Worker cells               24,000 cells at about 0.15 um² each                       3,600 um²
-Worker macros              4 x 8.36 x 33.6 um                                        1,124 um²
-Worker outline             4,724 um² at 53% utilization, 2:1                          134 x 67 um
-Worker pins                2 + 289 receive + 277 transmit + 1 + 10 test              579
-Pin edge                   579 pins at every fourth M5 track (48 nm)                 111 of 134 um
-Spine height               84 um data macros plus a cell row band above and below    about 100 um
-Die width                  2 x 134 um workers + one 12 um channel                    about 280 um
-Die height                 2 x 67 um workers + two 12 um channels + 100 um spine     about 258 um
-Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um                      11,938 um²
-Top cells                  20,000 to 25,000 cells with the link table's 4,608        about 5,000 um²
-                           flip-flops
-Spine utilization          5,000 um² in 28,000 um² less 11,938 um² of macros         about 31%
-========================== ========================================================= =================
-
-The worker's four macros stand in one row of 33.4 um along the edge opposite
-its pins, so that the pin edge is free for the receive and transmit buses.
-The slot count is the sizing parameter, between 256 and 768, and the first
-synthesis sets it to bring the placed instance count nearest 113,000. The
-first placements of the top with its four workers counted 181,549 instances
-at 512 slots and 170,105 at 256 (runs, record of the top's first synthesis
-and placement), so the buffer has 256 slots. Both counts lie well above the
-estimate because the kit's scan flip-flop has an inverted output only, so
-every register of the top costs a flip-flop and an inverter, and the link
-table, per-port state and the 512-bit data path registers make up about
-17,000 registers. The buffer keeps two banks of half the slots, so at 256
-slots each data macro uses 128 of its 256 words, and the eight macros stay.
-
-The routed layout departs from these estimates. The signed-off worker is
-122.3 x 61.2 um. The spine is 140.4 um high, set by the rows that the buses
-need above and below the SRAM row (28 um each side), because at 116 um the
-global route overflowed beside lane 3. The die is 258.6 x 288.1 um, and the
-top places 98,406 instances without fill, of which about 15,000 are hold
-buffers that the tree, global route and route stages inserted.
+The count lies about 50,000 above the estimate for three reasons. The kit's scan
+flip-flop has an inverted output only, so 18,335 registers also cost an
+inverter. The top's repair buffers (24,317) drive the 512-bit buses and the
+link table's wide fan-outs across a die of 259 x 288 um, and most of them were
+placed with the cells, before the tree. The taps (11,971) stand every 25 um in
+every row of both levels. Hold buffers were 14,677 at the top before the
+changes of route 14 (runs, record of the pool's hold buffers).
 
 Spine
 ~~~~~
 
 The data macros stand in one row in the middle of the spine. A
-``fakeram_256x128`` has all its pins on one long side, so the bank 0 and
-bank 1 macros of each 128-bit lane face each other across a logic channel
-that holds the lane's write data register and read multiplexer. The
-dispatcher sits at the west end behind the ingress pins, the write logic and
-the link table in the middle, and the commit, the descriptor macros (stacked,
-84 um together) and the egress register at the east end in front of the
-egress pins. The AHB slave sits at the south edge of the spine where the
-channel between the south workers reaches it.
+``fakeram_256x128`` has all its pins on one long side, so the bank 0 macro
+(mirrored about y) and the bank 1 macro of each 128-bit lane face each other
+across a 12.1 um logic channel that holds the lane's write data register and
+read multiplexer. The descriptor macros are stacked at the east end of the
+row with their pins toward the commit logic, 4.32 um apart, with a soft
+blockage between them, because abutted their edge shapes broke the M4
+spacing rule. The width left beside the row is shared equally between three
+logic zones: at the west end, between lanes 1 and 2, and at the east end.
+The floorplan stops if a zone is narrower than 12 um. The zones are not
+fenced, and the placer puts the dispatcher in the west zone behind the
+ingress pins, the link table and the write logic around the middle, and the
+commit in the east zone in front of the egress pins.
 
-The data macros' pins need about 50 ps of hold. Their clock pins join the
-register tree after it is built, each on the net of the nearest leaf buffer
-that clocks flip-flops, so that they are clocked with the registers that feed
-them and hold repair does not need a buffer on each of the 1,104 macro inputs.
-A leaf that feeds only clock gates arrives a gate ahead of the registers and
-is never taken.
+Each worker's clamps stand in a band 3.24 um deep at the spine edge that
+faces its pins, and the registers that first read the clamped outputs stand
+in a band 6.48 um deep behind it. The unbuffered wire from a worker pin is
+then no longer than the channel, and the long bus to the write port starts
+from registers. The wires from the worker outputs to the clamps, and the
+clamps themselves, are kept as built. A buffer there would sit on the
+always-on rail with a floating input while the workers are off, and the
+``iso`` constraints hold the clamps' enable pins, which a pin swap would
+move.
+
+The data macros' pins need about 50 ps of hold. Their clock pins are taken
+off the tree builder and joined to the register tree after it is built, so
+that they are clocked with the registers that feed them and hold repair does
+not need a buffer on each of the 1,104 macro inputs. Each SRAM gets a
+``BUFx12`` of its own beside its clock pin, driven from the net of the
+nearest leaf buffer that clocks flip-flops, so it is clocked one buffer
+after those registers. An SRAM clock pin loads 25 fF, too much for a leaf
+net to carry with its registers, and a leaf that feeds only clock gates
+arrives a gate ahead of the registers and is never taken.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-=================================== ========== =========================================
-Group                               Edge       Notes
-=================================== ========== =========================================
-Ingress, 526 pins                   west       beside the spine, behind the dispatcher
-Egress, 543 pins                    east       beside the spine, in front of the egress
-                                               register
-AHB-Lite, ``hclk``, ``hresetn``     south      below the channel between the south
-                                               workers
-``clk``, ``rst_n``, test, 68 pins   south      beside the AHB pins
-Worker, 579 pins                    one long   toward the spine
+=================================== ========== ========== ===================================
+Group                               Edge       Layers     Notes
+=================================== ========== ========== ===================================
+Ingress, 526 pins                   west       M4, M6     along the spine, behind the
+                                                          dispatcher
+Egress, 543 pins                    east       M4, M6     along the spine, in front of the
+                                                          commit
+AHB-Lite, ``hclk``, ``hresetn``,    south      M5, M7     below the channel between the
+95 pins                                                   south workers
+``clk``, ``rst_n``, test, 68 pins   south      M5, M7     in the same span as the AHB pins
+Worker, 579 pins                    one long   M5         toward the spine
                                     edge
-=================================== ========== =========================================
+=================================== ========== ========== ===================================
 
 At every second M4 track (48 nm) the ingress and egress groups each fill
-about 52 um of their edge, within the 100 um of the spine. The worker routes
-on M1 to M6 and leaves every third M6 track free for the top's buses over
-it. The top routes to M7 and runs its power mesh on M8 and M9.
+about 52 um of their edge, within the 140.4 um of the spine. The top routes
+signals on M2 to M7 and runs its power mesh on M8 and M9.
+
+The worker routes up to M6 and leaves every third M6 track free for the top.
+Its M6 supply straps each stand on one of those tracks, which leaves 92% of
+them free (runs, record of the worker's static IR drop). The worker's height
+is an odd multiple of 0.096 um, so that a copy mirrored about the x axis
+keeps its free tracks on the top's grid. Its
+abstract closes M1 to M5 over the whole outline, apart from a band at the
+pin edge, and shows its M6 shapes as drawn, so that the top's router sees
+the free tracks.
 
 Power plan
 ----------
@@ -492,18 +428,22 @@ pins are ``VDD`` and ``VSS``, and the top connects the worker's ``VDD`` to
 Bumps stand on a 50 um grid. A site is ``VSS`` where the sum of its column
 and row numbers is even, so half the sites are ``VSS``. Over the workers the
 other sites alternate between ``VDD`` and ``VDD_FRAG`` down each column, and
-elsewhere they are ``VDD``. A worker covers about three sites, so it gets one
-``VDD_FRAG`` bump. The grid's phase is chosen to bring that bump as near as
-possible to each worker's centre. On the 258.6 x 288.1 um die that is 21.3 um
-(columns at x = 29, 79, 129, 179 and 229 um, rows at y = 44, 94, 144, 194 and
-244 um). Alternating along the diagonal instead left 38 um, and the worker's
-current then crossed up to 95 um of M8 to its far end.
+elsewhere they are ``VDD``. A worker covers two or three sites, so it gets
+one ``VDD_FRAG`` bump. The grid's phase is chosen to bring that bump as near
+as possible to each worker's centre. On the 258.6 x 288.1 um die that is
+21.3 um (columns at x = 29, 79, 129, 179 and 229 um, rows at y = 44, 94, 144,
+194 and 244 um). Each worker then covers one ``VSS`` and one ``VDD_FRAG``
+site, and the 25 sites are 13 ``VSS``, 8 ``VDD`` and 4 ``VDD_FRAG``.
+Alternating along the diagonal instead left 38 um, and the worker's current
+then crossed up to 95 um of M8 to its far end.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps over the spine, and M8 and
 M9 over the whole die. M8 is the only layer that runs along a worker's long
 side, so over the workers it carries two ``VDD_FRAG`` straps to each ``VSS``
 strap (2 um wide at a 9.6 um pitch), and over the spine ``VDD`` and ``VSS`` in
-turn. M9 carries ``VSS``, ``VDD`` and ``VDD_FRAG`` in turn. Over each worker a
+turn at a 6.4 um pitch. M9 carries ``VSS``, ``VDD`` and ``VDD_FRAG`` in turn
+(1.6 um wide at an 8.1 um pitch), so that every 16 um bump pad covers two
+straps of each net. Over each worker a
 macro grid of M7 straps every 2.7 um joins the worker's M6 supply pins to M8.
 The worker's memories alone draw about 1 W/mm² (7.2 mW over 122 x 61 um).
 The sign-off configuration feeds each net at its bumps, at 8 points along each
@@ -601,7 +541,9 @@ applies:
   Without this rule, the model found a first beat read three cycles late.
 - After a worker has taken a write cycle for having waited 8, a waiting
   passthrough beat has the next write cycle.
-- A power-down or reset starts its drain one cycle after the enable clears.
+- A power-down or reset drains only after dispatch to the worker has
+  stopped. The sequencer counts 8 drained cycles in a row, which covers a
+  packet dispatched in the cycle in which the enable clears.
 - The write logic gives ``tx_ready`` only to a worker whose clamps are open.
 - The free count for the reserve includes the prefetched slots.
 

@@ -1,0 +1,99 @@
+Pool hold buffers and the clock tree
+====================================
+
+Route 13 placed 98,406 instances at the top, 14,677 of them hold buffers, with a clock insertion of
+391 ps. This record classes those buffers by the paths that asked for them, finds the cause of each
+class, and gives route 14, which takes all the fixes together. Every stage of route 14 was judged at
+global route before it was routed in detail.
+
+Classes
+-------
+
+``make pool-hold-report POOL_HOLD_STAGE=STAGE`` (``flow/frg_pool/hold_report.tcl``) takes the first
+buffer of every chain that hold repair inserted, times the worst hold path through it at both
+corners in ``func`` on the stage's own wires, and splits the slack into the buffers' delay, the clock
+arrivals, the common-path credit and the hold time. The layout flow repairs only ``func``, and every
+buffer of both routes was asked for at the fast corner. Scan hops are in the count because the scan
+input's hold check stays timed in ``func``, and ``shift`` never needed a buffer of its own.
+
+The class table is of the routed layouts, timed on the flow's extraction. "Margin without" is the
+median hold slack of a class with its buffers' delay taken out.
+
+================================== ========== ============== ========== ============== =====================
+Class                              Route 13   Margin without Route 14   Margin without Cause
+================================== ========== ============== ========== ============== =====================
+Scan hops (``SI``)                 7,369      +8.2 ps        378        +3.1 ps        chain order, padding
+Inputs to registers (no min delay) 3,033      -29.7 ps       1,636      -17.4 ps       port budget
+SRAM inputs                        2,021      -29.4 ps       832        -12.7 ps       50 ps SRAM hold
+Worker outputs through the clamps  1,203      +20.0 ps       1,766      +14.0 ps       tree estimate
+Register to register               1,051      +14.5 ps       80         +11.2 ps       padding
+``hclk`` side                      1          n/a            0          n/a
+Total                              14,677                    4,692
+================================== ========== ============== ========== ============== =====================
+
+The inserting stages of route 13 were the tree (7,816), global route (4,859) and route (2,002). In
+route 14 they were the tree (2,672) and route (2,020).
+
+Causes and fixes
+----------------
+
+Scan hops. The chains were stitched by location before the tree was built, so 11,316 of the 14,415
+hops joined flops on different leaves, whose arrivals differ by 27 ps on average. The tree stage
+now orders each chain leaf by leaf after the tree is built (``flow/frg_pool/scan_order.tcl``). Each
+chain keeps its flops, its ports and its end flops, and a synchronizer's two stages stay together.
+Hops between leaves fell to 1,482.
+
+Padding. For any margin of 0 or more, the repair also pads every endpoint that it judges too narrow
+(``RSZ-9495``: 3,057 endpoints at route 13's last repair), and it worked to a margin of 10 ps after
+the tree and 5 ps at global route and route, on top of the 8 ps uncertainty. On average, route 13's buffered
+paths of each class ended 28 to 53 ps over their requirement. The tree stage now repairs with no margin, and the
+route stage gives the repair a margin just under 0, with 5 ps added to the hold uncertainty for that
+repair alone, so that no endpoint is padded beyond it.
+
+Global route. On global routes the clock nets read slower than once extracted, and the clamp paths
+that global route repaired ended about 50 ps over on the routed layout. Global route now repairs
+setup only. Its hold slack before route was -0.1 ps, and route repairs hold on extracted wires.
+
+Worker views. The worker's timing views were written from an extraction that the timer never read,
+so their clock insertion was 188 ps instead of 245 ps at the slow corner and their clock-to-output up
+to 107 ps short. The views now read the extracted wires back before the model is written. Balanced
+against 245 ps, the tree builder delayed the top's registers by 110 to 230 ps and missed setup by
+72 ps on the routed layout. The worker's own tree therefore uses LVT buffers, as the top's does,
+which brought its insertion to 147 to 191 ps at the slow corner (169 ps by sign-off, skew 17 ps),
+and the worker's sign-off slack rose to +75.4 ps setup and +9.4 ps hold.
+
+Cell choice. Hold repair may now take the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which
+the flow's list of unused cells bars for every other step. Route 14's hold cells are 2,563 delay cells
+and 2,129 buffers.
+
+Classes that stand. Inputs without a minimum delay are timed from the mean register arrival, so each
+needs the capture's 5% late derate, the 8 ps uncertainty and the hold time. The SRAMs' typical-only
+view gives 50 ps of hold at every corner, and each SRAM is clocked one buffer after its registers for
+the setup of its address. The worker outputs still carry 1,766 buffers that the tree stage inserted on
+estimated wires, most of them 14 ps over on the routed layout. A trial that left every hold repair to
+the route stage placed 2,155 hold buffers in all, with setup met, but left hold 0.2 ps short on the
+flow's extraction, so route 14 keeps the tree stage's repair.
+
+Worker
+------
+
+The worker holds 1,172 hold buffers among 18,730 instances without fill (1,410 of 18,972 before its
+LVT tree), 6%, so its repair was left as it is.
+
+Results
+-------
+
+========================================== ============ ============ ======
+Figure                                     Route 13     Route 14     Unit
+========================================== ============ ============ ======
+Hold buffers                               14,677       4,692
+Top instances without fill                 98,406       88,395
+Setup at global route, repaired            +6.6         -6.8         ps
+Setup on extracted wires, flow             +7.0         +4.9         ps
+Hold on extracted wires, flow              +10.2        +5.2         ps
+Flat timing setup, func and iso at SS      +12.6        +5.7         ps
+Router violations                          0            0
+========================================== ============ ============ ======
+
+Route 14's global route ended 6.8 ps short in setup, on the commit decision's paths, and routing with
+the route stage's repair met it.
