@@ -97,8 +97,22 @@ proc pair_synchronizers {flops} {
 proc order_chain {flops} {
   set first [lindex $flops 0]
   set last [lindex $flops end]
+
+  # Keep a synchronizer's first stage ahead of a last flop that is its second stage, since the
+  # last flop drives the chain's output port
+  set tail_pair {}
+  set middle [lrange $flops 1 end-1]
+  if {[string match *stage2* [$last getName]]} {
+    set partner [string map {stage2 stage1} [$last getName]]
+    foreach flop $middle {
+      if {[$flop getName] eq $partner} {
+        set tail_pair [list $flop]
+      }
+    }
+    set middle [lsearch -all -inline -not -exact $middle [lindex $tail_pair 0]]
+  }
   set leaves [dict create]
-  foreach flop [lrange $flops 1 end-1] {
+  foreach flop $middle {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set first_leaf [[[$first findITerm CLK] getNet] getName]
@@ -140,7 +154,11 @@ proc order_chain {flops} {
   if {[llength $tail]} {
     lappend order {*}[walk_flops $tail $x $y]
   }
-  pair_synchronizers [list $first {*}$order $last]
+  set ordered [pair_synchronizers [list $first {*}$order {*}$tail_pair $last]]
+  if {[lindex $ordered 0] ne $first || [lindex $ordered end] ne $last} {
+    error "scan order: the chain from [$first getName] no longer starts and ends on its port flops"
+  }
+  return $ordered
 }
 
 # Remove buffers and nets that the new order left without loads
