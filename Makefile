@@ -148,7 +148,7 @@ pool-early: $(POOL_EARLY_INPUT) $(MACRO_LIBS)
 # Checks of every landing
 ci: signoff-ci worker-place worker-equivalence worker-early pool-early check-floorplan check-floorplan-cases \
 	pool-power-intent pool-power-intent-cases check-layout-log-cases macro-libs-case pool-sources-check views-case \
-	pool-instances-case
+	pool-instances-case pool-drop-map-case
 
 # Worker clock tree, routing and finishing
 $(WORKER)/stamps/cts: $(WORKER)/3_place.odb FORCE

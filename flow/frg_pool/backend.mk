@@ -159,3 +159,22 @@ pool-instances-case:
 	@echo "instance breakdown case: rejected as expected"
 
 .PHONY: pool-instances-case
+
+# Drop maps of the top's rails from the sign-off run's cell voltages, for the README and the
+# integration notes; the worker rail VDD_FRAG is read at the four worker pins only
+POOL_DIE = $(shell awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(POOL_BACKEND)/6_final.def)
+doc/images/drop_%.png: build/signoff/frg_pool/ir/%.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py --voltages $< --supply $(if $(filter VSS,$*),0,0.7) \
+		--width-um $(word 1,$(POOL_DIE)) --height-um $(word 2,$(POOL_DIE)) --out $@
+
+pool-drop-maps: doc/images/drop_VDD.png doc/images/drop_VSS.png
+
+# The map must refuse a voltage file without cells
+pool-drop-map-case:
+	@echo "drop map case empty.voltage.csv, expected to fail"
+	@if python3 scripts/drop_map.py --voltages tests/cases/drop_map/empty.voltage.csv --supply 0.7 \
+		--width-um 10 --height-um 10 --out build/drop_map_case.png; then \
+		echo "drop map case: FAIL, the map passed an empty file"; exit 1; fi
+	@echo "drop map case: rejected as expected"
+
+.PHONY: pool-drop-maps pool-drop-map-case
