@@ -145,7 +145,8 @@ pool-hold-report: $(POOL_BACKEND)/$(POOL_HOLD_STAGE).odb
 	POOL_STAGE=$(POOL_HOLD_STAGE) $(call pool_backend_stage,flow/frg_pool/hold_report.tcl,hold_report_$(POOL_HOLD_STAGE))
 	@grep '^hold report:' $(POOL_BACKEND)/logs/hold_report_$(POOL_HOLD_STAGE).log
 
-pool-instances: $(POOL_BACKEND)/6_final.def $(WORKER)/6_final.def scripts/instance_breakdown.py
+# The worker's folder is named here, since make reads prerequisites before the Makefile defines WORKER
+pool-instances: $(POOL_BACKEND)/6_final.def build/frg_worker/6_final.def scripts/instance_breakdown.py
 	python3 scripts/instance_breakdown.py --def $(POOL_BACKEND)/6_final.def --csv $(POOL_BACKEND)/reports/instances.csv
 	python3 scripts/instance_breakdown.py --def $(WORKER)/6_final.def --csv $(WORKER)/reports/instances.csv
 
