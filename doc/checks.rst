@@ -161,9 +161,16 @@ Check                        Netlists                                        Res
 ``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (12:17 run)       pass
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (12:17 run)       pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (12:17 run)       pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 14)        fail
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 15)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 15)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 15)        pass
 ============================ =============================================== ========
 
-The runs are named by the time at which the flow wrote the netlist. The worker
+Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
+scan check stopped on it (chain 31 reaches 2 next stages). Route 15, from the clean ``make signoff``
+run at ``0d4de85``, passes every check, the power-off run with 32,404 watched cycles. The earlier
+runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one
 ``hclk`` chain of 93, with the 16 worker chains through the clamps. Four flops

@@ -296,7 +296,7 @@ Sizes
 ~~~~~
 
 The table gives the first estimates and the sizes that the routed layouts
-measure (route 14, ``make pool-instances``).
+measure (route 15, ``make pool-instances``).
 
 ========================== ============================================== =================== ===================
 Item                       Derivation of the estimate                     Estimate            Measured
@@ -310,7 +310,7 @@ Die width                  2 workers and one 12 um channel                about 
 Die height                 2 workers, two 12 um channels and the spine    about 258 um        288.1 um
 Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um           11,938 um²          11,938 um²
 Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,975 cells
-Placed instances           top and four workers                           about 113,000       163,311
+Placed instances           top and four workers                           about 113,000       164,258
 ========================== ============================================== =================== ===================
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
@@ -330,25 +330,25 @@ one worker, and the total counts each worker's cells and not its block.
 Kind                       Top          Worker       Total
 ========================== ============ ============ ============
 Registers                  14,419       4,824        33,715
-Register inverters         4,667        3,417        18,335
-Logic                      30,409       6,982        58,337
+Register inverters         4,650        3,417        18,318
+Logic                      30,338       6,982        58,266
 Clamps                     1,064        0            1,064
 Clock tree and gates       1,418        196          2,202
-Repair buffers             24,317       991          28,281
-Hold buffers               4,692        1,172        9,380
+Repair buffers             24,423       991          28,387
+Hold buffers               5,621        1,172        10,309
 Taps                       7,395        1,144        11,971
 Macros                     10           4            26
 Worker blocks              4            n/a          not counted
-Total                      88,395       18,730       163,311
+Total                      89,342       18,730       164,258
 ========================== ============ ============ ============
 
-The count lies about 50,000 above the estimate for three reasons. The kit's scan
-flip-flop has an inverted output only, so 18,335 registers also cost an
-inverter. The top's repair buffers (24,317) drive the 512-bit buses and the
+The count lies about 51,000 above the estimate for three reasons. The kit's scan
+flip-flop has an inverted output only, so 18,318 registers also cost an
+inverter. The top's repair buffers (24,423) drive the 512-bit buses and the
 link table's wide fan-outs across a die of 259 x 288 um, and most of them were
 placed with the cells, before the tree. The taps (11,971) stand every 25 um in
 every row of both levels. Hold buffers were 14,677 at the top before the
-changes of route 14 (runs, record of the pool's hold buffers).
+changes of routes 14 and 15 (runs, record of the pool's hold buffers).
 
 Spine
 ~~~~~

@@ -38,11 +38,20 @@ worker sign-off, macro power     routed    +51.6    0        +6.3      0        
 pool   route 12, SRAM buffers    global    -43.2    -2926    +9.3      0        n/a   n/a        ``frg_pool_route_256.rst``
 pool   route 13, buffer on leaf  routed    +7.0     0        +10.2     0        0     25341      ``frg_pool_route_256.rst``
 pool   route 13, whole sign-off  routed    +19.5    0        +9.1      0        0     25341      ``frg_pool_route_256.rst``
+worker LVT tree, wired views  routed    +75.4    0        +9.4      0        0     n/a        ``frg_pool_hold.rst``
+pool   route 14, hold classes    routed    +4.9     0        +5.3      0        0     n/a        ``frg_pool_hold.rst``
+pool   route 14, --record        routed    +13.4    0        +3.8      0        0     n/a        ``frg_pool_hold.rst``
+pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        0     n/a        ``frg_pool_hold.rst``
+pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0     n/a        ``frg_pool_clean_signoff.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
 while it ran, so the synthesized netlist was newer than the routed one. Run the sign-off through
 ``make signoff-worker``, which rebuilds every stage whose inputs changed before it starts.
+
+Routes 14 and 15 give the flow's own figures on its extraction, and the ``--record`` and clean
+sign-off rows the sign-off command's. The area column is left empty from route 14 on, where the
+records count instances instead.
 
 Route 10 gives the sign-off figures of its subset run (slack, electrical, routing and the SDC
 audits), routes 11 and 13 the flow's own figures on its extraction, and the whole sign-off rows the

@@ -3,8 +3,9 @@ Pool hold buffers and the clock tree
 
 Route 13 placed 98,406 instances at the top, 14,677 of them hold buffers, with a clock insertion of
 391 ps. This record classes those buffers by the paths that asked for them, finds the cause of each
-class, and gives route 14, which takes all the fixes together. Every stage of route 14 was judged at
-global route before it was routed in detail.
+class, and gives routes 14 and 15, which take all the fixes together. Every stage was judged at global
+route before it was routed in detail. Route 15 differs from route 14 only by the order of the
+``hclk`` scan chain's end (see Scan hops), and it is the layout of the clean sign-off run.
 
 Classes
 -------
@@ -19,20 +20,23 @@ input's hold check stays timed in ``func``, and ``shift`` never needed a buffer 
 The class table is of the routed layouts, timed on the flow's extraction. "Margin without" is the
 median hold slack of a class with its buffers' delay taken out.
 
-================================== ========== ============== ========== ============== =====================
-Class                              Route 13   Margin without Route 14   Margin without Cause
-================================== ========== ============== ========== ============== =====================
-Scan hops (``SI``)                 7,369      +8.2 ps        378        +3.1 ps        chain order, padding
-Inputs to registers (no min delay) 3,033      -29.7 ps       1,636      -17.4 ps       port budget
-SRAM inputs                        2,021      -29.4 ps       832        -12.7 ps       50 ps SRAM hold
-Worker outputs through the clamps  1,203      +20.0 ps       1,766      +14.0 ps       tree estimate
-Register to register               1,051      +14.5 ps       80         +11.2 ps       padding
-``hclk`` side                      1          n/a            0          n/a
-Total                              14,677                    4,692
-================================== ========== ============== ========== ============== =====================
+================================== ========== ============== ========== ========== ============== =================
+Class                              Route 13   Margin without Route 14   Route 15   Margin without Cause
+================================== ========== ============== ========== ========== ============== =================
+Scan hops (``SI``)                 7,369      +8.2 ps        378        364        +3.4 ps        chain order
+Inputs to registers (no min delay) 3,033      -29.7 ps       1,636      2,747      -36.9 ps       port budget
+SRAM inputs                        2,021      -29.4 ps       832        761        -13.0 ps       50 ps SRAM hold
+Worker outputs through the clamps  1,203      +20.0 ps       1,766      1,676      +13.7 ps       tree estimate
+Register to register               1,051      +14.5 ps       80         79         +11.3 ps       padding
+``hclk`` side                      1          n/a            0          0
+Flat-timing hold ECO               0                         106        3
+Total                              14,677                    4,798      5,621
+================================== ========== ============== ========== ========== ============== =================
 
 The inserting stages of route 13 were the tree (7,816), global route (4,859) and route (2,002). In
-route 14 they were the tree (2,672) and route (2,020).
+route 15 they were the tree (2,664), route (2,954) and the ECO (3). The two runs of the same scripts
+on nearly the same netlist (routes 14 and 15) differ by 1,100 buffers on the inputs, so a class's
+count moves by about that much from run to run.
 
 Causes and fixes
 ----------------
@@ -41,7 +45,11 @@ Scan hops. The chains were stitched by location before the tree was built, so 11
 hops joined flops on different leaves, whose arrivals differ by 27 ps on average. The tree stage
 now orders each chain leaf by leaf after the tree is built (``flow/frg_pool/scan_order.tcl``). Each
 chain keeps its flops, its ports and its end flops, and a synchronizer's two stages stay together.
-Hops between leaves fell to 1,482.
+Hops between leaves fell to 1,318 in route 15. In route 14 the ``hclk`` chain ended on a
+synchronizer's second stage, which the pairing moved up behind its first stage, so that stage's
+output drove both the next scan input and ``scan_out[31]``. Sign-off does not trace chains, and
+route 14 passed it, but the gate-level scan check failed (chain 31 reaches 2 next stages). Route 15
+keeps the first stage ahead of a last flop that is its second stage, and all 32 chains trace.
 
 Padding. For any margin of 0 or more, the repair also pads every endpoint that it judges too narrow
 (``RSZ-9495``: 3,057 endpoints at route 13's last repair), and it worked to a margin of 10 ps after
@@ -83,17 +91,50 @@ LVT tree), 6%, so its repair was left as it is.
 Results
 -------
 
-========================================== ============ ============ ======
-Figure                                     Route 13     Route 14     Unit
-========================================== ============ ============ ======
-Hold buffers                               14,677       4,692
-Top instances without fill                 98,406       88,395
-Setup at global route, repaired            +6.6         -6.8         ps
-Setup on extracted wires, flow             +7.0         +4.9         ps
-Hold on extracted wires, flow              +10.2        +5.2         ps
-Flat timing setup, func and iso at SS      +12.6        +5.7         ps
-Router violations                          0            0
-========================================== ============ ============ ======
+========================================== ============ ============ ============ ======
+Figure                                     Route 13     Route 14     Route 15     Unit
+========================================== ============ ============ ============ ======
+Hold buffers                               14,677       4,798        5,621
+Top instances without fill                 98,406       88,502       89,342
+Setup at global route, repaired            +6.6         -6.8         -14.8        ps
+Setup on extracted wires, flow             +7.0         +4.9         +5.0         ps
+Hold on extracted wires, flow              +10.2        +5.3         +7.4         ps
+Flat setup in the ECO, func and iso at SS  +12.6        +5.7         +5.5         ps
+Flat hold in the ECO, func and iso at FF   n/a          -5.5         -0.8         ps
+Router violations                          0            0            0
+Sign-off setup, every mode                 +19.5        +13.4        +3.3         ps
+Sign-off hold, every mode                  +9.1         +3.8         +6.0         ps
+Clock insertion and skew at SS             391 / 27     482 / 37     481 / 39     ps
+Power                                      127.4        124.8        125.3        mW
+Worst drop, VDD / VDD_FRAG / VSS           1.37 / 1.18  1.03 / 1.17  1.08 / 1.17  %
+                                           / 1.39       / 1.55       / 1.49
+========================================== ============ ============ ============ ======
 
-Route 14's global route ended 6.8 ps short in setup, on the commit decision's paths, and routing with
-the route stage's repair met it.
+Route 14's sign-off figures are of ``signoff run --record`` at commit ``7bce91f``, which wrote
+``runs/signoff.csv``. Route 15's are of the clean ``make signoff`` run. The flat hold rows are the
+ECO's own flat runs before its delay cells, on the flow's extraction.
+
+Margins
+-------
+
+The tree work did not give setup margin back. The insertion delay rose from 391 to 482 ps, because the
+worker's views now carry the worker's wires (245 ps of insertion before its LVT tree, 191 ps after),
+and the top's registers are balanced against it. On 482 ps the 5% derates below the common point take
+more of the commit decision's one-cycle path, and sign-off setup fell from +19.5 to +3.3 ps.
+
+The worst setup paths of route 15 at SS are the same in ``func`` and ``iso``::
+
+  in_data[172] -> u_dispatch.head_data[172]                        +3.3 ps (iso +6.8 ps)
+  u_rob.u_write_port.give_up_bank -> slot RAM bank 1, lanes 0, 1   +10.6 ps
+  u_rob.u_commit.entry_valid_q[43] -> u_rob.u_commit.ready_q[10]   +11.4 ps
+
+The first is an ingress input whose hold the ECO mended with a delay cell. The inputs have 0 ps of
+minimum and 425 ps of maximum delay from the mean register arrival, and with a 481 ps tree the
+derates take both ends of that window, so the delay that flat timing's hold asks for comes out of
+setup. The next are the write port's bank choice into the SRAM address and the commit's one-cycle
+decision, as in route 13. The worst hold paths at FF are the same in every mode, register to register
+in the dispatcher (``q1_data[162]`` to ``rx_data[187]``, +6.0 ps) and in the link table (+7.0 ps).
+Flat timing of route 15 passed every mode at both corners: setup +10.6 ps (``func``, ``iso``), hold
++2.7 ps (``func``), +1.6 ps (``iso``) and +7.1 ps (``shift``). Giving margin back needs a shorter tree,
+which the worker's insertion sets, and a wider input window than the specification's 0 ps minimum
+allows, so both stand as measured.
