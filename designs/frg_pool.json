@@ -94,7 +94,7 @@
       "+test=registers +seed=9",
       "+test=starve +seed=10",
       "+test=review +seed=11",
-      "+test=random +seed=12"
+      "+test=throttle +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

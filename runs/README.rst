@@ -64,3 +64,14 @@ The RTL of both levels is frozen at commit ``3a7dba7``, the last change to ``rtl
 layouts of both levels and every run from route 8 on are of that RTL, and CI measures coverage from
 this point. A later change to ``rtl/`` names its reason here, with the report, review or failing test
 that called for it.
+
+Changes after the freeze:
+
+- ``frg_dispatch``, ``frg_rob``, ``frg_write_port``, ``frg_pool`` (top only; the worker's RTL is
+  unchanged). Failing test: ``test=throttle`` gave a first-beat latency of 11 cycles (seeds 6 and 8
+  with Verilator, 2, 3 and 9 in the simulator) against the specification's limit of 10. The ingress
+  took a first beat in the cycle in which a worker's starvation grant or the one-bank write throttle
+  rose, and the beat then waited behind two starvation grants and a read lost to a worker's write.
+  The change: the write port holds a starving worker back while a first beat is between the ingress
+  and the write port, the ingress takes no first beat while a worker starves, and no write takes
+  the read's bank in the cycle after a first beat is written, when that beat's read comes.

@@ -19,6 +19,7 @@ module frg_dispatch (
   input  logic [3:0]       worker_accept,
   input  logic [15:0][5:0] rd_seq,
   input  logic             write_throttled,
+  input  logic             worker_starving,
   input  logic             near_reserve,
 
   // Packets leaving on egress
@@ -26,6 +27,7 @@ module frg_dispatch (
   input  logic [3:0]       packet_done_port,
 
   // Passthrough writer
+  output logic             first_pending,
   output logic             pass_valid,
   output logic [511:0]     pass_data,
   output logic [3:0]       pass_port,
@@ -242,14 +244,19 @@ module frg_dispatch (
   // Hold only where the next beat can be a first beat; one accepted now is counted only next cycle
   assign inside_next = push ? !in_eop : inside_q;
 
+  // Flag a first beat taken but not yet written, for which the write port holds back a waiting worker
+  assign first_pending = (head_valid && head_sop) || (skid_valid && skid_sop) || (pass_valid && pass_first);
+
   // Take no beat behind a head that stalls, and a first beat only where it will not wait behind
-  // a worker packet, a stalled passthrough slot, a write port that loses read cycles or a buffer
-  // close to its reserve, so that its latency starts when it can move
+  // a worker packet, a stalled passthrough slot, a write port that loses read cycles, a buffer
+  // close to its reserve or a worker that waited 8 cycles to write, so that its latency starts when
+  // it can move
   assign first_ok = !((push && in_sop) ? any_31 : any_32)
                   && !(to_worker_q && (fill_next != 2'd0))
                   && !(pass_valid && !pass_take)
                   && !write_throttled
-                  && !near_reserve;
+                  && !near_reserve
+                  && !worker_starving;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

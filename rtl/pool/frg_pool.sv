@@ -88,6 +88,8 @@ module frg_pool #(
   logic                  pass_oldest;
   logic [15:0][5:0]      rd_seq;
   logic                  write_throttled;
+  logic                  worker_starving;
+  logic                  first_pending;
   logic                  near_reserve;
   logic                  pass_take;
   logic [3:0]            rx_valid;
@@ -206,6 +208,7 @@ module frg_pool #(
     .worker_accept    (worker_accept),
     .rd_seq           (rd_seq),
     .write_throttled  (write_throttled),
+    .worker_starving  (worker_starving),
     .near_reserve     (near_reserve),
     .packet_done      (packet_done),
     .packet_done_port (packet_done_port),
@@ -219,6 +222,7 @@ module frg_pool #(
     .pass_punt        (pass_punt),
     .pass_error       (pass_error),
     .pass_new         (pass_new),
+    .first_pending    (first_pending),
     .pass_oldest      (pass_oldest),
     .pass_take        (pass_take),
     .rx_valid         (rx_valid),
@@ -437,6 +441,7 @@ module frg_pool #(
     .pass_error       (pass_error),
     .pass_new         (pass_new),
     .pass_oldest      (pass_oldest),
+    .pass_urgent      (first_pending),
     .pass_take        (pass_take),
     .work_valid       (work_valid),
     .work_data        (work_data),
@@ -452,6 +457,7 @@ module frg_pool #(
     .credit_load      (credit_load),
     .rd_seq           (rd_seq),
     .write_throttled  (write_throttled),
+    .worker_starving  (worker_starving),
     .near_reserve     (near_reserve),
     .eg_valid         (eg_valid),
     .eg_data          (eg_data),

@@ -19,6 +19,7 @@ module frg_rob #(
   input  logic              pass_error,
   input  logic              pass_new,
   input  logic              pass_oldest,
+  input  logic              pass_urgent,
   output logic              pass_take,
 
   // Worker writers
@@ -38,6 +39,7 @@ module frg_rob #(
   input  logic              credit_load,
   output logic [15:0][5:0]  rd_seq,
   output logic              write_throttled,
+  output logic              worker_starving,
   output logic              near_reserve,
 
   // Egress
@@ -167,6 +169,7 @@ module frg_rob #(
     .pass_error    (pass_error),
     .pass_new      (pass_new),
     .pass_oldest   (pass_oldest),
+    .pass_urgent   (pass_urgent),
     .pass_take     (pass_take),
     .work_valid    (work_valid),
     .work_data     (work_data),
@@ -191,6 +194,7 @@ module frg_rob #(
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
     .pass_young    (pass_young),
+    .worker_starving (worker_starving),
     .w_valid       (w_valid),
     .w_bank        (w_bank),
     .w_slot        (w_slot),

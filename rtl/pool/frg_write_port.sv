@@ -22,6 +22,7 @@ module frg_write_port #(
   input  logic                  pass_error,
   input  logic                  pass_new,
   input  logic                  pass_oldest,
+  input  logic                  pass_urgent,
   output logic                  pass_take,
 
   // Worker writers
@@ -52,6 +53,7 @@ module frg_write_port #(
   output logic                  give_up_bank,
   input  logic                  read_lost,
   output logic                  pass_young,
+  output logic                  worker_starving,
 
   // Slot write
   output logic                  w_valid,
@@ -134,10 +136,11 @@ module frg_write_port #(
     eligible[0] = pass_valid && (oldest_q[0] || pass_oldest || room) && (!pass_last || desc_room);
   end
 
-  // A write with one usable bank takes that bank from the read; the read is never lost twice in a row
+  // A write with one usable bank takes that bank from the read; the read is never lost twice in a row,
+  // nor in the cycle after a first beat is written, whose read comes then
   assign both_banks = bank_sure[0] && bank_sure[1];
   assign one_bank   = bank_sure[0] || bank_sure[1];
-  assign can_write  = both_banks || (one_bank && !read_lost);
+  assign can_write  = both_banks || (one_bank && !read_lost && !(w_valid && w_first));
 
   // Give a worker that waited 8 cycles the next write
   always_comb begin
@@ -146,8 +149,10 @@ module frg_write_port #(
     end
   end
 
-  // After a starved grant the passthrough, if it can write, takes the next write
-  assign use_starve     = (|starving) && !(starve_q && eligible[0]);
+  // After a starved grant, and while a first beat is on its way from the ingress, the passthrough
+  // takes the write if it can; the ingress takes no first beat while a worker starves
+  assign use_starve      = (|starving) && !((starve_q || pass_urgent) && eligible[0]);
+  assign worker_starving = |starving;
   assign worker_request = use_starve ? starving : eligible[4:1];
 
   frg_rr_arbiter #(
