@@ -534,17 +534,24 @@
       software_start(64, 4'hF);
       capacity_probe(kept_before, "order probe before");
 
-      // A long packet, then shorter ones on the same port, through different workers
-      for (int p = 8; p < 12; p++) begin
-        set_mtu(p, 68);
+      // A long packet, then shorter ones on the same port, through different workers and the
+      // passthrough writer, four ports at a time over all sixteen, the last group twice
+      for (int group = 0; group < 5; group++) begin
+        for (int p = 4 * (group % 4); p < 4 * (group % 4) + 4; p++) begin
+          set_mtu(p, 68);
+        end
+        for (int p = 4 * (group % 4); p < 4 * (group % 4) + 4; p++) begin
+          send(datagram(p, 9216, 5));
+          send(datagram(p, rng.range(69, 300), 5));
+          send(plain(p, rng.range(64, 400)));
+          send(datagram(p, rng.range(69, 300), rng.range(5, 8)));
+          send(plain(p, rng.range(128, 400)));
+        end
+        wait_drained(100000, "order behind a long cut");
       end
-      for (int p = 8; p < 12; p++) begin
-        send(datagram(p, 9216, 5));
-        send(datagram(p, rng.range(69, 300), 5));
-        send(plain(p, rng.range(64, 400)));
-        send(datagram(p, rng.range(69, 300), rng.range(5, 8)));
+      for (int p = 0; p < 8; p++) begin
+        set_mtu(p, 576);
       end
-      wait_drained(100000, "order behind a long cut");
       for (int round = 0; round < 2; round++) begin
         for (int p = 0; p < 8; p++) begin
           send(datagram(p, round == 0 ? 9000 : rng.range(3000, 9216), 5));
@@ -574,6 +581,17 @@
         return_percent[p] = 100;
       end
       wait_drained(200000, "order slow port");
+
+      // A port's worker packet queued behind long cuts in every worker, and its next packet, a
+      // passthrough one of several beats, written while the port still waits for the first
+      for (int p = 0; p < PORTS; p++) begin
+        for (int w = 0; w < 4; w++) begin
+          send(datagram((p + 1 + w) % PORTS, 4096, 5));
+        end
+        send(datagram(p, rng.range(300, 600), 5));
+        send(plain(p, rng.range(256, 1024)));
+        wait_drained(40000, "order passthrough ahead of a queued worker packet");
+      end
 
       // Passthrough packets with parser gaps, read while they are written
       factory.max_size = 3000;
