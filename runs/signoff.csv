@@ -1,9 +1,9 @@
 name,figure,value
-frg_pool,bench_cycles,9627
+frg_pool,bench_cycles,9716
 frg_pool,bench_drain_eight_ports_beats_per_cycle,1
 frg_pool,bench_drain_one_port_beats_per_cycle,1
 frg_pool,bench_egress_beats_per_cycle,1
-frg_pool,bench_first_beat_latency,9
+frg_pool,bench_first_beat_latency,8
 frg_pool,bench_power_window_end_ns,1969.98
 frg_pool,bench_power_window_start_ns,1789.31
 frg_pool,cell_area_um2,12379.7
