@@ -165,11 +165,16 @@ Check                        Netlists                                        Res
 ``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 15)        pass
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 15)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 15)        pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 16)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 16)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 16)        pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
 scan check stopped on it (chain 31 reaches 2 next stages). Route 15, from the clean ``make signoff``
-run at ``0d4de85``, passes every check, the power-off run with 32,404 watched cycles. The earlier
+run at ``0d4de85``, passes every check, the power-off run with 32,404 watched cycles. Route 16, from
+the clean run at ``8bcc9f8`` (release 1.0), passes every check too; its power-off run watches all
+14,419 top flops and every top output from 12,415 ns on. The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one

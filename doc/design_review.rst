@@ -86,8 +86,11 @@ with their own stimulus.
      - Passthrough has first claim on the write port, a first beat at an idle
        port has priority, and the commit gives a cycle to a blocked write.
      - ``model-mutant-priority``; ``test=latency``, ``FIGURE
-       first_beat_latency`` (9 in the top's whole sign-off of route 13, goal
-       at most 10); the limit is also checked in every other run
+       first_beat_latency`` (9 in the top's whole sign-off of route 13, 8 on
+       the RTL of route 16, goal at most 10); ``test=throttle`` (first beats
+       while workers starve and the buffer sits at its reserve; it gave 11 on
+       the first frozen RTL, and the write port's rules changed for it); the
+       limit is also checked in every other run
    * - R7
      - The clamp enable is itself on a scan chain, so shifting a 1 through it
        forces the worker's ``scan_out`` pins to 0.

@@ -114,22 +114,29 @@ The worker takes 0.4% of that and the top 2.0%. The drop of your package
 and board comes on top and is yours to budget.
 
 =============== =============== =============== ==================== =========================
-Net             Worker, limit   Top, limit      Both levels, limit   Run
+Net             Worker, limit   Top, limit      Both levels, limit   Worst point at the top
                 0.4%            2.0%            2.4%
 =============== =============== =============== ==================== =========================
-``VDD``         n/a             1.37%           1.37%                worker sign-off, top's
-                                                                     whole sign-off of route
-                                                                     13, ``make check-top``
-``VDD_FRAG``    0.25% (its      1.18%           1.43%                same
-                ``VDD``)
-``VSS``         0.28%           1.39%           1.67%                same
+``VDD``         n/a             1.45%           1.45%                ``clkbuf_0__016636_`` at
+                                                                     (135.3, 136.9) um
+``VDD_FRAG``    0.25% (its      1.17%           1.42%                the pin of ``u_worker2``
+                ``VDD``)                                             at (62.3, 31.4) um
+``VSS``         0.28%           1.64%           1.92%                ``clkbuf_leaf_20_clk`` at
+                                                                     (41.7, 120.4) um
 =============== =============== =============== ==================== =========================
 
-The power behind these figures is 17.3 mW for each worker at its own
+The figures come from the clean ``make signoff`` run at commit ``8bcc9f8``
+(route 16): the worker's and the top's sign-off ``ir`` checks, and
+``make check-top`` for the sum over both levels. The worker's worst points
+are ``memory_clock_3_buffer`` (``VDD``) and ``memory_clock_1_buffer``
+(``VSS``). ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
+(``doc/images/drop_VDD.png``, ``doc/images/drop_VSS.png``).
+
+The power behind these figures is 17.2 mW for each worker at its own
 workload (worker sign-off with the macro power of the specification) and
-127.4 mW for the block with its four workers (top whole sign-off of route
-13). The SRAM and register-file power in them is the specification's fixed
-figure for each macro, so the drop and the power are estimates.
+124.8 mW for the block with its four workers (top sign-off of route 16). The
+SRAM and register-file power in them is the specification's fixed figure for
+each macro, so the drop and the power are estimates.
 
 Clocks
 ------
@@ -149,11 +156,11 @@ register files with 10%. The uncertainty is the margin for the jitter of the
 clock that you deliver. The two clocks need no phase relation, because every
 crossing inside the block is synchronized.
 
-Inside the block, ``clk`` reaches the top's registers 391 ps after its pin at
-the slow corner, with 27 ps of skew, and the worker's registers 212 ps after
-the worker's clock pin (``clocks`` check of the top's whole sign-off of route
-13 and of the worker's sign-off). The clock slew at the registers is 48.9 ps
-at the typical corner. The Liberty views are written with the trees
+Inside the block, ``clk`` reaches the top's registers 484 ps after its pin at
+the slow corner, with 43 ps of skew, and the worker's registers 169 ps after
+the worker's clock pin, with 17 ps of skew (``clocks`` checks of the top's and
+the worker's sign-off in the clean run at ``8bcc9f8``). The clock slew at the
+registers is at most 47.1 ps. The Liberty views are written with the trees
 propagated, so their arcs include these delays. Balance your tree to the
 block's registers, because the port budgets below count from that arrival.
 
@@ -194,8 +201,9 @@ Ports                               Clock   Input delay      Output delay      M
 The upper figure is the setup budget of your logic, and a lower figure of 0
 means that your logic must meet hold with no help from the block. The resets
 have no budget, because they are asserted asynchronously and released
-through the block's synchronizers. With these budgets the block met setup by 19.5 ps and hold by 9.1 ps in every
-mode (top whole sign-off of route 13).
+through the block's synchronizers. With these budgets the block met setup by 1.2 ps (``func``) and 3.9 ps
+(``iso``) and hold by 5.1 ps in every mode (top sign-off in the clean run at ``8bcc9f8``); the
+worst setup path starts at ``in_valid``.
 
 Software and board sequences
 ----------------------------

@@ -120,6 +120,15 @@ goes first. After a worker has taken a cycle this way, a waiting passthrough
 beat has the next write cycle, so the passthrough path loses at most one
 cycle in two. Among the other workers the write port goes round-robin.
 
+A worker that has waited 8 cycles waits on while a first beat lies between the
+ingress and the write port (in the ingress head, its skid entry or the
+passthrough writer) and the passthrough writer can write, and the ingress
+takes no first beat while a worker has waited 8 cycles. The worker then waits
+at most for the three beats that were already inside. No write takes the bank
+being read in the cycle after a first beat is written, which is the cycle of
+that beat's read. Both rules came after the first RTL freeze, from a
+testbench run that gave a first-beat latency of 11 (runs, record of route 16).
+
 Slot reserve
 ~~~~~~~~~~~~
 
@@ -296,7 +305,7 @@ Sizes
 ~~~~~
 
 The table gives the first estimates and the sizes that the routed layouts
-measure (route 15, ``make pool-instances``).
+measure (route 16, ``make pool-instances``).
 
 ========================== ============================================== =================== ===================
 Item                       Derivation of the estimate                     Estimate            Measured
@@ -309,8 +318,8 @@ Spine height               84 um data macros and a row band each side     about 
 Die width                  2 workers and one 12 um channel                about 280 um        258.6 um
 Die height                 2 workers, two 12 um channels and the spine    about 258 um        288.1 um
 Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um           11,938 um²          11,938 um²
-Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,975 cells
-Placed instances           top and four workers                           about 113,000       164,258
+Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,416 cells
+Placed instances           top and four workers                           about 113,000       162,377
 ========================== ============================================== =================== ===================
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
@@ -330,25 +339,26 @@ one worker, and the total counts each worker's cells and not its block.
 Kind                       Top          Worker       Total
 ========================== ============ ============ ============
 Registers                  14,419       4,824        33,715
-Register inverters         4,650        3,417        18,318
-Logic                      30,338       6,982        58,266
+Register inverters         4,433        3,417        18,101
+Logic                      30,155       6,982        58,083
 Clamps                     1,064        0            1,064
-Clock tree and gates       1,418        196          2,202
-Repair buffers             24,423       991          28,387
-Hold buffers               5,621        1,172        10,309
+Clock tree and gates       1,447        196          2,231
+Repair buffers             24,808       991          28,772
+Hold buffers               3,726        1,172        8,414
 Taps                       7,395        1,144        11,971
 Macros                     10           4            26
 Worker blocks              4            n/a          not counted
-Total                      89,342       18,730       164,258
+Total                      87,461       18,730       162,377
 ========================== ============ ============ ============
 
-The count lies about 51,000 above the estimate for three reasons. The kit's scan
-flip-flop has an inverted output only, so 18,318 registers also cost an
-inverter. The top's repair buffers (24,423) drive the 512-bit buses and the
+The count lies about 49,000 above the estimate for three reasons. The kit's scan
+flip-flop has an inverted output only, so 18,101 registers also cost an
+inverter. The top's repair buffers (24,808) drive the 512-bit buses and the
 link table's wide fan-outs across a die of 259 x 288 um, and most of them were
 placed with the cells, before the tree. The taps (11,971) stand every 25 um in
-every row of both levels. Hold buffers were 14,677 at the top before the
-changes of routes 14 and 15 (runs, record of the pool's hold buffers).
+every row of both levels. Hold buffers and delay cells were 14,677 at the top
+before the changes of routes 14 and 15 (runs, record of the pool's hold
+buffers), 5,621 in route 15 and 3,726 in route 16.
 
 Spine
 ~~~~~
@@ -492,6 +502,8 @@ Cycle          Step for a packet whose port has no older packet and a credit
 The limit is 10 cycles, whatever the other ports are doing. The write in
 cycle 3 can wait up to three cycles: one for a worker that waited 8 cycles, one
 on the bank being read and one more when that read is a priority first beat.
+A worker that waited 8 cycles does not take the write while a first beat is on
+its way from the ingress (see Write port).
 The priority first beat itself is read in the cycle after its write. The
 remaining cycle is kept for one register that the floorplan may need on the
 read data between the lane channels and the east end. A second such register
@@ -524,7 +536,10 @@ S2   The commit gives up its read only for a write that may take a free slot in 
      being read, and never in two successive cycles, so the commit keeps at least half
      the cycles and a write does not wait for a whole packet.
 S3   Passthrough has first claim on the write port, but a worker writer that has waited
-     8 cycles takes the next write cycle, so full-rate passthrough cannot starve a worker.
+     8 cycles takes the next write cycle, so full-rate passthrough cannot starve a worker;
+     while a first beat is on its way to the write port the worker waits on, and the
+     ingress takes no first beat until the worker has written (this hold-back is not in
+     the model: the testbench's throttle and review runs exercise it).
 S4   Only a first beat whose port had a credit and nothing older when it was written has
      priority, so at most one such beat becomes ready in a cycle.
 S5   An over-MTU IPv4 packet whose port MTU is below 68 takes the punt path, so a worker

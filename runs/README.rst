@@ -38,11 +38,13 @@ worker sign-off, macro power     routed    +51.6    0        +6.3      0        
 pool   route 12, SRAM buffers    global    -43.2    -2926    +9.3      0        n/a   n/a        ``frg_pool_route_256.rst``
 pool   route 13, buffer on leaf  routed    +7.0     0        +10.2     0        0     25341      ``frg_pool_route_256.rst``
 pool   route 13, whole sign-off  routed    +19.5    0        +9.1      0        0     25341      ``frg_pool_route_256.rst``
-worker LVT tree, wired views  routed    +75.4    0        +9.4      0        0     n/a        ``frg_pool_hold.rst``
+worker LVT tree, wired views     routed    +75.4    0        +9.4      0        0     n/a        ``frg_pool_hold.rst``
 pool   route 14, hold classes    routed    +4.9     0        +5.3      0        0     n/a        ``frg_pool_hold.rst``
 pool   route 14, --record        routed    +13.4    0        +3.8      0        0     n/a        ``frg_pool_hold.rst``
 pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        0     n/a        ``frg_pool_hold.rst``
 pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0     n/a        ``frg_pool_clean_signoff.rst``
+pool   route 16, latency change  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_route_16.rst``
+pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_clean_signoff.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -50,7 +52,8 @@ while it ran, so the synthesized netlist was newer than the routed one. Run the 
 ``make signoff-worker``, which rebuilds every stage whose inputs changed before it starts.
 
 Routes 14 and 15 give the flow's own figures on its extraction, and the ``--record`` and clean
-sign-off rows the sign-off command's. The area column is left empty from route 14 on, where the
+sign-off rows the sign-off command's. Both route 16 rows are the sign-off command's: the first from
+the development build, the second from the clean run at ``8bcc9f8``. The area column is left empty from route 14 on, where the
 records count instances instead.
 
 Route 10 gives the sign-off figures of its subset run (slack, electrical, routing and the SDC
@@ -75,3 +78,12 @@ Changes after the freeze:
   The change: the write port holds a starving worker back while a first beat is between the ingress
   and the write port, the ingress takes no first beat while a worker starves, and no write takes
   the read's bank in the cycle after a first beat is written, when that beat's read comes.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``8bcc9f8``, whose clean ``make signoff`` run (``frg_pool_clean_signoff.rst``)
+gave every figure of the README's table, with route 16 as the top's layout. ``signoff run
+--release`` passed at both levels on the commit that records it, whose changes are documents only
+(``tools/`` and everything the build reads are those of ``8bcc9f8``). The weaknesses that stand at
+this release are listed in the README.

@@ -1,5 +1,85 @@
-Clean sign-off run of both levels
-=================================
+Clean sign-off runs of both levels
+==================================
+
+Run at 8bcc9f8 (route 16, release 1.0)
+--------------------------------------
+
+``make signoff`` ran once in a fresh clone of commit ``8bcc9f8``, with an empty build folder and four
+threads to each tool, without ``--record``, so that the ``record`` check compared each level with
+``runs/signoff.csv``. That file holds route 14's layout figures (``signoff run --record`` at
+``7bce91f``) and the top's bench figures renewed on the RTL of route 16 (``--only bench --record``).
+The run took 4,021 s and ended with exit 0. Its top layout equals that of the development build of
+route 16 (``6_final.def`` with the same SHA-256, ``58fe354dfd8a7123...``).
+
+::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  mutants  frg_pool all      93.333 % (at least 85), 28 of 30 caught, 2 set aside
+  mutants  frg_pool control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+  ir       drop/VDD: 1.4544 % (at most 2), 10.2 mV at clkbuf_0__016636_ (135.324, 136.89)
+  ir       drop/VDD_FRAG: 1.1703 % (at most 2), 8.19 mV at u_worker2 (62.256, 31.368)
+  ir       drop/VSS: 1.6419 % (at most 2), 11.5 mV at clkbuf_leaf_20_clk (41.688, 120.42)
+
+Worker figures: setup +75.4 ps, hold +9.4 ps, clock insertion 169 ps with 17 ps of skew, 17.2 mW,
+drop 0.25% (``VDD``) and 0.28% (``VSS``), mutants 27 of 30 and 18 of 20. Top figures: setup +1.2 ps
+(``func``), +3.9 ps (``iso``), hold +5.1 ps (``func``, ``shift``) and +7.0 ps (``iso``), clock
+insertion 484 ps with 43 ps of skew and a clock slew of 47.1 ps, 124.8 mW, 80,052 placed cells, 48,416
+synthesized cells, line coverage 99.4% and branch coverage 98.7%.
+
+The top's mutants that survive: a reset term of worker 3's ingress (``write_count``), the lost-read
+term of the ingress throttle, the bank term of the lost-read prediction, and a gate of worker 2's
+planner (``flow``). The first no output can see; the next two only make the ingress refuse first
+beats more often. Forcing the planner's ``flow`` high in worker 2 alone, in a copy of the RTL, fails
+the top's ``random`` run (seed 3) and, in the worker's own bench, every run tried (``workload``,
+``random``, ``backpressure``, ``mtu68``, ``small``), so the surviving netlist form of it was not
+reproduced.
+
+Own checks (``make signoff``, three at a time):
+
+============================== ========================================================= ===========
+Check                          Result                                                    Wall end
+============================== ========================================================= ===========
+``check-floorplan``            52 passed, 0 failed                                       23:50:40
+``check-top``                  23 passed; rails over both levels VDD 1.45%, VDD_FRAG      23:51:00
+                               1.42%, VSS 1.92% (at most 2.4%)
+``check-top-case``             rejected as expected                                      23:51:14
+``check-gate``                 scan and four-state of both levels, power-off from        23:45:30
+                               unknown worker state with all 14,419 top flops and every
+                               top output watched (``CHECK PASS``)
+``check-gate-cases``           cut chain and worker without reset rejected               23:43:53
+``check-gate-cases-pool``      worker left on and open clamp rejected                    23:50:39
+``flat-timing``                setup +17.4 ps (``func``, ``iso``), +7,797.5 ps           23:51:01
+                               (``shift``); hold +2.9 ps (``func``), +1.9 ps (``iso``),
+                               +8.9 ps (``shift``)
+``flat-timing-case``           800 ps rejected (-123.6 ps)                               23:53:09
+``views``                      worker 11 views, top 13 views, all agree                  23:51:48
+``views-case``                 three spoiled views rejected                              23:50:00
+``pool-instances``             top 87,461 and worker 18,730 instances without fill       23:51:25
+============================== ========================================================= ===========
+
+=========================== ========= ==================================================
+Stage                       Started   Note
+=========================== ========= ==================================================
+Worker synthesis            22:46:09
+Worker floorplan to route   22:46:16  floorplan, placement, tree, route, 34 s in all
+Worker sign-off             22:46:52  4 min 22 s
+Worker views                22:51:14
+Top synthesis               22:51:30
+Top floorplan and grid      22:51:44
+Top placement               22:51:47  41 s
+Top clock tree              22:52:28  44 s
+Top global, detailed route  22:53:12  1 min 58 s
+Top ECO input and flat runs 22:55:10  3 min 38 s
+Top ECO                     22:58:48  431 delay cells for flat hold, 6 slew buffers
+Top finishing and GDS       22:59:35
+Top sign-off                22:59:59  43 min 40 s
+Own checks                  23:43:43  9 min 26 s, three at a time
+=========================== ========= ==================================================
+
+Run at 0d4de85 (route 15)
+-------------------------
 
 ``make signoff`` ran once in a fresh clone of commit ``0d4de85``, with an empty build folder and four
 threads to each tool, without ``--record``, so that the ``record`` check compared each level with
@@ -7,7 +87,7 @@ threads to each tool, without ``--record``, so that the ``record`` check compare
 whose layout differs from route 15 only by the end of the ``hclk`` scan chain. The run took 4,451 s.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -27,7 +107,7 @@ Worker figures: setup +75.4 ps, hold +9.4 ps, clock insertion 169 ps with 17 ps 
 125.3 mW, 81,933 placed cells.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ============================== ========================================================= ===========
 Check                          Result                                                    Wall end
@@ -54,10 +134,10 @@ Check                          Result                                           
 variable that the Makefile defines after it reads the rule, so ``make signoff`` ended with exit 2.
 Commit ``31cc924`` names the folder, and ``make pool-instances`` then ran on the same layouts
 (top 89,342 and worker 18,730 instances without fill). The report judges nothing, but the run did
-not end clean, so it is listed in ``signoff/pending`` and is to be repeated.
+not end clean, so it was listed in ``signoff/pending`` and repeated at ``8bcc9f8`` (above).
 
 Stage wall times
-----------------
+~~~~~~~~~~~~~~~~
 
 =========================== ========= ==================================================
 Stage                       Started   Note
