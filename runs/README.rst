@@ -84,6 +84,7 @@ Release 1.0
 
 Release 1.0 is commit ``8bcc9f8``, whose clean ``make signoff`` run (``frg_pool_clean_signoff.rst``)
 gave every figure of the README's table, with route 16 as the top's layout. ``signoff run
---release`` passed at both levels on the commit that records it, whose changes are documents only
-(``tools/`` and everything the build reads are those of ``8bcc9f8``). The weaknesses that stand at
+--release`` passed at both levels on ``16cbad6``, whose changes are documents only (``tools/`` and
+everything the build reads are those of ``8bcc9f8``). The tag ``v1.0`` marks the commit that records
+the release runs. The weaknesses that stand at
 this release are listed in the README.

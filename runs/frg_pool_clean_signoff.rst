@@ -78,6 +78,18 @@ Top sign-off                22:59:59  43 min 40 s
 Own checks                  23:43:43  9 min 26 s, three at a time
 =========================== ========= ==================================================
 
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels in the same build folder, on commit ``16cbad6``, which
+adds only documents to ``8bcc9f8`` (``--out build/signoff/release_frg_worker`` and
+``release_frg_pool``; worker about 5 minutes, top 54 minutes)::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true``, and every figure equals the clean run's.
+
 Run at 0d4de85 (route 15)
 -------------------------
 

@@ -73,7 +73,22 @@ What limits setup
 The worst setup path at SS in ``func`` (+1.2 ps) runs from the input ``in_valid`` (425 ps input
 budget) through the flat-hold delay cell that the ECO put on it (``HB1xp67``, 54 ps) to the enable of
 the ingress skid clock gate, which a register-file leaf clocks 484 ps late against a 1,259 ps gate
-clock. The next paths (+17.4 ps and more) are the commit's port state and the descriptor SRAM's
-request. Flat timing over both levels, every mode at both corners, on the sign-off parasitics: setup
+clock. The sign-off report keeps five paths of each clock group; those of ``clk`` at SS, the same in
+``func`` and ``iso`` but the first:
+
+========== ======================================================= ============================================
+Slack (ps) From                                                    To
+========== ======================================================= ============================================
++1.2, +3.9 ``in_valid`` (input)                                    ``u_dispatch.u_skid_gate.u_icg`` enable
++17.4      ``u_rob.u_commit.entry_valid_q[35]``                    ``u_rob.u_commit.slot_q[68]``
++19.3      ``u_rob.u_desc_queue.request_q[28]``                    descriptor SRAM ``g_par[0]``
++21.8      ``u_rob.u_desc_queue.request_q[28]``                    descriptor SRAM ``g_par[0]``
++21.9      ``u_rob.u_write_port.give_up_bank``                     ``u_rob.u_commit.g_port[1].g_entry[1]``
+========== ======================================================= ============================================
+
+The ``hclk`` group starts at +692 ps. The worst hold paths at FF: in ``func`` and ``shift`` from
+``u_worker1``'s output to ``g_writer[1].u_writer.low_q[154]`` (+5.1 ps), the worker's fast
+clock-to-output through the clamp against the writer's leaf; in ``iso`` from
+``u_dispatch.q1_target[0]`` to ``u_rob.u_egress.port_q[1]`` (+7.0 ps). Flat timing over both levels, every mode at both corners, on the sign-off parasitics: setup
 +17.4 ps (``func``, ``iso``), +7,797.5 ps (``shift``); hold +2.9 ps (``func``), +1.9 ps (``iso``),
 +8.9 ps (``shift``).

@@ -21,8 +21,9 @@ from the RTL and gave `SIGNOFF PASS frg_worker` (29 checks) and
 every own check passed: flat timing in every mode at both corners, the
 gate-level scan, four-state and power-off simulations of the final netlists,
 the floorplan, top, views and instance checks, and each check's bad case.
-`signoff run --release` then passed at both levels on the documents' commit
-that follows it. The run is recorded in `runs/frg_pool_clean_signoff.rst`,
+`signoff run --release` then passed at both levels on `16cbad6`, which adds
+only documents to it. The tag `v1.0` marks the commit that records the
+release runs, whose build inputs are those of `8bcc9f8`. The run is recorded in `runs/frg_pool_clean_signoff.rst`,
 and the top's layout, route 16, in `runs/frg_pool_route_16.rst`.
 
 The RTL freeze of `3a7dba7` was lifted once, for the top only: the
