@@ -223,7 +223,7 @@ check-top-case: $(POOL_BACKEND)/6_final.def $(WORKER)/6_final.def
 # final netlists; -k lets every check report
 signoff: signoff-worker signoff-pool
 	$(MAKE) -k -j3 check-floorplan check-top check-top-case check-gate check-gate-cases check-gate-cases-pool flat-timing flat-timing-case \
-		views views-case pool-instances \
+		views views-case pool-instances clock-report clock-report-case buffer-split buffer-split-case power-split power-split-case \
 		GATE_POOL_NETLIST=$(POOL_BACKEND)/6_final.v
 
 # Flat timing across the hierarchy: the top's netlist with the worker's netlist and the
@@ -263,4 +263,32 @@ flat-timing-case-run:
 	$(call flat_timing,func,slow,FLAT_SDC=tests/cases/flat_timing/func_fast_clock.sdc,$(FLAT)/case_func_fast_clock.log)
 
 .PHONY: flat-timing flat-timing-case flat-timing-case-run
+
+# Clock tree of clk across both levels, func at the slow corner, with the sign-off parasitics
+define clock_report
+@mkdir -p $(FLAT)
+FLAT_MODE=func FLAT_CORNER=slow FLAT_WORKER_NETLIST=$(1) FLAT_TOP_NETLIST=$(POOL_BACKEND)/6_final.v \
+	FLAT_WORKER_SPEF=build/signoff/frg_worker/parasitics/SS.spef FLAT_TOP_SPEF=build/signoff/frg_pool/parasitics/SS.spef \
+	CLOCK_REPORT=$(2) sta -no_splash -exit scripts/clock_report.tcl > $(3) 2>&1; status=$$?; grep '^clock report:' $(3); exit $$status
+endef
+
+# The report is written only on a pass, and the log stays either way
+$(FLAT)/clock_report.txt: FORCE
+	$(call clock_report,$(WORKER)/6_final.v,$@,$(FLAT)/clock_report.log)
+
+clock-report: $(FLAT)/clock_report.txt
+
+# The report must fail on a worker netlist without registers, and for that reason
+clock-report-case:
+	@echo "clock report case worker_without_registers.v, expected to fail"
+	@if $(MAKE) --no-print-directory clock-report-case-run; then \
+		echo "clock report case: FAIL, the report passed a worker without registers"; exit 1; fi
+	@grep -q '^clock report: FAIL, no clock pins among the u_worker0 registers' $(FLAT)/case_clock_report.log || \
+		{ echo "clock report case: FAIL, the report stopped for another reason"; exit 1; }
+	@echo "clock report case: rejected as expected"
+
+clock-report-case-run:
+	$(call clock_report,tests/cases/clock_report/worker_without_registers.v,$(FLAT)/case_clock_report.txt,$(FLAT)/case_clock_report.log)
+
+.PHONY: clock-report clock-report-case clock-report-case-run
 include flow/views.mk

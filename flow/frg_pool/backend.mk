@@ -179,3 +179,46 @@ pool-drop-map-case:
 	@echo "drop map case: rejected as expected"
 
 .PHONY: pool-drop-maps pool-drop-map-case
+
+# Repair buffers of the top by the step that inserted them and the net group that asked for them
+POOL_DEF ?= $(POOL_BACKEND)/6_final.def
+POOL_NETLIST ?= $(POOL_BACKEND)/6_final.v
+buffer-split:
+	python3 scripts/buffer_split.py --def $(POOL_DEF) --netlist $(POOL_NETLIST) \
+		$(if $(BUFFER_SPLIT_CSV),--csv $(BUFFER_SPLIT_CSV))
+
+# The split must refuse a layout with a cell that the netlist lacks
+buffer-split-case:
+	@echo "buffer split case missing_component.def, expected to fail"
+	@if python3 scripts/buffer_split.py --def tests/cases/buffer_split/missing_component.def \
+		--netlist tests/cases/buffer_split/missing_component.v; then \
+		echo "buffer split case: FAIL, the split passed a component missing from the netlist"; exit 1; fi
+	@echo "buffer split case: rejected as expected"
+
+.PHONY: buffer-split buffer-split-case
+
+# Power at the sign-off workload by class of cell, at each level and over both levels
+POWER_SPLIT_TOP ?= build/signoff/frg_pool
+POWER_SPLIT_WORKER ?= build/signoff/frg_worker
+POWER_SPLIT_TOP_TABLE ?= $(POWER_SPLIT_TOP)/power/instances.tsv
+POWER_SPLIT_TOP_DEF ?= $(POWER_SPLIT_TOP)/layout/final.def
+POWER_SPLIT_WORKER_TABLE ?= $(POWER_SPLIT_WORKER)/power/instances.tsv
+POWER_SPLIT_WORKER_DEF ?= $(POWER_SPLIT_WORKER)/layout/final.def
+power_split = python3 scripts/power_split.py --top-table $(1) --top-report $(POWER_SPLIT_TOP)/report.json \
+	--top-def $(POWER_SPLIT_TOP_DEF) --top-config signoff/frg_pool.toml \
+	--worker-table $(POWER_SPLIT_WORKER_TABLE) --worker-report $(POWER_SPLIT_WORKER)/report.json \
+	--worker-def $(POWER_SPLIT_WORKER_DEF) --worker-config signoff/frg_worker.toml
+
+power-split:
+	$(call power_split,$(POWER_SPLIT_TOP_TABLE))
+
+# The split must refuse a power table with a number that it cannot read
+power-split-case:
+	@echo "power split case bad_number.tsv, expected to fail"
+	@output=$$($(call power_split,tests/cases/power_split/bad_number.tsv) 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "power split case: FAIL, the split passed a bad number"; exit 1; fi; \
+	if ! grep -q "bad_number.tsv line 4: switching_w 'nan' is not a number" <<< "$$output"; then \
+		echo "power split case: FAIL, the split stopped for another reason"; exit 1; fi
+	@echo "power split case: rejected as expected"
+
+.PHONY: power-split power-split-case

@@ -1,0 +1,4 @@
+// Worker without registers
+module frg_worker (clk);
+ input clk;
+endmodule
