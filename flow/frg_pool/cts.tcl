@@ -76,16 +76,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Build one tree for each clock
-# The workers' clock pins are sinks whose insertion delay comes from their Liberty view, so the
-# tree reaches them earlier than the top's registers by that much. The buffers are LVT because
-# the 5% derate acts on the whole insertion delay, of which only the shared trunk is credited back.
+# Build the designed distribution, with the tree builder's leaf level below it
+# The leaf buffers are LVT because the 5% derate acts on the whole insertion delay, of which only
+# the shared trunk is credited back.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_leaf_skew 30
 set clock_max_slew 60
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
-set_propagated_clock [all_clocks]
+set clock_gate_loads 24
+set clock_gate_span 30
+set clock_regions 8
+set clock_gate_master ICGx3_ASAP7_75t_L
+set clock_delay_master BUFx4_ASAP7_75t_L
+set clock_delay_step 27
+set clock_tap_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_gate_sizes {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+source flow/frg_pool/clock_structure.tcl
 
 # Walk a clock net through tree buffers and return the buffers that drive no further buffer.
 # Clock gates end the walk, so a gated branch is never picked.
@@ -122,11 +127,11 @@ proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hang each SRAM on a buffer of its own beside its pin, driven from the net of the nearest
-# leaf buffer that clocks flip-flops, so that it is clocked just after the registers around it.
+# Hang each SRAM on a buffer of its own beside its pin, driven in parallel with the nearest
+# leaf buffer that clocks flip-flops, so that it is clocked with the registers around it.
 # An SRAM clock pin loads 25 fF, so joined to the leaf net itself it slowed that net's edges to
-# 150 ps. Driven in parallel with the leaf buffer it arrived 100 ps ahead of the registers,
-# and a leaf that feeds only clock gates arrives a gate ahead of them.
+# 150 ps. Behind the leaf buffer it came 45 ps after the registers, and a leaf that feeds only
+# clock gates arrives a gate ahead of them.
 set sram_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach entry $sram_clock_pins {
@@ -149,7 +154,7 @@ foreach entry $sram_clock_pins {
   set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_${index}_buffer]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
@@ -157,6 +162,14 @@ foreach entry $sram_clock_pins {
   puts "cts: [$sram getName] clocked by sram_clock_$index beside [$best getName], [expr {$best_distance / 1000.0}] um away"
   incr index
 }
+global_connect
+detailed_placement
+
+# Repair the enables and test controls of the clock gates' copies, whose nets gained the loads
+unset_case_analysis [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_connect
 detailed_placement
 
