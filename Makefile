@@ -198,11 +198,12 @@ worker-views: $(WORKER)/views/frg_worker.lef
 worker-picture: $(WORKER)/6_final.png
 
 # Full sign-off, every level from a clean build to GDS
+# SIGNOFF_FLAGS passes --record or --release to both runs
 signoff-worker: $(WORKER)/6_final.def $(WORKER)/6_final.gds $(MACRO_LIBS)
-	$(SIGNOFF) run signoff/frg_worker.toml --out build/signoff/frg_worker
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/frg_worker.toml --out build/signoff/frg_worker
 
 signoff-pool: signoff-worker worker-views pool-final $(MACRO_LIBS)
-	$(SIGNOFF) run signoff/frg_pool.toml --out build/signoff/frg_pool
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/frg_pool.toml --out build/signoff/frg_pool
 
 # Top floorplan, threshold mix, clocks and the drop of each rail over both levels
 check-top: $(POOL_BACKEND)/6_final.def $(WORKER)/6_final.def

@@ -65,10 +65,11 @@ set failing 0
 foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 0] {
   incr failing
 }
-# List the top's own cells on each failing path, for the timing ECO of the layout
+# List the top's own cells on each path below the ECO's setup margin, for the timing ECO of the layout
 if {[info exists ::env(FLAT_PATHS)]} {
+  set path_margin [expr {[info exists ::env(FLAT_PATH_MARGIN)] ? $::env(FLAT_PATH_MARGIN) : 0}]
   set handle [open $::env(FLAT_PATHS) w]
-  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000 -slack_max $path_margin] {
     set slack [format %.1f [sta::time_sta_ui [$path_end slack]]]
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
@@ -77,19 +78,20 @@ if {[info exists ::env(FLAT_PATHS)]} {
     }
   }
   close $handle
-  puts "flat timing: failing paths written to $::env(FLAT_PATHS)"
+  puts "flat timing: paths below $path_margin ps written to $::env(FLAT_PATHS)"
 }
-# List the top's own endpoints within 3 ps of failing, for the hold ECO of the layout
+# List the top's own endpoints below the ECO's hold margin, for the hold ECO of the layout
 if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  set endpoint_margin [expr {[info exists ::env(FLAT_ENDPOINT_MARGIN)] ? $::env(FLAT_ENDPOINT_MARGIN) : 3}]
   set handle [open $::env(FLAT_ENDPOINTS) w]
-  foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 3] {
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max $endpoint_margin] {
     set pin [[$path_end vertex] pin]
     set inst [$pin instance]
     if {$inst eq "NULL" || [string first / [get_full_name $inst]] >= 0} continue
     puts $handle "[get_full_name $pin] [format %.1f [sta::time_sta_ui [$path_end slack]]]"
   }
   close $handle
-  puts "flat timing: failing endpoints written to $::env(FLAT_ENDPOINTS)"
+  puts "flat timing: endpoints below $endpoint_margin ps written to $::env(FLAT_ENDPOINTS)"
 }
 puts [format "flat timing: %s %s %s slack %.1f ps, TNS %.1f ps, %d endpoints below 0" \
   $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] [sta::time_sta_ui $slack] [sta::time_sta_ui $total] $failing]

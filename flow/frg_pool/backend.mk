@@ -46,6 +46,10 @@ $(POOL_BACKEND)/6_2_route.def: $(POOL_BACKEND)/6_2_route.odb
 # Timing ECO on the routed layout. Flat timing of the routed top with the worker's routed netlist
 # and sign-off parasitics, at the slow corner in func and iso, lists the failing paths; the ECO
 # resizes the top's cells on them and routes their nets again.
+# The ECO works on paths within 20 ps of setup and endpoints within 6 ps of hold, to keep 15 ps
+# and 5 ps at sign-off
+POOL_ECO_SETUP_MARGIN := 20
+POOL_ECO_HOLD_MARGIN := 6
 POOL_WORKER_SPEF := build/signoff/frg_worker/parasitics/SS.spef
 POOL_WORKER_FAST_SPEF := build/signoff/frg_worker/parasitics/FF.spef
 $(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF):
@@ -62,11 +66,11 @@ $(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_WORKER
 	@rm -f $@.*
 	for mode in func iso; do \
 		FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_WORKER_NETLIST=$(WORKER)/6_final.v FLAT_TOP_NETLIST=$< \
-		FLAT_WORKER_SPEF=$(POOL_WORKER_SPEF) FLAT_TOP_SPEF=$(POOL_BACKEND)/6_3_eco_input.spef FLAT_PATHS=$@.$$mode \
+		FLAT_WORKER_SPEF=$(POOL_WORKER_SPEF) FLAT_TOP_SPEF=$(POOL_BACKEND)/6_3_eco_input.spef FLAT_PATHS=$@.$$mode FLAT_PATH_MARGIN=$(POOL_ECO_SETUP_MARGIN) \
 		sta -no_splash -exit scripts/flat_timing.tcl > $(POOL_BACKEND)/logs/6_3_eco_flat_$$mode.log 2>&1 & \
 		FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_WORKER_NETLIST=$(WORKER)/6_final.v FLAT_TOP_NETLIST=$< \
 		FLAT_WORKER_SPEF=$(POOL_WORKER_FAST_SPEF) FLAT_TOP_SPEF=$(POOL_BACKEND)/6_3_eco_input.spef \
-		FLAT_ENDPOINTS=$@.$$mode.hold \
+		FLAT_ENDPOINTS=$@.$$mode.hold FLAT_ENDPOINT_MARGIN=$(POOL_ECO_HOLD_MARGIN) \
 		sta -no_splash -exit scripts/flat_timing.tcl > $(POOL_BACKEND)/logs/6_3_eco_flat_$${mode}_hold.log 2>&1 & \
 	done; wait; grep -h '^flat timing: .* slack' $(POOL_BACKEND)/logs/6_3_eco_flat_*.log
 	@for file in func iso func.hold iso.hold; do test -f $@.$$file || { echo "eco: FAIL, flat timing wrote no list $@.$$file"; exit 1; }; done

@@ -128,7 +128,10 @@ dict for {element clamps} $clamps_of {
   puts "place: [llength $clamps] clamps of $element at the spine edge, [llength $readers] registers of $owner behind them"
 }
 
-global_placement -density $place_density -timing_driven
+# Keep the placer's own buffering out of the netlist
+# Its repair passes at 30% and 18% overflow sized for wires of a placement still unspread, and
+# left 21,000 buffers in the top, most of them on the worker links and the write data.
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 write_db $build_dir/4_1_global.odb
 
 # Stitch the chains by place, then settle the new wires

@@ -25,6 +25,10 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFFHQN* DFFASRHQN*}
 
+# Margins of the route stages' repairs, above the 15 ps of setup and 5 ps of hold kept at sign-off
+set route_setup_margin 20
+set route_hold_margin 6
+
 # Repair hold with the kit's delay cells and a margin of the stage's own
 # With any margin of 0 or more, the repair also pads each endpoint that it judges too narrow,
 # which left most endpoints 10 to 40 ps over at sign-off. A margin just under 0 turns that off,
@@ -59,7 +63,7 @@ if {$step eq "global"} {
   # Repair setup on the global routes and route the changed nets again
   # Hold waits for the extracted wires, since the buffers that hold repair inserted on global
   # routes ended about 50 ps over their requirement once routed.
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $route_setup_margin
   global_connect
   detailed_placement
   check_placement -verbose
@@ -128,10 +132,10 @@ puts "route: $index test-control nets buffered for slew"
 # the port loads unmatched to the parasitics just read
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 
-# Keep 5 ps at the last repair, since flat timing read hold 4 ps below the flow's own figure
-repair_hold 5
+# Keep a margin at the last repair, since flat timing read hold 4 ps below the flow's own figure
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 
