@@ -52,7 +52,9 @@ POOL_ECO_SETUP_MARGIN := 20
 POOL_ECO_HOLD_MARGIN := 6
 POOL_WORKER_SPEF := build/signoff/frg_worker/parasitics/SS.spef
 POOL_WORKER_FAST_SPEF := build/signoff/frg_worker/parasitics/FF.spef
-$(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF):
+# The worker's sign-off parasitics are made again whenever its layout is newer; the worker's
+# folder is named here, since make reads prerequisites before the Makefile defines WORKER
+$(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF): build/frg_worker/6_final.def
 	$(MAKE) signoff-worker
 
 $(POOL_BACKEND)/stamps/eco_input: $(POOL_BACKEND)/6_2_route.odb FORCE

@@ -138,11 +138,12 @@ dict for {side x} $branch_x {
   lappend branches [clock_driver clock_branch_$side $branch_master $x $centre_y $loads]
 }
 
-# Feed the north workers' gates from a branch in the north channel, straight from the root
+# Feed the north workers' gates from a branch in the north channel, over a trunk of its own
 # Through the spine's centre they were clocked 60 ps after the south workers.
 set north_loads [list [[dict get $worker_gates 0] findITerm CLK] [[dict get $worker_gates 1] findITerm CLK]]
 set north_y [expr {[lindex [dict get $worker_pins 0] 1] - 3.0}]
 set north [clock_driver clock_worker_north $branch_master $pin_x $north_y $north_loads]
+set north_repeater [clock_driver clock_trunk_north $trunk_master $pin_x $centre_y [list [$north findITerm A]]]
 
 # Centre of the spine
 set centre_loads [lmap cell $branches { $cell findITerm A }]
@@ -153,22 +154,23 @@ set south_loads [list [[dict get $worker_gates 2] findITerm CLK] [[dict get $wor
 set south_y [expr {[lindex [dict get $worker_pins 2] 1] + 3.0}]
 set south [clock_driver clock_worker_south $branch_master $pin_x $south_y $south_loads]
 
-# Drive the trunk from the clock pin
-set root_loads {}
-foreach iterm [$clk_net getITerms] {
-  lappend root_loads $iterm
+# Drive each trunk from a root of its own at the clock pin
+# One root for all three took 111 ps to the spine's centre at sign-off, with the north trunk's
+# 223 um of wire on it.
+set roots {}
+foreach {name cell} [list centre $centre north $north_repeater south $south] {
+  lappend roots [clock_driver clock_root_$name $trunk_master $pin_x [expr {$pin_y + 2.0}] [list [$cell findITerm A]]]
 }
-set root [clock_driver clock_trunk_root $trunk_master $pin_x [expr {$pin_y + 2.0}] $root_loads]
 
-# Keep the designed cells and route the trunk and branches wide on the upper layers
+# Keep the designed cells, and route the trunks and branches on the upper layers
+# A rule of twice the width and spacing was given up, since the router tapered every segment of it
+# to the default width.
 set tap_nets [lmap tap [dict values $region_taps] { [[$tap findITerm Y] getNet] getName }]
-set designed_cells [concat [dict values $region_taps] $branches [list $north $centre $south $root]]
-create_ndr -name clock_trunk -width *2 -spacing *2
+set designed_cells [concat [dict values $region_taps] $branches $roots [list $north $north_repeater $centre $south]]
 foreach cell $designed_cells {
   $cell setDoNotTouch 1
   set net [[$cell findITerm Y] getNet]
   if {[$net getName] ni $tap_nets} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers M6-M7 [get_nets [$net getName]]
   }
 }

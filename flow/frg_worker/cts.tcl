@@ -29,26 +29,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Drive each group of registers straight from a clock gate of its own, placed among them, and
-# have the tree builder take the gates as leaf drivers
-# Placed at their enable logic, the eight gates each had a tree of three levels behind them,
-# which set the block's insertion delay. A group's span is not limited here, since splitting by
-# span too left the registers 8 ps further apart.
-source flow/common/clock_gates.tcl
-set gate_loads 24
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-puts "cts: [move_clock_gates_to_loads] clock gates moved to their registers"
-puts "cts: [split_clock_gates $gate_loads 1000] clock gate copies for groups of $gate_loads registers"
-set leaf_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    lappend leaf_gates [get_cells [$inst getName]]
-  }
-}
-set_cts_config -leaf_gates $leaf_gates
-detailed_placement
-
 # Build the register tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
