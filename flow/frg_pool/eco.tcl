@@ -89,7 +89,23 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "eco: [dict size $hold_pins] endpoints to delay for hold"
-if {![dict size $resizes] && ![llength $slow_pins] && ![dict size $hold_pins]} {
+
+# Find each worker's scan enable pin that shares its net with other inputs
+# The power-off check forces a worker's scan_en while the worker is off, and route 18's repairs had
+# joined worker 2's pin to the net of its writer's registers, whose scan enables the force reached.
+set shared_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "frg_worker"} continue
+  set iterm [$inst findITerm scan_en]
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other ne $iterm && [$other isInputSignal]} {
+      lappend shared_pins [$inst getName]/scan_en
+      break
+    }
+  }
+}
+puts "eco: [llength $shared_pins] worker scan enables that share their net"
+if {![dict size $resizes] && ![llength $slow_pins] && ![dict size $hold_pins] && ![llength $shared_pins]} {
   write_db $build_dir/6_3_eco.odb
   puts "eco: nothing to change, written $build_dir/6_3_eco.odb"
   exit
@@ -146,6 +162,24 @@ dict for {pin_name slack} $hold_pins {
   incr index
 }
 puts "eco: $index hold delay cells inserted"
+
+# Give each such worker pin a buffer of its own beside it
+set index 0
+foreach pin_name $shared_pins {
+  set pin [get_pins $pin_name]
+  set worker [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$worker findITerm scan_en]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_private_buffer_$index -net_name eco_private_net_$index
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  puts "eco: $pin_name driven by [$buffer getName]"
+  incr index
+}
 
 # Legalise the resized cells, then release the others again
 detailed_placement
