@@ -6,19 +6,19 @@ frg_pool,bench_egress_beats_per_cycle,1
 frg_pool,bench_first_beat_latency,8
 frg_pool,bench_power_window_end_ns,1969.98
 frg_pool,bench_power_window_start_ns,1789.31
-frg_pool,cell_area_um2,12379.7
+frg_pool,cell_area_um2,12280.3
 frg_pool,core_area_um2,73325.6
 frg_pool,die_area_um2,74501.8
 frg_pool,excepted_endpoints,382
 frg_pool,exceptions,21
-frg_pool,hold_slack_ns,0.003825
+frg_pool,hold_slack_ns,0.005341
 frg_pool,max_delays_ns,14.941
 frg_pool,period_ns,0.941
-frg_pool,power_mw,124.803
-frg_pool,setup_slack_ns,0.013444
-frg_pool,synth_cells,48798
-frg_pool,timed_endpoints,92316
-frg_pool,wire_length_um,1.2797e+06
+frg_pool,power_mw,128.466
+frg_pool,setup_slack_ns,0.051193
+frg_pool,synth_cells,48416
+frg_pool,timed_endpoints,95843
+frg_pool,wire_length_um,1.19189e+06
 frg_worker,bench_cycles,5842
 frg_worker,bench_worker_beats_per_cycle,0.9901
 frg_worker,bench_worker_fragment_gap_cycles,0
