@@ -168,13 +168,25 @@ Check                        Netlists                                        Res
 ``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 16)        pass
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 16)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 16)        pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 18)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 18)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 18)        fail
+``check-poweroff-pool``      route 18 with the ECO's private buffers         pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
 scan check stopped on it (chain 31 reaches 2 next stages). Route 15, from the clean ``make signoff``
 run at ``0d4de85``, passes every check, the power-off run with 32,404 watched cycles. Route 16, from
 the clean run at ``8bcc9f8`` (release 1.0), passes every check too; its power-off run watches all
-14,419 top flops and every top output from 12,415 ns on. The earlier
+14,419 top flops and every top output from 12,415 ns on. On route 18 the
+power-off check refused the netlist before it simulated: its repairs had put
+the scan enables of workers 2 and 3 on the nets of their writers' registers,
+so a force on them would have reached those registers::
+
+  netlist query: FAIL, u_worker2.scan_en shares net181852 with g_writer[2].u_writer.high_q[1]$_DFF_P_.SE
+
+The ECO now gives each such pin a buffer of its own, and the clean run at
+``e9dfdf6`` passes every check (``runs/frg_pool_clean_signoff.rst``). The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one
@@ -216,19 +228,56 @@ functional mode at an 800 ps clock (``tests/cases/flat_timing``).
 
 The layout flow runs the same script on the routed top before its timing ECO
 (stage ``6_3_eco``), in ``func`` and ``iso`` at the slow corner with the flow's
-own extraction, and writes the top's cells on each failing path to
-``6_3_eco_paths.txt``. The ECO strengthens the buffers on those paths and
+own extraction, and writes the top's cells on each path within 20 ps of a
+setup miss to ``6_3_eco_paths.txt``, so that 15 ps are left at sign-off. The ECO strengthens the buffers on those paths and
 gives their other RVT cells the LVT twin, and it leaves the clock network
 alone. On route 11 this flat run gave the same -10.9 ps as the one on sign-off
 parasitics; on routes 13 and 14 it found no failing setup path.
 
 The ECO's flat runs also time hold in ``func`` and ``iso`` at the fast corner
-and list the top's endpoints within 3 ps of a miss (``6_3_eco_hold.txt``).
+and list the top's endpoints within 6 ps of a miss (``6_3_eco_hold.txt``).
 Flat timing counts the port budgets from the mean arrival over the workers'
 registers too, which lies earlier than over the top's registers alone, so the
 inputs read hold up to 10 ps worse than in the top's own timing. The ECO puts a
 delay cell before each listed endpoint (106 on route 14), and it buffers each
 pin over its slew limit on the routed wires halfway along its wire.
+
+Clock, buffer and power reports
+-------------------------------
+
+Three reports give the figures that the sign-off command does not split, and
+``make signoff`` runs each of them and its bad case.
+
+======================== ======================================================== ============================================
+Target                   What it reports                                          Bad case that must fail
+======================== ======================================================== ============================================
+``clock-report``         ``clk`` over both levels, flat, at SS in ``func`` with   a worker netlist without registers
+                         the sign-off parasitics: insertion (min, mean, max) and  (``tests/cases/clock_report``)
+                         skew of the top's registers, each worker's registers,
+                         the SRAMs and the register files, the arrival at each
+                         worker's pin, and the common path and pessimism credit
+                         of the ten worst setup paths
+``buffer-split``         the top's buffers, delay cells and inverters by the      a layout with a cell that the netlist lacks
+                         repair step that inserted them (from the instance name)  (``tests/cases/buffer_split``)
+                         and by the net group that asked for them (from the
+                         driver and loads, through the buffer trees)
+``power-split``          the power of the sign-off run by clock network,          a power table with an unreadable number
+                         registers, logic, buffers and macros, at each level and  (``tests/cases/power_split``)
+                         over both levels
+======================== ======================================================== ============================================
+
+``scripts/clock_report.tcl`` reads the same inputs as flat timing and gives
+each clock pin's latest rise with the derate, and the same figures once more
+without it. A worker's hierarchical clock pin has no timing node, so its
+arrival is read at the worker's root buffer. The report fails when an input is
+missing, a group has no pins, a clock net has no parasitics, or fewer than ten
+register-to-register paths are found. ``scripts/buffer_split.py`` fails when
+the layout and the netlist disagree on an instance or a master, or when the
+rows do not add up to every buffer of the layout, and
+``scripts/power_split.py`` fails when its classes do not add up to the report's
+total within 0.5%. The power table of the top carries each worker as one row at
+0 mW, and the report counts each worker at its own run's power, so the split
+over both levels puts four copies of the worker's split in their place.
 
 Top targets
 -----------

@@ -117,16 +117,16 @@ and board comes on top and is yours to budget.
 Net             Worker, limit   Top, limit      Both levels, limit   Worst point at the top
                 0.4%            2.0%            2.4%
 =============== =============== =============== ==================== =========================
-``VDD``         n/a             1.45%           1.45%                ``clkbuf_0__016636_`` at
-                                                                     (135.3, 136.9) um
+``VDD``         n/a             1.11%           1.11%                ``_068331_`` at
+                                                                     (41.6, 187.1) um
 ``VDD_FRAG``    0.25% (its      1.17%           1.42%                the pin of ``u_worker2``
                 ``VDD``)                                             at (62.3, 31.4) um
-``VSS``         0.28%           1.64%           1.92%                ``clkbuf_leaf_20_clk`` at
-                                                                     (41.7, 120.4) um
+``VSS``         0.28%           1.38%           1.66%                ``_068275_`` at
+                                                                     (41.6, 187.4) um
 =============== =============== =============== ==================== =========================
 
-The figures come from the clean ``make signoff`` run at commit ``8bcc9f8``
-(route 16): the worker's and the top's sign-off ``ir`` checks, and
+The figures come from the clean ``make signoff`` run at commit ``e9dfdf6``
+(route 18): the worker's and the top's sign-off ``ir`` checks, and
 ``make check-top`` for the sum over both levels. The worker's worst points
 are ``memory_clock_3_buffer`` (``VDD``) and ``memory_clock_1_buffer``
 (``VSS``). ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
@@ -134,7 +134,7 @@ are ``memory_clock_3_buffer`` (``VDD``) and ``memory_clock_1_buffer``
 
 The power behind these figures is 17.2 mW for each worker at its own
 workload (worker sign-off with the macro power of the specification) and
-124.8 mW for the block with its four workers (top sign-off of route 16). The
+128.5 mW for the block with its four workers (top sign-off of route 18). The
 SRAM and register-file power in them is the specification's fixed figure for
 each macro, so the drop and the power are estimates.
 
@@ -156,13 +156,18 @@ register files with 10%. The uncertainty is the margin for the jitter of the
 clock that you deliver. The two clocks need no phase relation, because every
 crossing inside the block is synchronized.
 
-Inside the block, ``clk`` reaches the top's registers 484 ps after its pin at
-the slow corner, with 43 ps of skew, and the worker's registers 169 ps after
+Inside the block, ``clk`` reaches the top's registers 353 ps after its pin at
+the slow corner, with 40 ps of skew, and the worker's registers 169 ps after
 the worker's clock pin, with 17 ps of skew (``clocks`` checks of the top's and
-the worker's sign-off in the clean run at ``8bcc9f8``). The clock slew at the
-registers is at most 47.1 ps. The Liberty views are written with the trees
-propagated, so their arcs include these delays. Balance your tree to the
-block's registers, because the port budgets below count from that arrival.
+the worker's sign-off in the clean run at ``e9dfdf6``). Over both levels the
+registers arrive within 52 ps of each other, 335 to 387 ps after the pin
+without derate (``make clock-report``). The clock slew at the registers is at
+most 47.6 ps, and the registers on port paths lie within 19.4 ps of their
+mean arrival. The tree is built from a designed trunk from the pin to the
+spine's centre (the specification, section Clocks and modes). The Liberty
+views are written with the trees propagated, so their arcs include these
+delays. Balance your tree to the block's registers, because the port budgets
+below count from that arrival.
 
 Resets
 ------
@@ -201,9 +206,12 @@ Ports                               Clock   Input delay      Output delay      M
 The upper figure is the setup budget of your logic, and a lower figure of 0
 means that your logic must meet hold with no help from the block. The resets
 have no budget, because they are asserted asynchronously and released
-through the block's synchronizers. With these budgets the block met setup by 1.2 ps (``func``) and 3.9 ps
-(``iso``) and hold by 5.1 ps in every mode (top sign-off in the clean run at ``8bcc9f8``); the
-worst setup path starts at ``in_valid``.
+through the block's synchronizers. With these budgets the block meets setup by 51.2 ps (``func`` and
+``iso``) and hold by at least 5.3 ps in every mode (top sign-off in the clean run at ``e9dfdf6``). The worst
+setup path now lies inside the block, from the write port to the SRAMs' address, and the ports keep
+more than that: the 1.2 ps of release 1.0 at ``in_valid`` came from a delay cell for hold before a
+late leaf of the old tree. The inputs need hold buffers inside the block, because their minimum
+budget of 0 ps counts from the mean arrival and the ingress registers sit in the latest region.
 
 Software and board sequences
 ----------------------------

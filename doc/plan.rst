@@ -250,21 +250,76 @@ Clocks and modes
 ----------------
 
 ``clk`` enters on the south edge below the channel between the south
-workers. One tree feeds the top's registers and the four worker clock gates.
-It is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
-``BUFx12`` at the root) for at most 30 ps of skew and 60 ps of slew. LVT is
-used because the 5% derate acts on the whole insertion delay, of which only
-the shared trunk is credited back. A worker's clock pin is a sink whose
-insertion delay comes from the worker's timing view, so the tree reaches it
-earlier than the top's registers by that much.
+workers, and its distribution at the top is designed from the floorplan
+rather than left to the tree builder. The trunk, the branches and the region
+taps are placed by script, each sink group found by query, and the tree
+builder makes only the leaf level below each tap. The top's registers are
+balanced to the workers' own registers, so the worker's insertion delay
+counts in the top's.
+
+================= ============== ==================================================================
+Level             Cell           Place and load
+================= ============== ==================================================================
+Roots             3 ``BUFx24``   beside the pin (131.6 um), each driving one trunk
+Centre trunk      wire,          142 um up the channel and the middle logic zone to the spine's
+                  ``BUFx24``     centre line (144.0 um), on M6 and M7; the centre buffer drives the
+                                 west and east branches
+Branches          ``BUFx24``     on the centre line near the workers' pin columns (62 and 196 um);
+                                 each drives the four taps of its half
+Region taps       ``BUFx5`` to   eight, each at the centre of an equal share of the spine's sinks
+                  ``BUFx24``     (589 or 590 flip-flops and clock gates); the tree builder's leaf
+                                 level below each
+North trunk       wire,          223 um up the same channel, repeated at the centre line, to a
+                  ``BUFx24``     branch in the north channel that drives the north workers' gates
+South trunk       wire,          63 um up to a branch in the south channel that drives the south
+                  ``BUFx24``     workers' gates
+Worker gates      ``ICGx2`` to   beside each worker's clock pin, on the spine's side
+                  ``ICGx5``
+================= ============== ==================================================================
+
+The centre trunk's length is the distance from the pin to the spine's centre
+line. On M7, 142 um has about 1.8 kOhm and 21 fF, so a ``BUFx24`` drives it
+without a repeater. The three trunks have roots of their own: with one root
+for all three, the 223 um of the north trunk loaded the centre's, and the
+centre buffer's stage took 111 ps at sign-off. The north workers are fed
+over their own trunk, because through the spine's centre they were clocked
+60 ps after the south ones. The trunks and branches are kept from the
+repairs and routed on M6 and M7 only, at the default width, since the
+router tapered a rule of twice the width and spacing back to it.
+
+Every clock gate of the spine is moved to the registers that it drives and
+copied for each group of at most 24 registers within 30 um, so that each
+gate drives its registers straight, and the tree builder takes the gates as
+leaf drivers beside its own leaf buffers. Placed at their enable logic, the
+gates were up to 150 um from their registers, and the trees behind them
+set the insertion delay. A gate high in the tree also clocked its enable's
+check 150 ps before the registers that launch the enable. Route 18 has 1,614
+such gates (402 in the RTL), all ``ICGx3``, with ``scan_en`` on their test
+enables. Their clock pins (2.27 fF each) switch on every cycle, so the clock
+network draws 8.9 mW at the sign-off workload against 4.9 mW with the gates
+high in the tree, where their trees were quiet while their enables were low.
+
+The eight taps differ in depth, and a worker's registers lie the worker's own
+insertion delay behind its pin, the mean of its timing view's shortest and
+longest clock tree path (168.6 ps at the slow corner). After the leaf level is
+built, an early tap or worker gate gets ``BUFx4`` delay cells ahead of it
+(about 27 ps each), then the size whose registers' mean arrival comes nearest
+to the latest region's. The leaf level uses LVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12``) for at most 30 ps of skew and 60 ps of slew, because the 5%
+derate acts on the whole insertion delay, of which only the shared path is
+credited back.
 
 Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top. The
 gate's enable comes from the worker's sequencer and is forced high in
 ``scan_mode``, and its test enable is ``scan_en``. Inside each partition,
 clock gates are ``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with
-``scan_en`` on the test enable, and the worker builds its own tree of RVT
-buffers for at most 30 ps of skew and 50 ps of slew. ``hclk`` feeds only the
-AHB slave and its synchronizers.
+``scan_en`` on the test enable, and the worker builds its own tree of LVT
+buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) for at most 30 ps of skew and
+50 ps of slew. Its leaf-gate form reached 153 ps against 169 ps, but the
+top's balance only turned that into delay cells ahead of the worker gates,
+for 1.0 mW more, so the worker keeps its own tree (runs, record of the
+worker's clock tree review). ``hclk`` feeds only the AHB slave and its
+synchronizers, and its tree is the builder's own from its pin.
 
 ===== ============= ============ =============================================================
 Mode  ``clk``       ``hclk``     Conditions
@@ -292,7 +347,11 @@ worker's pin edge faces the spine, so the south workers are mirrored about
 the x axis and the east workers about the y axis, and every worker's pins lie
 toward the centre of the die. The channel between two workers, and between a
 worker and the spine, is at most 12 um wide and holds only wires and
-buffers, which soft blockages enforce.
+buffers, which soft blockages enforce. The channel between the south workers
+carries the clock trunks from the pin to the spine, and the channels between
+the workers and the spine hold the workers' clock branches and gates, so
+that every worker's clock pin, in the middle of its pin edge, is reached
+along a channel.
 
 The floorplan takes the die from the worker's abstract. The width is two
 workers and one channel, and the height two workers, two channels and the
@@ -305,7 +364,7 @@ Sizes
 ~~~~~
 
 The table gives the first estimates and the sizes that the routed layouts
-measure (route 16, ``make pool-instances``).
+measure (route 18, ``make pool-instances``).
 
 ========================== ============================================== =================== ===================
 Item                       Derivation of the estimate                     Estimate            Measured
@@ -319,7 +378,7 @@ Die width                  2 workers and one 12 um channel                about 
 Die height                 2 workers, two 12 um channels and the spine    about 258 um        288.1 um
 Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um           11,938 um²          11,938 um²
 Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,416 cells
-Placed instances           top and four workers                           about 113,000       162,377
+Placed instances           top and four workers                           about 113,000       157,705
 ========================== ============================================== =================== ===================
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
@@ -339,26 +398,27 @@ one worker, and the total counts each worker's cells and not its block.
 Kind                       Top          Worker       Total
 ========================== ============ ============ ============
 Registers                  14,419       4,824        33,715
-Register inverters         4,433        3,417        18,101
-Logic                      30,155       6,982        58,083
+Register inverters         4,816        3,417        18,484
+Logic                      29,800       6,982        57,728
 Clamps                     1,064        0            1,064
-Clock tree and gates       1,447        196          2,231
-Repair buffers             24,808       991          28,772
-Hold buffers               3,726        1,172        8,414
+Clock tree and gates       2,177        196          2,961
+Repair buffers             19,433       991          23,397
+Hold buffers               3,671        1,172        8,359
 Taps                       7,395        1,144        11,971
 Macros                     10           4            26
 Worker blocks              4            n/a          not counted
-Total                      87,461       18,730       162,377
+Total                      82,789       18,730       157,705
 ========================== ============ ============ ============
 
-The count lies about 49,000 above the estimate for three reasons. The kit's scan
-flip-flop has an inverted output only, so 18,101 registers also cost an
-inverter. The top's repair buffers (24,808) drive the 512-bit buses and the
-link table's wide fan-outs across a die of 259 x 288 um, and most of them were
-placed with the cells, before the tree. The taps (11,971) stand every 25 um in
-every row of both levels. Hold buffers and delay cells were 14,677 at the top
-before the changes of routes 14 and 15 (runs, record of the pool's hold
-buffers), 5,621 in route 15 and 3,726 in route 16.
+The count lies about 45,000 above the estimate for three reasons. The kit's
+scan flip-flop has an inverted output only, so 18,484 registers also cost an
+inverter. The top's repair buffers drive the 512-bit buses and the link
+table's wide fan-outs across a die of 259 x 288 um; release 1.0 had 24,808 of
+them, most placed by the placer's early repair passes, and the repairs after
+placement now insert fewer on the spread placement. The taps (11,971) stand
+every 25 um in every row of both levels. Hold buffers and delay cells were
+14,677 at the top before the changes of routes 14 and 15 (runs, record of the
+pool's hold buffers), 3,726 in route 16 and 3,671 in route 18.
 
 Spine
 ~~~~~
@@ -391,10 +451,11 @@ The data macros' pins need about 50 ps of hold. Their clock pins are taken
 off the tree builder and joined to the register tree after it is built, so
 that they are clocked with the registers that feed them and hold repair does
 not need a buffer on each of the 1,104 macro inputs. Each SRAM gets a
-``BUFx12`` of its own beside its clock pin, driven from the net of the
-nearest leaf buffer that clocks flip-flops, so it is clocked one buffer
-after those registers. An SRAM clock pin loads 25 fF, too much for a leaf
-net to carry with its registers, and a leaf that feeds only clock gates
+``BUFx12`` of its own beside its clock pin, driven from the input net of the
+nearest leaf buffer that clocks flip-flops, so that it is clocked with those
+registers. An SRAM clock pin loads 25 fF, too much for a leaf net to carry
+with its registers. Behind the leaf buffer, as in release 1.0, the SRAMs were
+clocked 45 ps after the registers, and a leaf that feeds only clock gates
 arrives a gate ahead of the registers and is never taken.
 
 Pins and layers

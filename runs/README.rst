@@ -45,6 +45,10 @@ pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        
 pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0     n/a        ``frg_pool_clean_signoff.rst``
 pool   route 16, latency change  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_route_16.rst``
 pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_clean_signoff.rst``
+worker leaf clock gates          routed    +57.5    0        +8.9      0        0     n/a        ``frg_worker_clock_tree.rst``
+pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0     n/a        ``frg_pool_clock_structure.rst``
+pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0     n/a        ``frg_pool_clock_structure.rst``
+pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0     n/a        ``frg_pool_clean_signoff.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -52,7 +56,9 @@ while it ran, so the synthesized netlist was newer than the routed one. Run the 
 ``make signoff-worker``, which rebuilds every stage whose inputs changed before it starts.
 
 Routes 14 and 15 give the flow's own figures on its extraction, and the ``--record`` and clean
-sign-off rows the sign-off command's. Both route 16 rows are the sign-off command's: the first from
+sign-off rows the sign-off command's. The rows of routes 17 and 18 and of the worker's leaf clock
+gates are the sign-off command's, from ``make signoff SIGNOFF_FLAGS=--record`` on the development
+build; the worker's leaf-gate tree was signed off with route 17 and then taken out again. Both route 16 rows are the sign-off command's: the first from
 the development build, the second from the clean run at ``8bcc9f8``. The area column is left empty from route 14 on, where the
 records count instances instead.
 
@@ -88,3 +94,15 @@ gave every figure of the README's table, with route 16 as the top's layout. ``si
 everything the build reads are those of ``8bcc9f8``). The tag ``v1.0`` marks the commit that records
 the release runs. The weaknesses that stand at
 this release are listed in the README.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``e9dfdf6``, with route 18 as the top's layout and the worker of release 1.0.
+``runs/signoff.csv`` was renewed by ``make signoff SIGNOFF_FLAGS=--record`` on the development build
+of ``3b5368a``; the ECO's private scan-enable buffers of ``0b81958`` came after that run, and the clean
+run's ``record`` check compared the final layout with its figures. One ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of ``e9dfdf6`` then passed at both levels with the release
+bars applied and every own check passing (``frg_pool_clean_signoff.rst``). Its aims, their figures
+and the weaknesses that stand at this release are in the README. Release 1.0 stays commit
+``8bcc9f8`` (tag ``v1.0``), which a fresh clone rebuilds with ``make signoff``.

@@ -1,6 +1,87 @@
 Clean sign-off runs of both levels
 ==================================
 
+Run at e9dfdf6 (route 18, release 1.1)
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``e9dfdf6``, with an
+empty build folder and four threads to each tool. Both sign-off runs applied the release bars, and
+neither wrote ``runs/signoff.csv``, so the ``record`` check compared each level with the figures of
+the ``--record`` run on the development build of ``3b5368a`` (route 18 before the ECO's private
+scan-enable buffers, and the worker of release 1.0). The run took 3,385 s and ended with exit 0.
+Its layouts equal those of the development build of ``e9dfdf6`` (top ``6_final.def`` SHA-256
+``f9649ffa16e3bcbe...``, worker ``288e8d7acf20b64d...``, the worker's equal to release 1.0's).
+
+::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  mutants  frg_pool all      93.333 % (at least 85), 28 of 30 caught, 2 set aside
+  mutants  frg_pool control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+  ir       drop/VDD: 1.1059 % (at most 2), 7.74 mV at _068331_ (41.58, 187.11)
+  ir       drop/VDD_FRAG: 1.1703 % (at most 2), 8.19 mV at u_worker2 (62.256, 31.368)
+  ir       drop/VSS: 1.3774 % (at most 2), 9.64 mV at _068275_ (41.553, 187.38)
+
+Worker figures are release 1.0's: setup +75.4 ps, hold +9.4 ps, clock insertion 169 ps with 17 ps
+of skew, 17.2 mW. Top figures: setup +51.2 ps (``func``, ``iso``), hold +5.3 ps (``func``,
+``shift``) and +7.2 ps (``iso``), clock insertion 353 ps with 40 ps of skew, port skew 19.4 ps and a
+clock slew of 47.6 ps, 128.5 mW, cell area 12,280.5 um2 (12,280.3 recorded), 48,416 synthesized
+cells, line coverage 99.4% and branch coverage 98.7%. The surviving mutants are release 1.0's four:
+the reset term of worker 3's ingress, the lost-read term of the ingress throttle, the bank term of the
+lost-read prediction and the gate of worker 2's planner (``flow``), with the same RTL and testbench.
+
+Own checks (``make signoff``, three at a time):
+
+============================== ========================================================= ===========
+Check                          Result                                                    Wall end
+============================== ========================================================= ===========
+``check-floorplan``            52 passed, 0 failed                                       07:01
+``check-top``                  23 passed; insertion 353 ps, skew 40 ps; rails over both  07:01
+                               levels VDD 1.11%, VDD_FRAG 1.42%, VSS 1.66% (at most
+                               2.4%)
+``check-top-case``             rejected as expected                                      07:01
+``check-gate``                 scan and four-state of both levels, power-off from        07:01
+                               unknown worker state (``CHECK PASS``)
+``check-gate-cases``           cut chain and worker without reset rejected               07:01
+``check-gate-cases-pool``      worker left on and open clamp rejected                    07:01
+``flat-timing``                setup +51.2 ps (``func``, ``iso``), +7,763.2 ps           07:01
+                               (``shift``); hold +3.8 ps (``func``), +7.2 ps (``iso``),
+                               +8.3 ps (``shift``)
+``flat-timing-case``           800 ps rejected (-89.8 ps)                                07:01
+``views``                      worker 11 views, top 13 views, all agree                  07:01
+``views-case``                 three spoiled views rejected                              07:01
+``pool-instances``             top 82,789 and worker 18,730 instances without fill       07:01
+``clock-report``               top registers 362 to 406 ps (derated), skew 44.2 ps; all  07:01
+                               registers 54.6 ps, with the macros 68.8 ps; credit of
+                               the ten worst setup paths 17.9 to 35.2 ps
+``clock-report-case``          worker without registers rejected                         07:01
+``buffer-split``               23,671 repair buffers, 6,295 of them setup rebuffers      07:01
+``buffer-split-case``          cell missing from the netlist rejected                    07:01
+``power-split``                128.466 mW, equal to the report's total                   07:01
+``power-split-case``           unreadable number rejected                                07:01
+============================== ========================================================= ===========
+
+The own checks ran between the end of the top's sign-off and 07:01:25; the log gives no time for
+each, so the column gives the end of the whole run.
+
+=========================== ========= ==================================================
+Stage                       Ended     Note
+=========================== ========= ==================================================
+Worker floorplan to route   06:05:46  synthesis, floorplan, placement, tree, route
+Worker sign-off             06:09:49  about 4 min
+Top placement               06:11:03
+Top clock tree              06:11:43  designed distribution, 12 delay cells for balance
+Top global, detailed route  06:13:04
+Top ECO flat runs           06:23:39  10 min
+Top ECO                     06:23:53  15 delay cells for flat hold, 2 private scan-enable
+                                      buffers
+Top finishing and GDS       06:24:15
+Top sign-off                07:00:21  about 36 min
+Views and own checks        07:01:25
+=========================== ========= ==================================================
+
+
 Run at 8bcc9f8 (route 16, release 1.0)
 --------------------------------------
 
