@@ -24,7 +24,9 @@ clock report, the buffer and power splits, the gate-level scan, four-state
 and power-off simulations of the final netlists, the floorplan, top, views
 and instance checks, and each check's bad case. Both reports carry the
 release bars, and the top's layout equals that of the development build. The run is recorded in `runs/frg_pool_clean_signoff.rst`, and
-the top's layout, route 18, in `runs/frg_pool_clock_structure.rst`.
+the top's layout, route 18, in `runs/frg_pool_clock_structure.rst`. The tag
+`v1.1` marks the commit that records the release run, whose build inputs are
+those of `e9dfdf6`.
 
 Release 1.1 is the same block at the same specification, with the same RTL
 and the testbench of release 1.0. Its top builds `clk` from a designed
