@@ -224,8 +224,8 @@ check-top-case: $(POOL_BACKEND)/6_final.def $(WORKER)/6_final.def
 # final netlists; -k lets every check report
 signoff: signoff-worker signoff-pool
 	$(MAKE) -k -j3 check-floorplan check-top check-top-case check-gate check-gate-cases check-gate-cases-pool flat-timing flat-timing-case \
-		views views-case pool-instances clock-report clock-report-case buffer-split buffer-split-case power-split power-split-case \
-		GATE_POOL_NETLIST=$(POOL_BACKEND)/6_final.v
+		views views-case pool-instances clock-report clock-report-case buffer-split buffer-split-case \
+		power-split power-split-case power-split-activity-case GATE_POOL_NETLIST=$(POOL_BACKEND)/6_final.v
 
 # Flat timing across the hierarchy: the top's netlist with the worker's netlist and the
 # sign-off parasitics of both levels, one mode and one corner a session

@@ -12,6 +12,10 @@ import tomllib
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 NUMBER = re.compile(r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?")
 TOLERANCE = 0.005
+ACTIVITY_LINE = re.compile(r'set "::so::activity\((\S+)\)" \{(\S+) (\S+)\}')
+# Thresholds of the clock gating figures
+QUIET = 0.05
+LARGE = 64
 
 # Cell rules, the first match wins
 STANDARD = r"\w*_ASAP7_75t_\w+$"
@@ -109,7 +113,11 @@ def read_report(path):
             blocks[match.group(1)] = float(match.group(2))
     groups = {group: report["figures"].get(f"{group}_power_mw")
               for group in ("clock", "sequential", "combinational", "macro")}
-    return report["top"], total, blocks, groups
+    periods = {match.group(1): value for key, value in report["figures"].items()
+               if (match := re.fullmatch(r"period_(\w+)_ns", key)) and isinstance(value, (int, float))}
+    if not periods:
+        raise SplitError(f"{path} gives no clock period (figures.period_CLOCK_ns)")
+    return report["top"], total, blocks, groups, periods
 
 
 def read_stated(path):
@@ -135,10 +143,11 @@ def read_stated(path):
 
 
 def read_def(path):
-    """Cells of the layout, and the instances that drive its clock nets."""
+    """Cells of the layout, the instances that drive its clock nets, and the pins of every net."""
     say(f"reading {path}")
     cells = {}
     drivers = {}
+    connections = {}
     clock_nets = 0
     port_nets = 0
     undriven = []
@@ -148,7 +157,10 @@ def read_def(path):
     # Close one net entry
     def close(entry):
         nonlocal clock_nets, port_nets
-        if not entry or not entry["clock"]:
+        if not entry:
+            return
+        connections[entry["name"]] = entry["pins"]
+        if not entry["clock"]:
             return
         clock_nets += 1
         driving = [instance for instance, pin in entry["pins"] if instance != "PIN" and pin in OUTPUT_PINS]
@@ -198,7 +210,7 @@ def read_def(path):
         raise SplitError(f"{path} has no components")
     if clock_nets == 0:
         raise SplitError(f"{path} has no net with USE CLOCK")
-    return cells, drivers, clock_nets, port_nets, undriven
+    return cells, drivers, clock_nets, port_nets, undriven, connections
 
 
 def cell_class(cell, blocks):
@@ -345,7 +357,7 @@ def print_disagreements(design, disagree, table, drivers, clock_nets, port_nets,
 
 
 def prepare(design, table, def_path, stated, blocks):
-    cells, drivers, clock_nets, port_nets, undriven = read_def(def_path)
+    cells, drivers, clock_nets, port_nets, undriven, connections = read_def(def_path)
     if set(cells) != set(table):
         only_table = sorted(set(table) - set(cells))[:3]
         only_layout = sorted(set(cells) - set(table))[:3]
@@ -360,7 +372,246 @@ def prepare(design, table, def_path, stated, blocks):
                          f"({cells[moved[0]]}, not {table[moved[0]][0]})")
     classes, disagree = classify(table, drivers, blocks)
     print_disagreements(design, disagree, table, drivers, clock_nets, port_nets, undriven)
-    return classes
+    return classes, cells, connections
+
+
+def read_activity(path):
+    """Toggles per second and duty of every pin and port in the sign-off activity file."""
+    say(f"reading {path}")
+    activity = {}
+    with open_text(path, "activity file") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            # The loop that applies the values closes the file
+            if text.startswith("foreach "):
+                break
+            match = ACTIVITY_LINE.fullmatch(text)
+            if not match:
+                raise SplitError(f"{path} line {number} is not an activity line: {text[:80]}")
+            name, rate, duty = match.groups()
+            if not NUMBER.fullmatch(rate) or not NUMBER.fullmatch(duty):
+                raise SplitError(f"{path} line {number}: '{rate} {duty}' is not a toggle rate and a duty")
+            rate, duty = float(rate), float(duty)
+            if rate < 0 or not 0 <= duty <= 1:
+                raise SplitError(f"{path} line {number}: toggle rate {rate:g} or duty {duty:g} is out of range")
+            name = name.replace("\\", "")
+            if name in activity:
+                raise SplitError(f"{path} line {number}: {name} is listed twice")
+            activity[name] = (rate, duty)
+    if not activity:
+        raise SplitError(f"{path} has no activity lines")
+    return activity
+
+
+def trace_clocks(design, def_path, cells, connections, blocks, roots):
+    """Walk each clock port's tree through buffers, inverters and clock gates to the clock pins it reaches."""
+    pins = {}
+    ports = {}
+    for net, members in connections.items():
+        for instance, pin in members:
+            if instance == "PIN":
+                ports[pin] = net
+            else:
+                pins.setdefault(instance, {})[pin] = net
+    sinks = {}
+    blocks_reached = {}
+    gates = {}
+    stops = {}
+    for root in roots:
+        if root not in ports:
+            raise SplitError(f"{def_path} has no port {root}, which the report names as a clock")
+        pending = [(ports[root], ())]
+        seen = set()
+        while pending:
+            net, above = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in connections[net]:
+                if instance == "PIN" or pin in OUTPUT_PINS:
+                    continue
+                kind = cell_class(cells[instance], blocks)
+                outputs = [pins[instance][name] for name in pins[instance] if name in OUTPUT_PINS]
+                if kind == "buffers":
+                    pending += [(output, above) for output in outputs]
+                elif kind == "clock gates" and pin == "CLK":
+                    gates[instance] = (root, above)
+                    pending += [(output, above + (instance,)) for output in outputs]
+                elif kind == "registers":
+                    if instance in sinks:
+                        raise SplitError(f"{design}: the clock pin of {instance} is reached twice, from "
+                                         f"{sinks[instance][0]} and {root}")
+                    sinks[instance] = (root, above)
+                elif kind == "macros":
+                    blocks_reached.setdefault(instance, []).append((root, above, pin))
+                else:
+                    key = f"{cells[instance]} pin {pin}"
+                    stops[key] = stops.get(key, 0) + 1
+    if stops:
+        say(f"{design}: the clock trees also reach "
+            + ", ".join(f"{count} {key}" for key, count in sorted(stops.items())))
+    return sinks, blocks_reached, gates
+
+
+def rtl_gate(name):
+    return re.sub(r"_copy\d+$", "", name)
+
+
+class Gating:
+    """Registers behind clock gates and how often each gate is open, for one level."""
+
+    def __init__(self, design, cells, sinks, blocks_reached, gates, activity, activity_path, blocks, roots):
+        self.design = design
+        self.registers = sorted(name for name, cell in cells.items() if cell_class(cell, blocks) == "registers")
+        if not self.registers:
+            raise SplitError(f"{design} has no registers")
+        unreached = [name for name in self.registers if name not in sinks]
+        if unreached:
+            raise SplitError(f"{design}: {len(unreached)} registers take no clock port's tree, "
+                             f"such as {unreached[0]}")
+        self.blocks = blocks_reached
+
+        stray = sorted(name for name, cell in cells.items() if cell_class(cell, blocks) == "clock gates"
+                       and name not in gates)
+        if stray:
+            raise SplitError(f"{design}: {len(stray)} clock gates take no clock port's tree, such as {stray[0]}")
+
+        # Clock rate of the run at each root
+        self.rates = {}
+        for root in roots:
+            if root not in activity:
+                raise SplitError(f"{activity_path} has no line for the clock port {root}")
+            self.rates[root] = activity[root][0]
+
+        # Open fraction of each gate from its output's toggles
+        self.open = {}
+        self.enable = {}
+        for gate, (root, _) in gates.items():
+            for pin in ("GCLK", "ENA"):
+                if f"{gate}.{pin}" not in activity:
+                    raise SplitError(f"{activity_path} has no line for the clock gate pin {gate}.{pin}")
+            self.open[gate] = activity[f"{gate}.GCLK"][0] / self.rates[root]
+            self.enable[gate] = activity[f"{gate}.ENA"][1]
+
+        # Nearest gate and output toggles per cycle of each register
+        self.nearest = {}
+        self.quiet = []
+        for name in self.registers:
+            root, above = sinks[name]
+            self.nearest[name] = above[-1] if above else None
+            output = next((f"{name}.{pin}" for pin in ("QN", "Q") if f"{name}.{pin}" in activity), None)
+            if output is None:
+                raise SplitError(f"{activity_path} has no line for the output of the register {name}")
+            if not above and 2 * activity[output][0] / self.rates[root] < QUIET:
+                self.quiet.append(name)
+
+    def groups(self):
+        """Gates grouped by RTL gate: copies, registers, open fractions and enable duties."""
+        groups = {}
+        for gate in self.open:
+            group = groups.setdefault(rtl_gate(gate), [0, 0, [], []])
+            group[0] += 1
+            group[2].append(self.open[gate])
+            group[3].append(self.enable[gate])
+        for gate in self.nearest.values():
+            if gate:
+                groups[rtl_gate(gate)][1] += 1
+        return groups
+
+    def weighted_open(self):
+        gated = [self.open[gate] for gate in self.nearest.values() if gate]
+        return sum(gated) / len(gated) if gated else 0.0
+
+
+def print_gating(title, rows, clocked, groups, rates, periods):
+    say()
+    say(title)
+    say(", ".join(f"{root} at {rate / 2e9:.4f} GHz in the run (sign-off period {periods[root]:g} ns)"
+                  for root, rate in rates.items()))
+    say(f"{'registers':48s} {'count':>8s} {'share':>7s}")
+    for label, count in rows:
+        say(f"{label:48s} {count:8d} {100 * count / rows[0][1]:6.1f}%")
+    say(f"registers behind a gate are clocked on {100 * clocked:.1f}% of cycles on average")
+    large = sorted((name for name, group in groups.items() if group[1] >= LARGE),
+                   key=lambda name: (-groups[name][1], name))
+    say(f"clock gates with {LARGE} or more registers behind them, copies grouped by RTL gate")
+    say(f"{'RTL gate':56s} {'copies':>6s} {'regs':>6s} {'open':>13s} {'ENA high':>8s}")
+    for name in large:
+        copies, count, opened, enabled = groups[name]
+        low, high = 100 * min(opened), 100 * max(opened)
+        span = f"{low:.1f}%" if high - low < 0.05 else f"{low:.1f}-{high:.1f}%"
+        say(f"{name:56s} {copies:6d} {count:6d} {span:>13s} {100 * sum(enabled) / len(enabled):7.1f}%")
+    if not large:
+        say("none")
+    small = [group for name, group in groups.items() if name not in large and group[1]]
+    if small:
+        count = sum(group[1] for group in small)
+        opened = sum(group[1] * sum(group[2]) / len(group[2]) for group in small) / count
+        say(f"{len(small)} smaller RTL gates hold {count} registers, open on {100 * opened:.1f}% of cycles "
+            f"weighted by registers")
+
+
+def print_level(gating, periods):
+    registers = len(gating.registers)
+    gated = sum(1 for gate in gating.nearest.values() if gate)
+    rows = [("all", registers), ("behind a clock gate", gated), ("on a free-running clock", registers - gated),
+            (f"  free-running, below {100 * QUIET:g}% toggles a cycle", len(gating.quiet))]
+    print_gating(f"{gating.design}, clock gating at the sign-off workload", rows, gating.weighted_open(),
+                 gating.groups(), gating.rates, periods)
+
+
+def print_both(top, worker, copies, periods):
+    """Both levels, each worker copy at its own run's activity behind the top's gate of its clock pin."""
+    chip = [top.open[gate] for gate in top.nearest.values() if gate]
+    registers = len(top.registers)
+    own_gated = len(chip)
+    free = registers - own_gated
+    quiet = len(top.quiet)
+    groups = top.groups()
+    inner = worker.groups()
+    for copy in copies:
+        if len({above for _, above, _ in top.blocks.get(copy, [])}) != 1:
+            raise SplitError(f"{top.design}: the clock pins of {copy} are not reached through one path of clock gates")
+        _, above, _ = top.blocks[copy][0]
+        outer = top.open[above[-1]] if above else 1.0
+        registers += len(worker.registers)
+        for gate in worker.nearest.values():
+            if gate:
+                chip.append(worker.open[gate] * outer)
+            elif above:
+                chip.append(outer)
+        own_gated += sum(1 for gate in worker.nearest.values() if gate)
+        free += len(worker.registers) - sum(1 for gate in worker.nearest.values() if gate)
+        quiet += len(worker.quiet)
+
+        # Count the worker's ungated registers behind the top's gate of its clock
+        if above:
+            groups[rtl_gate(above[-1])][1] += sum(1 for gate in worker.nearest.values() if not gate)
+        for name, (number, count, opened, enabled) in inner.items():
+            group = groups.setdefault(f"{copy}.{name}", [0, 0, [], []])
+            group[0] += number
+            group[1] += count
+            group[2] += opened
+            group[3] += enabled
+
+    # Name the worker gates once for all copies
+    merged = {}
+    for name, group in groups.items():
+        key = re.sub(r"^(" + "|".join(map(re.escape, copies)) + r")\.", "<worker>.", name)
+        target = merged.setdefault(key, [0, 0, [], []])
+        target[0] += group[0]
+        target[1] += group[1]
+        target[2] += group[2]
+        target[3] += group[3]
+    rows = [("all", registers), ("behind a clock gate from the clock port", len(chip)),
+            ("behind a clock gate of their own level", own_gated),
+            ("on a free-running clock within their own level", free),
+            (f"  free-running, below {100 * QUIET:g}% toggles a cycle", quiet)]
+    print_gating(f"{top.design} over both levels, each of {len(copies)} {worker.design} at its own run",
+                 rows, sum(chip) / len(chip) if chip else 0.0, merged, top.rates, periods)
+    say(f"<worker> stands for each of {', '.join(sorted(copies))}")
 
 
 def main():
@@ -370,14 +621,17 @@ def main():
         parser.add_argument(f"--{level}-report", required=True)
         parser.add_argument(f"--{level}-def", required=True)
         parser.add_argument(f"--{level}-config", required=True)
+        parser.add_argument(f"--{level}-activity", required=True)
     args = parser.parse_args()
 
     try:
         # Read both levels
         top_table = read_table(args.top_table)
         worker_table = read_table(args.worker_table)
-        top, top_total, blocks, top_groups = read_report(args.top_report)
-        worker, worker_total, _, worker_groups = read_report(args.worker_report)
+        top_activity = read_activity(args.top_activity)
+        worker_activity = read_activity(args.worker_activity)
+        top, top_total, blocks, top_groups, top_periods = read_report(args.top_report)
+        worker, worker_total, _, worker_groups, worker_periods = read_report(args.worker_report)
         top_stated = read_stated(args.top_config)
         worker_stated = read_stated(args.worker_config)
 
@@ -400,8 +654,9 @@ def main():
             f"{sum(top_table[name][4] for name in copies) * 1e3:.3f} mW")
 
         # Classify the cells of each level
-        top_classes = prepare(top, top_table, args.top_def, top_stated, blocks)
-        worker_classes = prepare(worker, worker_table, args.worker_def, worker_stated, {})
+        top_classes, top_cells, top_connections = prepare(top, top_table, args.top_def, top_stated, blocks)
+        worker_classes, worker_cells, worker_connections = prepare(worker, worker_table, args.worker_def,
+                                                                   worker_stated, {})
 
         # Split each level
         top_split = split_level(top_table, top_classes, top_stated | {worker: worker_total})
@@ -423,6 +678,17 @@ def main():
         both.merge(worker_split, len(copies))
         print_split(f"{top} over both levels, each {worker} row replaced by {len(copies)} x the {worker} split",
                     both, top_total)
+
+        # Trace the clock trees of each level
+        top_gating = Gating(top, top_cells, *trace_clocks(top, args.top_def, top_cells, top_connections, blocks,
+                                                          top_periods),
+                            top_activity, args.top_activity, blocks, top_periods)
+        worker_gating = Gating(worker, worker_cells, *trace_clocks(worker, args.worker_def, worker_cells,
+                                                                   worker_connections, {}, worker_periods),
+                               worker_activity, args.worker_activity, {}, worker_periods)
+        print_level(top_gating, top_periods)
+        print_level(worker_gating, worker_periods)
+        print_both(top_gating, worker_gating, copies, top_periods)
         say()
         say("registers keep the internal power of their clock pins, which the tables do not separate")
         say(f"over both levels, each {worker} stands at its own run's workload, as in the top's report")

@@ -210,10 +210,13 @@ POWER_SPLIT_TOP_TABLE ?= $(POWER_SPLIT_TOP)/power/instances.tsv
 POWER_SPLIT_TOP_DEF ?= $(POWER_SPLIT_TOP)/layout/final.def
 POWER_SPLIT_WORKER_TABLE ?= $(POWER_SPLIT_WORKER)/power/instances.tsv
 POWER_SPLIT_WORKER_DEF ?= $(POWER_SPLIT_WORKER)/layout/final.def
+POWER_SPLIT_TOP_ACTIVITY ?= $(POWER_SPLIT_TOP)/activity/activity.tcl
+POWER_SPLIT_WORKER_ACTIVITY ?= $(POWER_SPLIT_WORKER)/activity/activity.tcl
 power_split = python3 scripts/power_split.py --top-table $(1) --top-report $(POWER_SPLIT_TOP)/report.json \
-	--top-def $(POWER_SPLIT_TOP_DEF) --top-config signoff/frg_pool.toml \
+	--top-def $(POWER_SPLIT_TOP_DEF) --top-config signoff/frg_pool.toml --top-activity $(or $(2),$(POWER_SPLIT_TOP_ACTIVITY)) \
 	--worker-table $(POWER_SPLIT_WORKER_TABLE) --worker-report $(POWER_SPLIT_WORKER)/report.json \
-	--worker-def $(POWER_SPLIT_WORKER_DEF) --worker-config signoff/frg_worker.toml
+	--worker-def $(POWER_SPLIT_WORKER_DEF) --worker-config signoff/frg_worker.toml \
+	--worker-activity $(POWER_SPLIT_WORKER_ACTIVITY)
 
 power-split:
 	$(call power_split,$(POWER_SPLIT_TOP_TABLE))
@@ -227,4 +230,14 @@ power-split-case:
 		echo "power split case: FAIL, the split stopped for another reason"; exit 1; fi
 	@echo "power split case: rejected as expected"
 
-.PHONY: power-split power-split-case
+# The split must refuse an activity file with a line that it cannot read
+power-split-activity-case:
+	@echo "power split case bad_activity.tcl, expected to fail"
+	@output=$$($(call power_split,$(POWER_SPLIT_TOP_TABLE),tests/cases/power_split/bad_activity.tcl) 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "power split case: FAIL, the split passed a bad activity line"; exit 1; fi; \
+	if ! grep -q "bad_activity.tcl line 3: '1.00106e+09 high' is not a toggle rate and a duty" <<< "$$output"; then \
+		echo "power split case: FAIL, the split stopped for another reason"; exit 1; fi
+	@echo "power split case: rejected as expected"
+
+.PHONY: power-split power-split-case power-split-activity-case
