@@ -143,6 +143,7 @@ module frg_worker (
     .clk             (clk),
     .rst_n           (rst_n),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .rx_valid        (rx_valid),
     .rx_ready        (rx_ready),
     .rx_data         (rx_data),
@@ -190,6 +191,7 @@ module frg_worker (
   frg_worker_header u_header (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .capture_first  (capture_first),
     .capture_second (capture_second),
     .capture_end    (capture_end),

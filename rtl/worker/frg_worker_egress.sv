@@ -107,19 +107,14 @@ module frg_worker_egress (
   );
 
   always_ff @(posedge spare_clock) begin
-    spare_data <= out_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!open && push) begin
-      spare_sop   <= out_sop;
-      spare_eop   <= out_eop;
-      spare_last  <= out_last;
-      spare_error <= out_error;
-      spare_bytes <= out_bytes;
-      spare_port  <= out_port;
-      spare_seq   <= out_seq;
-    end
+    spare_data  <= out_data;
+    spare_sop   <= out_sop;
+    spare_eop   <= out_eop;
+    spare_last  <= out_last;
+    spare_error <= out_error;
+    spare_bytes <= out_bytes;
+    spare_port  <= out_port;
+    spare_seq   <= out_seq;
   end
 
   assign busy = tx_valid | spare_valid;

@@ -3,6 +3,7 @@
 module frg_worker_header (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         capture_first,
   input  logic         capture_second,
@@ -102,6 +103,18 @@ module frg_worker_header (
   logic [14:0]  later_room;
   logic [2:0]   unused_room;
 
+  logic         capture_clock;
+  logic         option_clock;
+  logic         options_clock;
+  logic         sums_clock;
+  logic         pairs_clock;
+  logic         quads_clock;
+  logic         base_clock;
+  logic         total_clock;
+  logic         fold_clock;
+  logic         options_set;
+  logic         sums_set;
+
   // Decode the header length
   assign captured_ihl = (capture_data[3:0] < 4'd5) ? 4'd5 : capture_data[3:0];
 
@@ -110,20 +123,25 @@ module frg_worker_header (
   assign limit = {option_words, 2'b00};
 
   // Capture the header beats
-  always_ff @(posedge clk) begin
-    if (capture_first) begin
-      ihl            <= captured_ihl;
-      option_words   <= captured_ihl - 4'd5;
-      tos            <= capture_data[15:8];
-      ident          <= {capture_data[39:32], capture_data[47:40]};
-      reserved_flag  <= capture_data[55];
-      more_fragments <= capture_data[53];
-      offset         <= {capture_data[52:48], capture_data[63:56]};
-      ttl            <= capture_data[71:64];
-      protocol       <= capture_data[79:72];
-      source         <= capture_data[127:96];
-      destination    <= capture_data[159:128];
-    end
+  frg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_first),
+    .test_enable (scan_en),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    ihl            <= captured_ihl;
+    option_words   <= captured_ihl - 4'd5;
+    tos            <= capture_data[15:8];
+    ident          <= {capture_data[39:32], capture_data[47:40]};
+    reserved_flag  <= capture_data[55];
+    more_fragments <= capture_data[53];
+    offset         <= {capture_data[52:48], capture_data[63:56]};
+    ttl            <= capture_data[71:64];
+    protocol       <= capture_data[79:72];
+    source         <= capture_data[127:96];
+    destination    <= capture_data[159:128];
   end
 
   // Walk the options bytewise
@@ -161,13 +179,23 @@ module frg_worker_header (
   end
 
   // Sum upper and lower bytes apart
-  always_ff @(posedge clk) begin
+  // The clear in IDLE opens the gate only while a sum is not yet zero, because clearing a zero sum changes nothing.
+  assign sums_set = (all_even | all_odd | copied_even | copied_odd) != '0;
+
+  frg_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sum_valid | ((step == IDLE) & sums_set)),
+    .test_enable (scan_en),
+    .gclk        (sums_clock)
+  );
+
+  always_ff @(posedge sums_clock) begin
     if (step == IDLE) begin
       all_even    <= '0;
       all_odd     <= '0;
       copied_even <= '0;
       copied_odd  <= '0;
-    end else if (sum_valid) begin
+    end else begin
       if (sum_odd) begin
         all_odd <= all_odd + 14'(sum_byte);
       end else begin
@@ -182,20 +210,39 @@ module frg_worker_header (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Shift the option bytes
+  frg_clock_gate u_option_gate (
+    .clk         (clk),
+    .enable      (capture_first | capture_second | (step == WALK)),
+    .test_enable (scan_en),
+    .gclk        (option_clock)
+  );
+
+  always_ff @(posedge option_clock) begin
     if (capture_first) begin
       option_bytes <= {224'd0, capture_data[255:160]};
     end else if (capture_second) begin
       option_bytes <= {capture_data[223:0], option_bytes[95:0]};
-    end else if (step == WALK) begin
+    end else begin
       option_bytes <= {8'd0, option_bytes[319:8]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the kept options
+  // As with the sums, the clear in IDLE opens the gate only while a byte is set.
+  assign options_set = options != '0;
+
+  frg_clock_gate u_options_gate (
+    .clk         (clk),
+    .enable      (emit | ((step == IDLE) & options_set)),
+    .test_enable (scan_en),
+    .gclk        (options_clock)
+  );
+
+  always_ff @(posedge options_clock) begin
     if (step == IDLE) begin
       options <= '0;
-    end else if (emit) begin
+    end else begin
       for (int i = 0; i < 40; i++) begin
         if (copied == 6'(i)) begin
           options[8*i +: 8] <= current;
@@ -284,40 +331,74 @@ module frg_worker_header (
   assign later_plain = 17'(later_total[15:0]) + 17'(later_total[21:16]);
   assign later_carry = later_total[15:0] + 16'(later_total[21:16]) + 16'd1;
 
-  always_ff @(posedge clk) begin
-    case (step)
-      SUM_PAIRS: begin
-        pair_a       <= 17'(tos) + 17'(ident);
-        pair_b       <= 17'({ttl, protocol}) + 17'({source[7:0], source[15:8]});
-        pair_c       <= 17'({source[23:16], source[31:24]}) + 17'({destination[7:0], destination[15:8]});
-        pair_d       <= 17'({destination[23:16], destination[31:24]}) + 17'h4000;
-        first_even   <= all_even + 14'(ihl);
-        later_words  <= 4'd5 + 4'((copied + 6'd3) >> 2);
-        first_blocks <= (first_room[14] || first_room[13:3] == '0) ? 11'd1 : first_room[13:3];
-      end
-      SUM_QUADS: begin
-        quad_a         <= 18'(pair_a) + 18'(pair_b);
-        quad_b         <= 18'(pair_c) + 18'(pair_d);
-        first_options  <= {first_even, 8'd0} + 22'(all_odd);
-        later_even     <= copied_even + 14'(later_words);
-        later_blocks   <= (later_room[14] || later_room[13:3] == '0) ? 11'd1 : later_room[13:3];
-        payload_length <= packet_length - 16'(header_bytes);
-      end
-      SUM_BASE: begin
-        base_sum      <= 19'(quad_a) + 19'(quad_b);
-        later_options <= {later_even, 8'd0} + 22'(copied_odd);
-      end
-      SUM_TOTAL: begin
-        first_total <= 22'(base_sum) + first_options;
-        later_total <= 22'(base_sum) + later_options;
-      end
-      SUM_FOLD: begin
-        first_sum <= first_plain[16] ? first_carry : first_plain[15:0];
-        later_sum <= later_plain[16] ? later_carry : later_plain[15:0];
-      end
-      default: begin
-      end
-    endcase
+  // Clock each summing step's registers in that step alone
+  frg_clock_gate u_pairs_gate (
+    .clk         (clk),
+    .enable      (step == SUM_PAIRS),
+    .test_enable (scan_en),
+    .gclk        (pairs_clock)
+  );
+
+  always_ff @(posedge pairs_clock) begin
+    pair_a       <= 17'(tos) + 17'(ident);
+    pair_b       <= 17'({ttl, protocol}) + 17'({source[7:0], source[15:8]});
+    pair_c       <= 17'({source[23:16], source[31:24]}) + 17'({destination[7:0], destination[15:8]});
+    pair_d       <= 17'({destination[23:16], destination[31:24]}) + 17'h4000;
+    first_even   <= all_even + 14'(ihl);
+    later_words  <= 4'd5 + 4'((copied + 6'd3) >> 2);
+    first_blocks <= (first_room[14] || first_room[13:3] == '0) ? 11'd1 : first_room[13:3];
+  end
+
+  frg_clock_gate u_quads_gate (
+    .clk         (clk),
+    .enable      (step == SUM_QUADS),
+    .test_enable (scan_en),
+    .gclk        (quads_clock)
+  );
+
+  always_ff @(posedge quads_clock) begin
+    quad_a         <= 18'(pair_a) + 18'(pair_b);
+    quad_b         <= 18'(pair_c) + 18'(pair_d);
+    first_options  <= {first_even, 8'd0} + 22'(all_odd);
+    later_even     <= copied_even + 14'(later_words);
+    later_blocks   <= (later_room[14] || later_room[13:3] == '0) ? 11'd1 : later_room[13:3];
+    payload_length <= packet_length - 16'(header_bytes);
+  end
+
+  frg_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (step == SUM_BASE),
+    .test_enable (scan_en),
+    .gclk        (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    base_sum      <= 19'(quad_a) + 19'(quad_b);
+    later_options <= {later_even, 8'd0} + 22'(copied_odd);
+  end
+
+  frg_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (step == SUM_TOTAL),
+    .test_enable (scan_en),
+    .gclk        (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    first_total <= 22'(base_sum) + first_options;
+    later_total <= 22'(base_sum) + later_options;
+  end
+
+  frg_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (step == SUM_FOLD),
+    .test_enable (scan_en),
+    .gclk        (fold_clock)
+  );
+
+  always_ff @(posedge fold_clock) begin
+    first_sum <= first_plain[16] ? first_carry : first_plain[15:0];
+    later_sum <= later_plain[16] ? later_carry : later_plain[15:0];
   end
 
   assign ready = step == READY;

@@ -4,6 +4,7 @@ module frg_worker_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   input  logic         rx_valid,
   output logic         rx_ready,
@@ -67,10 +68,14 @@ module frg_worker_ingress (
   logic         eop_seen;
   logic [16:0]  received;
 
-  logic [11:0]  slot_count    [2];
-  logic         slot_done     [2];
-  logic         slot_short    [2];
-  logic [16:0]  slot_received [2];
+  logic [11:0]  even_count;
+  logic         even_done;
+  logic         even_short;
+  logic [16:0]  even_received;
+  logic [11:0]  odd_count;
+  logic         odd_done;
+  logic         odd_short;
+  logic [16:0]  odd_received;
 
   logic         accept;
   logic         start_packet;
@@ -91,6 +96,12 @@ module frg_worker_ingress (
   logic [11:0]  first_needed_total;
   logic [11:0]  first_needed_header;
   logic [11:0]  first_needed;
+
+  logic         start_clock;
+  logic         first_clock;
+  logic         received_clock;
+  logic         even_slot_clock;
+  logic         odd_slot_clock;
 
   // Accept and frame input beats
   assign accept = rx_valid & ready_q;
@@ -147,12 +158,18 @@ module frg_worker_ingress (
     beat_data <= rx_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (start_packet) begin
-      packet_mtu  <= rx_mtu;
-      packet_port <= rx_port;
-      packet_seq  <= rx_seq;
-    end
+  // Keep the packet's tags
+  frg_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_packet),
+    .test_enable (scan_en),
+    .gclk        (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    packet_mtu  <= rx_mtu;
+    packet_port <= rx_port;
+    packet_seq  <= rx_seq;
   end
 
   // Zero bytes past the end
@@ -189,14 +206,9 @@ module frg_worker_ingress (
     if (!core_rst_n) begin
       write_pointer <= '0;
       write_count   <= '0;
-      needed_beats  <= 12'd1;
       more_beats    <= 1'b0;
       beat_index    <= '0;
       eop_seen      <= 1'b0;
-      received      <= '0;
-      packet_parity <= 1'b0;
-      packet_base   <= '0;
-      packet_length <= '0;
       slot_based    <= 1'b0;
     end else begin
       if (write_beat) begin
@@ -207,11 +219,6 @@ module frg_worker_ingress (
         write_count   <= 12'd1;
         beat_index    <= 2'd1;
         eop_seen      <= beat_eop;
-        received      <= 17'(beat_count);
-        packet_parity <= ~packet_parity;
-        packet_base   <= write_pointer;
-        packet_length <= first_small ? 16'(first_header) : first_total;
-        needed_beats  <= first_needed;
         more_beats    <= first_needed != 12'd1;
       end else if (beat_valid && beat_keep) begin
         if (write_beat) begin
@@ -223,7 +230,6 @@ module frg_worker_ingress (
         end
         if (beat_eop) begin
           eop_seen <= 1'b1;
-          received <= {write_count, 5'd0} + 17'(beat_count);
         end
       end
 
@@ -235,17 +241,78 @@ module frg_worker_ingress (
     end
   end
 
+  // Decode the first beat and count the bytes at its end
+  // The reset is part of the gate enables, so that it still clears these registers.
+  frg_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (~core_rst_n | capture_first),
+    .test_enable (scan_en),
+    .gclk        (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    if (!core_rst_n) begin
+      needed_beats  <= 12'd1;
+      packet_parity <= 1'b0;
+      packet_base   <= '0;
+      packet_length <= '0;
+    end else begin
+      needed_beats  <= first_needed;
+      packet_parity <= ~packet_parity;
+      packet_base   <= write_pointer;
+      packet_length <= first_small ? 16'(first_header) : first_total;
+    end
+  end
+
+  frg_clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (~core_rst_n | (beat_valid & (beat_first | (beat_keep & beat_eop)))),
+    .test_enable (scan_en),
+    .gclk        (received_clock)
+  );
+
+  always_ff @(posedge received_clock) begin
+    if (!core_rst_n) begin
+      received <= '0;
+    end else if (beat_first) begin
+      received <= 17'(beat_count);
+    end else begin
+      received <= {write_count, 5'd0} + 17'(beat_count);
+    end
+  end
+
   // Hand over the header beats
   assign capture_first = beat_valid & beat_first;
   assign capture_second = beat_valid & beat_keep & ~beat_first & (beat_index == 2'd1);
   assign capture_end = capture_second | (capture_first & beat_eop);
 
-  // Publish packet progress
-  always_ff @(posedge clk) begin
-    slot_count[packet_parity]    <= write_count;
-    slot_done[packet_parity]     <= eop_seen | ~more_beats;
-    slot_short[packet_parity]    <= eop_seen & (received < {1'b0, packet_length});
-    slot_received[packet_parity] <= received;
+  // Publish packet progress, clocking only the slot of the current packet
+  frg_clock_gate u_even_slot_gate (
+    .clk         (clk),
+    .enable      (~packet_parity),
+    .test_enable (scan_en),
+    .gclk        (even_slot_clock)
+  );
+
+  always_ff @(posedge even_slot_clock) begin
+    even_count    <= write_count;
+    even_done     <= eop_seen | ~more_beats;
+    even_short    <= eop_seen & (received < {1'b0, packet_length});
+    even_received <= received;
+  end
+
+  frg_clock_gate u_odd_slot_gate (
+    .clk         (clk),
+    .enable      (packet_parity),
+    .test_enable (scan_en),
+    .gclk        (odd_slot_clock)
+  );
+
+  always_ff @(posedge odd_slot_clock) begin
+    odd_count    <= write_count;
+    odd_done     <= eop_seen | ~more_beats;
+    odd_short    <= eop_seen & (received < {1'b0, packet_length});
+    odd_received <= received;
   end
 
   // Register the reader's view
@@ -256,10 +323,10 @@ module frg_worker_ingress (
       status_short    <= 1'b0;
       status_received <= '0;
     end else begin
-      status_count    <= slot_count[read_parity];
-      status_done     <= slot_done[read_parity];
-      status_short    <= slot_short[read_parity];
-      status_received <= slot_received[read_parity];
+      status_count    <= read_parity ? odd_count : even_count;
+      status_done     <= read_parity ? odd_done : even_done;
+      status_short    <= read_parity ? odd_short : even_short;
+      status_received <= read_parity ? odd_received : even_received;
     end
   end
 

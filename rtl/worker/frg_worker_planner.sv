@@ -130,6 +130,9 @@ module frg_worker_planner (
   logic         plan_pending;
   logic         planned;
   logic         planned_ahead;
+  logic         count_clock;
+  logic         flow_clock;
+  logic         fragment_clock;
 
   // Plan the next packet early, and take its stream fields once the last fragment's header is in the aligner
   assign plan_load = header_ready & ~plan_pending & ~more & ~running;
@@ -206,9 +209,6 @@ module frg_worker_planner (
     if (!core_rst_n) begin
       more          <= 1'b0;
       first         <= 1'b0;
-      done_blocks   <= '0;
-      remaining     <= '0;
-      blocks        <= '0;
       size_valid    <= 1'b0;
       cut_valid     <= 1'b0;
       field_valid   <= 1'b0;
@@ -236,13 +236,10 @@ module frg_worker_planner (
           planned_ahead <= plan_pending & ~load;
         end
         if (issue) begin
-          first  <= 1'b0;
-          blocks <= later_blocks;
+          first <= 1'b0;
         end
         if (size_valid) begin
-          more        <= ~cut_ends;
-          remaining   <= size_rest[15:0];
-          done_blocks <= size_done;
+          more <= ~cut_ends;
         end
       end
 
@@ -257,54 +254,86 @@ module frg_worker_planner (
       end
 
       if (plan_load) begin
-        more        <= 1'b1;
-        first       <= 1'b1;
-        done_blocks <= '0;
-        remaining   <= header_payload;
-        blocks      <= header_first_blocks;
+        more  <= 1'b1;
+        first <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flow) begin
-      size_first  <= first;
-      size_header <= first ? first_words : later_words;
-      size_piece  <= blocks;
-      size_left   <= remaining;
-      size_rest   <= {1'b0, remaining} - {3'b000, blocks, 3'b000};
-      size_done   <= done_blocks + 13'(blocks);
-      size_start  <= 14'(first_words) + {done_blocks, 1'b0};
-      size_offset <= original_offset + done_blocks;
-      size_sum    <= first ? first_sum : later_sum;
+  // Count the packet's blocks
+  // The reset is part of the gate enable, so that it still clears the counts.
+  frg_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (~core_rst_n | plan_load | issue | (flow & size_valid)),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
 
-      cut_first  <= size_first;
-      cut_last   <= cut_ends;
-      cut_header <= size_header;
-      cut_length <= cut_ends ? size_left : {2'b00, size_piece, 3'b000};
-      cut_start  <= size_start;
-      cut_offset <= size_offset;
-      cut_sum    <= size_sum;
-
-      field_first  <= cut_first;
-      field_last   <= cut_last;
-      field_total  <= 16'({cut_header, 2'b00}) + cut_length;
-      field_end    <= {cut_start, 2'b00} + cut_length;
-      field_skip   <= cut_start - 14'(cut_header);
-      field_more   <= cut_last ? more_fragments : 1'b1;
-      field_offset <= cut_offset;
-      field_sum    <= 17'(cut_sum) + 17'({reserved_flag, 1'b0, cut_last ? more_fragments : 1'b1, cut_offset});
-
-      wide_first     <= field_first;
-      wide_last      <= field_last;
-      wide_total     <= field_total;
-      wide_end       <= field_end;
-      wide_skip      <= field_skip;
-      wide_more      <= field_more;
-      wide_offset    <= field_offset;
-      wide_last_beat <= 12'((field_total - 16'd1) >> 5);
-      wide_sum       <= 18'(field_sum) + 18'(field_total);
+  always_ff @(posedge count_clock) begin
+    if (!core_rst_n) begin
+      done_blocks <= '0;
+      remaining   <= '0;
+      blocks      <= '0;
+    end else if (plan_load) begin
+      done_blocks <= '0;
+      remaining   <= header_payload;
+      blocks      <= header_first_blocks;
+    end else begin
+      if (issue) begin
+        blocks <= later_blocks;
+      end
+      if (flow && size_valid) begin
+        remaining   <= size_rest[15:0];
+        done_blocks <= size_done;
+      end
     end
+  end
+
+  // Step the pipeline while the result register is empty
+  frg_clock_gate u_flow_gate (
+    .clk         (clk),
+    .enable      (flow),
+    .test_enable (scan_en),
+    .gclk        (flow_clock)
+  );
+
+  always_ff @(posedge flow_clock) begin
+    size_first  <= first;
+    size_header <= first ? first_words : later_words;
+    size_piece  <= blocks;
+    size_left   <= remaining;
+    size_rest   <= {1'b0, remaining} - {3'b000, blocks, 3'b000};
+    size_done   <= done_blocks + 13'(blocks);
+    size_start  <= 14'(first_words) + {done_blocks, 1'b0};
+    size_offset <= original_offset + done_blocks;
+    size_sum    <= first ? first_sum : later_sum;
+
+    cut_first  <= size_first;
+    cut_last   <= cut_ends;
+    cut_header <= size_header;
+    cut_length <= cut_ends ? size_left : {2'b00, size_piece, 3'b000};
+    cut_start  <= size_start;
+    cut_offset <= size_offset;
+    cut_sum    <= size_sum;
+
+    field_first  <= cut_first;
+    field_last   <= cut_last;
+    field_total  <= 16'({cut_header, 2'b00}) + cut_length;
+    field_end    <= {cut_start, 2'b00} + cut_length;
+    field_skip   <= cut_start - 14'(cut_header);
+    field_more   <= cut_last ? more_fragments : 1'b1;
+    field_offset <= cut_offset;
+    field_sum    <= 17'(cut_sum) + 17'({reserved_flag, 1'b0, cut_last ? more_fragments : 1'b1, cut_offset});
+
+    wide_first     <= field_first;
+    wide_last      <= field_last;
+    wide_total     <= field_total;
+    wide_end       <= field_end;
+    wide_skip      <= field_skip;
+    wide_more      <= field_more;
+    wide_offset    <= field_offset;
+    wide_last_beat <= 12'((field_total - 16'd1) >> 5);
+    wide_sum       <= 18'(field_sum) + 18'(field_total);
   end
 
   // Fold with the carry added ahead
@@ -312,20 +341,25 @@ module frg_worker_planner (
   assign fold_carry = wide_sum[15:0] + 16'(wide_sum[17:16]) + 16'd1;
   assign checksum = ~(fold_plain[16] ? fold_carry : fold_plain[15:0]);
 
-  always_ff @(posedge clk) begin
-    if (flow && wide_valid) begin
-      fragment_first     <= wide_first;
-      fragment_start     <= 12'(wide_skip >> 3);
-      fragment_shift     <= wide_skip[2:0];
-      fragment_replace   <= wide_first ? 4'd3 : later_words;
-      fragment_last_beat <= wide_last_beat;
-      fragment_final     <= wide_last;
-      fragment_end       <= wide_end;
-      fragment_bytes     <= wide_total[4:0];
-      fragment_words     <= {checksum[7:0], checksum[15:8], protocol, ttl,
-                             wide_offset[7:0], reserved_flag, 1'b0, wide_more, wide_offset[12:8], ident[7:0], ident[15:8],
-                             wide_total[7:0], wide_total[15:8], tos, 4'd4, wide_first ? first_words : later_words};
-    end
+  frg_clock_gate u_fragment_gate (
+    .clk         (clk),
+    .enable      (flow & wide_valid),
+    .test_enable (scan_en),
+    .gclk        (fragment_clock)
+  );
+
+  always_ff @(posedge fragment_clock) begin
+    fragment_first     <= wide_first;
+    fragment_start     <= 12'(wide_skip >> 3);
+    fragment_shift     <= wide_skip[2:0];
+    fragment_replace   <= wide_first ? 4'd3 : later_words;
+    fragment_last_beat <= wide_last_beat;
+    fragment_final     <= wide_last;
+    fragment_end       <= wide_end;
+    fragment_bytes     <= wide_total[4:0];
+    fragment_words     <= {checksum[7:0], checksum[15:8], protocol, ttl,
+                           wide_offset[7:0], reserved_flag, 1'b0, wide_more, wide_offset[12:8], ident[7:0], ident[15:8],
+                           wide_total[7:0], wide_total[15:8], tos, 4'd4, wide_first ? first_words : later_words};
   end
 
 endmodule
