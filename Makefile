@@ -202,7 +202,10 @@ worker-picture: $(WORKER)/6_final.png
 signoff-worker: $(WORKER)/6_final.def $(WORKER)/6_final.gds $(MACRO_LIBS)
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/frg_worker.toml --out build/signoff/frg_worker
 
-signoff-pool: signoff-worker worker-views pool-final $(MACRO_LIBS)
+# The top's chain waits for the worker's run, which gives the ECO the worker's parasitics, so that
+# a parallel make runs the worker's sign-off once
+signoff-pool: signoff-worker worker-views $(MACRO_LIBS)
+	$(MAKE) pool-final
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/frg_pool.toml --out build/signoff/frg_pool
 
 # Top floorplan, threshold mix, clocks and the drop of each rail over both levels

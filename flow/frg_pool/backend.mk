@@ -52,9 +52,10 @@ POOL_ECO_SETUP_MARGIN := 20
 POOL_ECO_HOLD_MARGIN := 6
 POOL_WORKER_SPEF := build/signoff/frg_worker/parasitics/SS.spef
 POOL_WORKER_FAST_SPEF := build/signoff/frg_worker/parasitics/FF.spef
-# The worker's sign-off parasitics are made again whenever its layout is newer; the worker's
-# folder is named here, since make reads prerequisites before the Makefile defines WORKER
-$(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF): build/frg_worker/6_final.def
+# The worker's sign-off parasitics come from its sign-off run, which signoff-worker starts once
+# for both files; the worker's folder is named here, since make reads prerequisites before the
+# Makefile defines WORKER
+$(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF) &: build/frg_worker/6_final.def build/frg_worker/6_final.gds
 	$(MAKE) signoff-worker
 
 $(POOL_BACKEND)/stamps/eco_input: $(POOL_BACKEND)/6_2_route.odb FORCE
@@ -63,7 +64,11 @@ $(POOL_BACKEND)/stamps/eco_input: $(POOL_BACKEND)/6_2_route.odb FORCE
 $(POOL_BACKEND)/6_3_eco_input.v: $(POOL_BACKEND)/stamps/eco_input
 	$(call pool_backend_stage,flow/frg_pool/eco_input.tcl,6_3_eco_input)
 
-$(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF) \
+# Parasitics of the routed layout from the extraction that sign-off runs
+$(POOL_BACKEND)/6_3_eco_input.spef: $(POOL_BACKEND)/6_3_eco_input.v flow/frg_pool/extract.tcl
+	WORKER_VIEWS=$(WORKER_VIEWS) $(call extract,$(POOL_BACKEND)/6_2_route.def,$@,$(POOL_BACKEND)/logs/6_3_eco_extract.log)
+
+$(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_BACKEND)/6_3_eco_input.spef $(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF) \
 		scripts/flat_timing.tcl $(POOL_SDC)
 	@rm -f $@.*
 	for mode in func iso; do \
@@ -80,7 +85,7 @@ $(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_WORKER
 	cat $@.func.hold $@.iso.hold > $(POOL_BACKEND)/6_3_eco_hold.txt
 
 $(POOL_BACKEND)/stamps/eco: $(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_paths.txt FORCE
-	$(call content_stamp,$@,$(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_paths.txt $(POOL_BACKEND)/6_3_eco_hold.txt $(POOL_SDC) \
+	$(call content_stamp,$@,$(POOL_BACKEND)/6_2_route.odb $(POOL_BACKEND)/6_3_eco_input.spef $(POOL_BACKEND)/6_3_eco_paths.txt $(POOL_BACKEND)/6_3_eco_hold.txt $(POOL_SDC) \
 		$(POOL_BACKEND_SCRIPTS) flow/frg_pool/eco.tcl $(POOL_WORKER_LIBS))
 
 $(POOL_BACKEND)/6_3_eco.odb: $(POOL_BACKEND)/stamps/eco

@@ -1,10 +1,7 @@
-# Pool netlist and parasitics of the routed layout, for flat timing ahead of the ECO
+# Pool netlist of the routed layout, for flat timing ahead of the ECO
 
 source flow/frg_pool/settings.tcl
 source flow/common/read_kit.tcl
 read_db $build_dir/6_2_route.odb
-source $kit_dir/setRC.tcl
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco_input.spef
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/6_3_eco_input.v
-puts "eco input: written $build_dir/6_3_eco_input.v and .spef"
+puts "eco input: written $build_dir/6_3_eco_input.v"
