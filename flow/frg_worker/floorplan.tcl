@@ -38,7 +38,15 @@ set a $aspect_ratio
 set height [expr {((($a + 1) * $m) + sqrt(pow(($a + 1) * $m, 2) - $a * (4 * $m * $m - $core_area))) / $a}]
 set height [expr {0.096 + 0.192 * round(($height - 0.096) / 0.192)}]
 set width [expr {$a * $height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um at the target" $cell_area $macro_area $width $height]
+
+# Keep the held outline where the settings give one
+if {[info exists die_width]} {
+  set width $die_width
+  set height $die_height
+  puts [format "floorplan: die held at %.3f x %.3f um, %.1f%% of the core at the target's margin" $width $height \
+    [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $m) * ($height - 2 * $m))}]]
+}
 
 # Build the die and rows
 set core_llx [expr {$site_width * ceil($m / $site_width)}]

@@ -11,6 +11,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* 
 # Floorplan
 set target_utilization 0.53
 set aspect_ratio 2.0
+# Hold the outline that 53% gave for the synthesized area of release 1.0, which the top's
+# floorplan is built round; clock gating has since taken 4% off the cell area
+set die_width 122.304
+set die_height 61.152
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.270
