@@ -109,3 +109,32 @@ proc split_clock_gates {max_loads max_span {skip {}}} {
   }
   return $copies
 }
+
+# Return the clock gates whose enables can wait for a tree of their own below the gate
+# The gate then clocks its enable's check a whole subtree ahead of its registers, so only gates
+# with at least min_loads registers and min_slack of enable slack on the placement's wires qualify.
+proc select_high_clock_gates {min_loads min_slack {skip {}}} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set selected {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $skip} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads < $min_loads} {
+      continue
+    }
+    set slack [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/ENA"] slack_max]
+    if {$slack >= $min_slack} {
+      lappend selected [$inst getName]
+      puts [format "clock gates: %s kept high, %d registers, enable slack %.1f ps" [$inst getName] $loads $slack]
+    }
+  }
+  return $selected
+}

@@ -56,11 +56,33 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Place the spine's clock gates at their registers, with a copy for each compact group
+# Keep the large gates whose enables have slack high in the tree
 source flow/common/clock_gates.tcl
 set worker_gate_names [lmap gate [dict values $worker_gates] { $gate getName }]
+set high_gate_names [select_high_clock_gates $clock_high_gate_loads $clock_high_gate_slack [concat $worker_gate_names $clock_free_running_gates]]
+
+# Place the spine's clock gates at their registers
 puts "clock structure: [move_clock_gates_to_loads $worker_gate_names] clock gates moved to their registers"
-puts "clock structure: [split_clock_gates $clock_gate_loads $clock_gate_span $worker_gate_names] clock gate copies for groups of $clock_gate_loads registers within $clock_gate_span um"
+
+# Copy each high gate for each half of its registers until every group lies within the span
+set other_gate_names {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $high_gate_names} {
+    lappend other_gate_names [$inst getName]
+  }
+}
+set high_copies [split_clock_gates 1000000 $clock_high_gate_span $other_gate_names]
+set high_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $other_gate_names} {
+    lappend high_gates $inst
+  }
+}
+set high_gate_names [lmap gate $high_gates { $gate getName }]
+puts "clock structure: [llength $high_gates] clock gates kept high in the tree, $high_copies of them copies within $clock_high_gate_span um"
+
+# Copy the other gates for each compact group
+puts "clock structure: [split_clock_gates $clock_gate_loads $clock_gate_span [concat $worker_gate_names $high_gate_names]] clock gate copies for groups of $clock_gate_loads registers within $clock_gate_span um"
 
 # Put each worker's clock gate beside the worker's clock pin, on the spine's side of it
 set worker_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -76,7 +98,7 @@ dict for {index gate} $worker_gates {
 # took a level more than the rest, which every other region then had to wait for.
 set sinks {}
 foreach iterm [$clk_net getITerms] {
-  if {[$iterm isOutputSignal] || [$iterm getInst] in [dict values $worker_gates]} {
+  if {[$iterm isOutputSignal] || [$iterm getInst] in [concat [dict values $worker_gates] $high_gates]} {
     continue
   }
   set box [[$iterm getInst] getBBox]
@@ -138,6 +160,40 @@ dict for {side x} $branch_x {
   lappend branches [clock_driver clock_branch_$side $branch_master $x $centre_y $loads]
 }
 
+# Feed the high gates of each region from a buffer beside its tap, driven by the tap's branch
+# The balance pass then treats each gate as a region of its own, since the tree builder does not
+# balance a gated branch against the free ones. Hung on the branch itself, the gates' delay
+# cells lightened it and left the taps 31 ps apart.
+set region_gates [dict create]
+foreach gate $high_gates {
+  lassign [box_centre_um [$gate getBBox]] gate_x gate_y
+  set nearest ""
+  set nearest_distance 0
+  dict for {region tap} $region_taps {
+    lassign [box_centre_um [$tap getBBox]] tap_x tap_y
+    set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $region
+      set nearest_distance $distance
+    }
+  }
+  dict lappend region_gates $nearest $gate
+}
+set feed_master BUFx12_ASAP7_75t_L
+set gate_feeds {}
+dict for {region gates} $region_gates {
+  set tap [dict get $region_taps $region]
+  set loads {}
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$tap findITerm A] getNet]
+    lappend loads $clock_pin
+  }
+  lassign [box_centre_um [$tap getBBox]] tap_x tap_y
+  lappend gate_feeds [clock_driver clock_gate_feed_$region $feed_master $tap_x $tap_y $loads]
+}
+
 # Feed the north workers' gates from a branch in the north channel, over a trunk of its own
 # Through the spine's centre they were clocked 60 ps after the south workers.
 set north_loads [list [[dict get $worker_gates 0] findITerm CLK] [[dict get $worker_gates 1] findITerm CLK]]
@@ -166,7 +222,7 @@ foreach {name cell} [list centre $centre north $north_repeater south $south] {
 # A rule of twice the width and spacing was given up, since the router tapered every segment of it
 # to the default width.
 set tap_nets [lmap tap [dict values $region_taps] { [[$tap findITerm Y] getNet] getName }]
-set designed_cells [concat [dict values $region_taps] $branches $roots [list $north $north_repeater $centre $south]]
+set designed_cells [concat [dict values $region_taps] $gate_feeds $branches $roots [list $north $north_repeater $centre $south]]
 foreach cell $designed_cells {
   $cell setDoNotTouch 1
   set net [[$cell findITerm Y] getNet]
@@ -187,15 +243,20 @@ detailed_placement
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set leaf_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $worker_gate_names} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni [concat $worker_gate_names $high_gate_names]} {
     $inst swapMaster $gate_master
     lappend leaf_gates [get_cells [$inst getName]]
   }
 }
+set high_gate_nets {}
+foreach gate $high_gates {
+  $gate swapMaster $gate_master
+  lappend high_gate_nets [[[$gate findITerm GCLK] getNet] getName]
+}
 set_cts_config -leaf_gates $leaf_gates
-clock_tree_synthesis -clk_nets [concat $tap_nets hclk] -buf_list $clock_buffers -max_skew $clock_leaf_skew -max_slew $clock_max_slew
+clock_tree_synthesis -clk_nets [concat $tap_nets $high_gate_nets hclk] -buf_list $clock_buffers -max_skew $clock_leaf_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
-puts "clock structure: [llength $tap_nets] region taps built, with [llength $leaf_gates] clock gates as leaf drivers"
+puts "clock structure: [llength $tap_nets] region taps and [llength $high_gate_nets] high gates built, with [llength $leaf_gates] clock gates as leaf drivers"
 
 # Registers below a clock net, through the tree's buffers and the clock gates
 proc clock_net_registers {net} {
@@ -259,14 +320,17 @@ set balance_pins [dict create]
 dict for {region tap} $region_taps {
   dict set balance_pins $tap [register_clock_pins [clock_net_registers [[$tap findITerm Y] getNet]]]
 }
+foreach gate $high_gates {
+  dict set balance_pins $gate [register_clock_pins [clock_net_registers [[$gate findITerm GCLK] getNet]]]
+}
 dict for {index gate} $worker_gates {
   dict set balance_pins $gate [list [get_pins "[get_full_name [get_cells [$gate getName]]]/GCLK"]]
 }
 
 proc balance_arrival {cell} {
-  global balance_pins worker_insertion
+  global balance_pins worker_insertion worker_gate_names
   set arrival [mean_arrival [dict get $balance_pins $cell]]
-  if {[string match ICG* [[$cell getMaster] getName]]} {
+  if {[$cell getName] in $worker_gate_names} {
     set arrival [expr {$arrival + $worker_insertion}]
   }
   return $arrival
