@@ -262,8 +262,12 @@ Target                   What it reports                                        
                          and by the net group that asked for them (from the
                          driver and loads, through the buffer trees)
 ``power-split``          the power of the sign-off run by clock network,          a power table with an unreadable number
-                         registers, logic, buffers and macros, at each level and  (``tests/cases/power_split``)
-                         over both levels
+                         registers, logic, buffers and macros, at each level and  (``bad_number.tsv``), and an activity line
+                         over both levels, and its clock gating: the registers    with an unreadable duty, rejected with its
+                         behind a clock gate at each level and over both levels,  line number (``bad_activity.tcl``, run by
+                         the free-running registers under 5% output toggles a     ``make power-split-activity-case``), both
+                         cycle, and the open fraction of each RTL clock gate with in ``tests/cases/power_split``
+                         64 or more registers, copies grouped
 ======================== ======================================================== ============================================
 
 ``scripts/clock_report.tcl`` reads the same inputs as flat timing and gives
@@ -278,6 +282,22 @@ rows do not add up to every buffer of the layout, and
 total within 0.5%. The power table of the top carries each worker as one row at
 0 mW, and the report counts each worker at its own run's power, so the split
 over both levels puts four copies of the worker's split in their place.
+
+The clock gating figures come from the sign-off run's activity file of each
+level. The split follows each clock port's tree through buffers, inverters and
+clock gates to the registers, and takes a gate's open fraction as its ``GCLK``
+toggles over those of its clock port. Copies of one RTL gate are reported
+together, with the range of their open fractions and the mean duty of their
+``ENA``. Over both levels, a worker register is behind a clock gate from the
+clock port when either level gates it, and behind a gate of its own level only
+when the worker does. Its open fraction is then the product of both gates. The
+split fails when a clock gate, a register output or a clock port has no
+activity line, when a clock gate lies on no clock port's tree, when a worker's
+clock pins are reached through more than one path of gates, and on an activity
+line whose toggle rate or duty is not a number or out of range. The bad case
+``tests/cases/power_split/bad_activity.tcl`` gives a gate output the duty
+``high`` on its line 3, and ``make power-split-activity-case`` passes only when
+the split stops with that line number.
 
 Top targets
 -----------

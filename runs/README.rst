@@ -5,7 +5,9 @@ Each row is one run of a level's flow that decided something. Setup is timed at 
 OCV and 28 ps uncertainty, hold at the fast corner with 8 ps. Placed figures use ideal clocks and
 estimated wires, and sign-off figures come from the sign-off run on extracted wires. The staging register
 files have a typical view only, so every figure that times through them is an estimate. Area is that of
-the cells and memories, without fill. The record in the last column gives the cause and what followed.
+the cells and memories without fill. The top's area counts its ten SRAMs (11,938.1 um2) but not the
+workers, and the worker's counts its four staging memories (1,123.6 um2). The record in the last column
+gives the cause and what followed.
 
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 Level  Run                       Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
@@ -38,17 +40,17 @@ worker sign-off, macro power     routed    +51.6    0        +6.3      0        
 pool   route 12, SRAM buffers    global    -43.2    -2926    +9.3      0        n/a   n/a        ``frg_pool_route_256.rst``
 pool   route 13, buffer on leaf  routed    +7.0     0        +10.2     0        0     25341      ``frg_pool_route_256.rst``
 pool   route 13, whole sign-off  routed    +19.5    0        +9.1      0        0     25341      ``frg_pool_route_256.rst``
-worker LVT tree, wired views     routed    +75.4    0        +9.4      0        0     n/a        ``frg_pool_hold.rst``
+worker LVT tree, wired views     routed    +75.4    0        +9.4      0        0     4006       ``frg_pool_hold.rst``
 pool   route 14, hold classes    routed    +4.9     0        +5.3      0        0     n/a        ``frg_pool_hold.rst``
-pool   route 14, --record        routed    +13.4    0        +3.8      0        0     n/a        ``frg_pool_hold.rst``
+pool   route 14, --record        routed    +13.4    0        +3.8      0        0     24318      ``frg_pool_hold.rst``
 pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        0     n/a        ``frg_pool_hold.rst``
 pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0     n/a        ``frg_pool_clean_signoff.rst``
-pool   route 16, latency change  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_route_16.rst``
-pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0     n/a        ``frg_pool_clean_signoff.rst``
-worker leaf clock gates          routed    +57.5    0        +8.9      0        0     n/a        ``frg_worker_clock_tree.rst``
-pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0     n/a        ``frg_pool_clock_structure.rst``
-pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0     n/a        ``frg_pool_clock_structure.rst``
-pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0     n/a        ``frg_pool_clean_signoff.rst``
+pool   route 16, latency change  routed    +1.2     0        +5.1      0        0     24110      ``frg_pool_route_16.rst``
+pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0     24110      ``frg_pool_clean_signoff.rst``
+worker leaf clock gates          routed    +57.5    0        +8.9      0        0     4013       ``frg_worker_clock_tree.rst``
+pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0     23993      ``frg_pool_clock_structure.rst``
+pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0     24218      ``frg_pool_clock_structure.rst``
+pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0     24219      ``frg_pool_clean_signoff.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -58,9 +60,29 @@ while it ran, so the synthesized netlist was newer than the routed one. Run the 
 Routes 14 and 15 give the flow's own figures on its extraction, and the ``--record`` and clean
 sign-off rows the sign-off command's. The rows of routes 17 and 18 and of the worker's leaf clock
 gates are the sign-off command's, from ``make signoff SIGNOFF_FLAGS=--record`` on the development
-build; the worker's leaf-gate tree was signed off with route 17 and then taken out again. Both route 16 rows are the sign-off command's: the first from
-the development build, the second from the clean run at ``8bcc9f8``. The area column is left empty from route 14 on, where the
-records count instances instead.
+build. The worker's leaf-gate tree was signed off with route 17 and then taken out again. Both route
+16 rows are the sign-off command's, the first from the development build and the second from the
+clean run at ``8bcc9f8``.
+
+Areas up to route 13 are the flow's design area, which counts tap cells. From route 14 on they are
+the sign-off command's ``cell_area_um2`` with the memories added (for the top, ``macro_area_um2``
+less the four worker outlines of 7,479.1 um2 each). That figure leaves the tap cells out, 215.6 um2
+at the top (route 16, against the flow's report of the same layout) and 33 um2 at the worker (its
+fifth sign-off against its record), so these rows read that much lower than the earlier ones. The
+sources are:
+
+- route 14 ``--record`` and the worker's LVT tree: ``runs/signoff.csv`` as route 14's ``--record``
+  run wrote it (12,379.7 and 2,882.8 um2 of cells)
+- both route 16 rows: the sign-off report of the development build (12,172.2 um2), whose
+  ``6_final.def`` has the same SHA-256 as that of the clean run at ``8bcc9f8``
+- route 17: the sign-off report of its development build (12,055.4 um2)
+- the worker's leaf clock gates: the figures line of the same run's worker sign-off (2,889.6 um2)
+- route 18, trunk roots: ``runs/signoff.csv`` as route 18's ``--record`` run wrote it (12,280.3 um2)
+- route 18, clean sign-off: the report of the clean run of release 1.1 (12,280.5 um2), which carries
+  the ECO's scan-enable buffers that came after the ``--record`` run
+
+Route 14's hold-classes run and both route 15 runs have no area. Their reports were not kept, and
+their records count instances instead of area.
 
 Route 10 gives the sign-off figures of its subset run (slack, electrical, routing and the SDC
 audits), routes 11 and 13 the flow's own figures on its extraction, and the whole sign-off rows the
@@ -91,9 +113,9 @@ Release 1.0
 Release 1.0 is commit ``8bcc9f8``, whose clean ``make signoff`` run (``frg_pool_clean_signoff.rst``)
 gave every figure of the README's table, with route 16 as the top's layout. ``signoff run
 --release`` passed at both levels on ``16cbad6``, whose changes are documents only (``tools/`` and
-everything the build reads are those of ``8bcc9f8``). The tag ``v1.0`` marks the commit that records
-the release runs. The weaknesses that stand at
-this release are listed in the README.
+everything the build reads are those of ``8bcc9f8``). To rebuild release 1.0, check out ``8bcc9f8`` in
+a fresh clone and run ``make signoff`` on an empty build folder. The weaknesses that stand at this
+release are listed in the README.
 
 Release 1.1
 -----------
@@ -104,5 +126,5 @@ of ``3b5368a``; the ECO's private scan-enable buffers of ``0b81958`` came after 
 run's ``record`` check compared the final layout with its figures. One ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone of ``e9dfdf6`` then passed at both levels with the release
 bars applied and every own check passing (``frg_pool_clean_signoff.rst``). Its aims, their figures
-and the weaknesses that stand at this release are in the README. Release 1.0 stays commit
-``8bcc9f8`` (tag ``v1.0``), which a fresh clone rebuilds with ``make signoff``.
+and the weaknesses that stand at this release are in the README. To rebuild release 1.1, check out
+``e9dfdf6`` in a fresh clone and run ``make signoff`` on an empty build folder.

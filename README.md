@@ -24,9 +24,10 @@ clock report, the buffer and power splits, the gate-level scan, four-state
 and power-off simulations of the final netlists, the floorplan, top, views
 and instance checks, and each check's bad case. Both reports carry the
 release bars, and the top's layout equals that of the development build. The run is recorded in `runs/frg_pool_clean_signoff.rst`, and
-the top's layout, route 18, in `runs/frg_pool_clock_structure.rst`. The tag
-`v1.1` marks the commit that records the release run, whose build inputs are
-those of `e9dfdf6`.
+the top's layout, route 18, in `runs/frg_pool_clock_structure.rst`. To
+rebuild release 1.1, check out commit `e9dfdf6` in a fresh clone and run
+`make signoff` on an empty build folder (add `SIGNOFF_FLAGS=--release` for
+the release bars).
 
 Release 1.1 is the same block at the same specification, with the same RTL
 and the testbench of release 1.0. Its top builds `clk` from a designed
@@ -38,8 +39,8 @@ every clock gate, copied for each group of up to 24 registers, drives its
 registers straight. The placer no longer keeps the buffers of its early
 repair passes. The worker is release 1.0's.
 
-Release 1.0 is commit `8bcc9f8` (tag `v1.0`). To rebuild it, check out that
-commit in a fresh clone and run `make signoff` on an empty build folder.
+Release 1.0 is commit `8bcc9f8`. To rebuild it, check out that commit in a
+fresh clone and run `make signoff` on an empty build folder.
 
 Known weaknesses that stand at release 1.1:
 
