@@ -180,11 +180,12 @@ module frg_worker_header (
 
   // Sum upper and lower bytes apart
   // The clear in IDLE opens the gate only while a sum is not yet zero, because clearing a zero sum changes nothing.
+  // The gate also opens in reset, which clears the sums once step is IDLE, so that their test is never unknown.
   assign sums_set = (all_even | all_odd | copied_even | copied_odd) != '0;
 
   frg_clock_gate u_sums_gate (
     .clk         (clk),
-    .enable      (sum_valid | ((step == IDLE) & sums_set)),
+    .enable      (!core_rst_n | sum_valid | ((step == IDLE) & sums_set)),
     .test_enable (scan_en),
     .gclk        (sums_clock)
   );
@@ -229,12 +230,12 @@ module frg_worker_header (
   end
 
   // Copy the kept options
-  // As with the sums, the clear in IDLE opens the gate only while a byte is set.
+  // As with the sums, the clear in IDLE opens the gate only while a byte is set, and in reset.
   assign options_set = options != '0;
 
   frg_clock_gate u_options_gate (
     .clk         (clk),
-    .enable      (emit | ((step == IDLE) & options_set)),
+    .enable      (!core_rst_n | emit | ((step == IDLE) & options_set)),
     .test_enable (scan_en),
     .gclk        (options_clock)
   );
