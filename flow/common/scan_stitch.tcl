@@ -41,6 +41,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
   set order [concat $west $east]
 
+  # End the chain on a register that the reset clears, the nearest one to the end
+  # scan_out shows the last stage in every mode, and a stage that only traffic loads left it unknown
+  # after a worker's power-up in the gate-level power-off run.
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {[string match {*$_SDFF*} [[lindex $order $last 0] getName]]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan stitch: chain $chain holds no register that the reset clears"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
   # Feed the first flop from scan_in
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set in_net [$in_term getNet]
