@@ -51,6 +51,9 @@ worker leaf clock gates          routed    +57.5    0        +8.9      0        
 pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0     23993      ``frg_pool_clock_structure.rst``
 pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0     24218      ``frg_pool_clock_structure.rst``
 pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0     24219      ``frg_pool_clean_signoff.rst``
+pool   route 19, long nets M5-M7 routed    n/a      n/a      n/a       0        499660 n/a        ``frg_pool_route_19.rst``
+worker gated registers           routed    +55.0    0        +5.7      0        0     3927       ``frg_pool_route_19.rst``
+pool   route 19, high gates      routed    +42.6    0        +7.5      0        0     23876      ``frg_pool_route_19.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -106,6 +109,14 @@ Changes after the freeze:
   The change: the write port holds a starving worker back while a first beat is between the ingress
   and the write port, the ingress takes no first beat while a worker starves, and no write takes
   the read's bank in the cycle after a first beat is written, when that beat's read comes.
+- ``frg_worker``, ``frg_worker_header``, ``frg_worker_planner``, ``frg_worker_ingress``,
+  ``frg_worker_egress`` (worker only). Report: the worker's power split at the sign-off workload,
+  where 3,420 registers on the free-running clock drew most of its 5.6 mW of register power while
+  holding their value. Register groups that share an enable now sit behind ``frg_clock_gate``
+  (``frg_pool_route_19.rst``). Both testbenches pass unchanged, and equivalence proves the netlist.
+- ``frg_worker_header``. Failing test: the gate-level four-state run of the top gave an unknown
+  checksum byte in every fragment, because the options and sums gates had an enable that an unknown
+  value kept unknown. Both gates now also open in reset.
 
 Release 1.0
 -----------
@@ -128,3 +139,13 @@ SIGNOFF_FLAGS=--release`` in a fresh clone of ``e9dfdf6`` then passed at both le
 bars applied and every own check passing (``frg_pool_clean_signoff.rst``). Its aims, their figures
 and the weaknesses that stand at this release are in the README. To rebuild release 1.1, check out
 ``e9dfdf6`` in a fresh clone and run ``make signoff`` on an empty build folder.
+
+Release 1.2, in progress
+------------------------
+
+Route 19 (``frg_pool_route_19.rst``) is the development build of ``2b38836``, with the gated worker
+and the top's large clock gates high in the tree. ``make signoff SIGNOFF_FLAGS=--record`` gave
+``SIGNOFF PASS`` at both levels and 116.6 mW at the sign-off workload, but its gate-level four-state
+and power-off runs of the top failed, and both causes are fixed in the RTL and the worker's chain
+order since. Its record was not committed, so ``runs/signoff.csv`` still holds route 18. Release 1.2
+needs a layout with both fixes, its ``--record`` run and a clean run.

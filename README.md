@@ -42,6 +42,30 @@ repair passes. The worker is release 1.0's.
 Release 1.0 is commit `8bcc9f8`. To rebuild it, check out that commit in a
 fresh clone and run `make signoff` on an empty build folder.
 
+Release 1.2 is in progress on `main`, and the commits after `e9dfdf6` are
+not a release. It gates the worker's idle register groups in the RTL, keeps
+the top's large clock gates with slack on their enables high in the tree,
+holds the worker's outline, and times the ECO on parasitics extracted as the
+sign-off extracts them. Its first layout, route 19
+(`runs/frg_pool_route_19.rst`), gave `SIGNOFF PASS` at both levels in
+`make signoff SIGNOFF_FLAGS=--record`, with these figures against its aims:
+
+| Aim of release 1.2 | Release 1.1 (route 18) | Route 19 | Run |
+|---|---|---|---|
+| Power at the sign-off workload at most 120 mW | 128.5 mW | 116.6 mW | sign-off `power`, `make power-split` |
+| At most 140,000 placed instances with the workers | 157,705 | 151,820 (missed) | `make pool-instances` |
+| Setup at least +15 ps in `func` and `iso`, top and flat | +51.2 ps, flat +51.2 ps | +42.6 ps, flat +25.7 ps | sign-off, `make flat-timing` |
+| Setup at least +15 ps at the worker's sign-off | +75.4 ps | +55.0 ps | worker sign-off |
+| Hold at least +5 ps in every mode, both levels and flat | +5.3 ps, worker +9.4 ps, flat +3.8 ps | +7.5 ps, worker +5.7 ps, flat +6.3 ps | sign-off, `make flat-timing` |
+
+Route 19 is not released: its gate-level four-state and power-off runs of
+the top failed, on an unknown clock gate enable in the worker's header and
+on a worker chain that ended on a register that only traffic loads. Both are
+fixed on `main` (the four-state run passes with the new worker netlist), and
+the layout with both fixes, its `--record` run and the clean run are still
+to be made. The instance aim is missed after three attempts, recorded with
+their figures in the route's record.
+
 Known weaknesses that stand at release 1.1:
 
 - Power at the sign-off workload is 128.5 mW against 124.8 mW of release 1.0,
