@@ -293,11 +293,24 @@ gate drives its registers straight, and the tree builder takes the gates as
 leaf drivers beside its own leaf buffers. Placed at their enable logic, the
 gates were up to 150 um from their registers, and the trees behind them
 set the insertion delay. A gate high in the tree also clocked its enable's
-check 150 ps before the registers that launch the enable. Route 18 has 1,614
+check 150 ps before the registers that launch the enable. Route 18 had 1,614
 such gates (402 in the RTL), all ``ICGx3``, with ``scan_en`` on their test
 enables. Their clock pins (2.27 fF each) switch on every cycle, so the clock
-network draws 8.9 mW at the sign-off workload against 4.9 mW with the gates
+network drew 8.9 mW at the sign-off workload against 4.9 mW with the gates
 high in the tree, where their trees were quiet while their enables were low.
+
+A large gate whose enable can wait for a tree below it therefore stays high.
+Every RTL gate of at least 48 registers whose enable has at least 200 ps of
+setup slack at placement is kept as one gate for each group within 100 um,
+at its registers, and fed from a ``BUFx12`` beside its region's tap. Its
+registers get a tree of their own, which puts the gate about 100 ps ahead of
+them, and setup repair keeps 50 ps in hand, which leaves the enable's wires
+50 ps. These are the writers' high and low gates, the dispatcher's head,
+pass, skid and queue gates and the write port's data gate: 35 gates for
+about 4,800 registers in route 19, against 1,132 leaf copies for the rest.
+The egress and slot read gates are open on every cycle at the workload and
+stay at the leaves. The balance pass takes each high gate as a region of its
+own.
 
 The eight taps differ in depth, and a worker's registers lie the worker's own
 insertion delay behind its pin, the mean of its timing view's shortest and
@@ -313,8 +326,10 @@ Each worker gets ``clk`` through its own ``frg_clock_gate`` at the top. The
 gate's enable comes from the worker's sequencer and is forced high in
 ``scan_mode``, and its test enable is ``scan_en``. Inside each partition,
 clock gates are ``ICGx1_ASAP7_75t_R`` behind ``frg_clock_gate`` with
-``scan_en`` on the test enable, and the worker builds its own tree of LVT
-buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) for at most 30 ps of skew and
+``scan_en`` on the test enable. The worker has 25 of them, one for each group
+of registers that share an enable, so that 572 of its 4,824 registers stay on
+the free clock. A gate whose registers have a synchronous reset also opens
+in reset. The worker builds its own tree of LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``) for at most 30 ps of skew and
 50 ps of slew. Its leaf-gate form reached 153 ps against 169 ps, but the
 top's balance only turned that into delay cells ahead of the worker gates,
 for 1.0 mW more, so the worker keeps its own tree (runs, record of the
