@@ -18,7 +18,13 @@ Worker clock gating in the RTL
   (17 more gates, 25 in all): the header's capture fields, option bytes, options and sums and its
   summing steps, the planner's pipeline and results, and the ingress tags and counts. Registers with a
   synchronous reset take it through the gate enable. 572 registers remain on the free clock. The
-  worker and pool testbenches pass, and equivalence proves the placed netlist against the RTL.
+  worker and pool testbenches pass, and equivalence proves the placed netlist against the RTL. The
+  worker's mutants (``signoff run --only coverage,mutants``) are caught 27 of 30 and 17 of 20 in
+  control logic, coverage 100% of lines and 97.8% of branches. The survivors are a constant bit of
+  ``release_candidate``'s ``- 3``, ``take_at_end`` stuck at 0, ``first_small`` stuck at 0 (no test
+  states a total length below the header's), ``~in_packet`` stuck at 1 in ``start_packet``,
+  ``token_next[29]`` stuck at 1, and ``first_needed != 1`` stuck at 1 (a one-beat packet). None lies
+  in the new gate logic.
 
 Worker outline held
   The gated worker synthesizes 4% smaller, and at 53% its outline would have shrunk below the
