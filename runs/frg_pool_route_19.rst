@@ -158,5 +158,10 @@ The sign-off run's own checks passed but for two gate-level runs of the top with
   worker's chain 1 ended on ``u_ingress.packet_port[1]``, which only a packet loads, and ``scan_out``
   shows the last stage in every mode. The chains now end on a register that the reset clears.
 
-Route 19 is therefore not released. The next layout carries both fixes, and ``runs/signoff.csv``
-still holds route 18's record.
+Route 19 is therefore not released, and ``runs/signoff.csv`` still holds route 18's record.
+
+Route 20, the development build of ``a895303``, carries both fixes. The worker's sign-off passes
+with setup +43.7 ps, hold +4.4 ps (below the release's aim of +5 ps) and 14.35 mW. The top was
+built through its ECO, which found 9 endpoints within 6 ps of hold in flat timing (flat ``func``
+setup +29.7 ps, hold +4.4 ps, the worst inside a worker), and the gate-level four-state, power-off
+and scan runs of the top pass on its netlists. The top's sign-off was not run on route 20.
