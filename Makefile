@@ -165,8 +165,17 @@ $(WORKER)/stamps/route: $(WORKER)/4_cts.odb FORCE
 $(WORKER)/5_route.odb: $(WORKER)/stamps/route
 	OUT=$(WORKER) $(call layout_stage,flow/frg_worker/route.tcl,$(WORKER)/logs/5_route.log)
 
-$(WORKER)/stamps/finish: $(WORKER)/5_route.odb FORCE
-	$(call content_stamp,$@,$(WORKER)/5_route.odb constraints/frg_worker/func.sdc flow/frg_worker/settings.tcl \
+# Hold ECO on the routed layout, timed on parasitics extracted as sign-off extracts them
+$(WORKER)/stamps/eco: $(WORKER)/5_route.odb FORCE
+	$(call content_stamp,$@,$(WORKER)/5_route.odb $(WORKER)/5_route.def constraints/frg_worker/func.sdc flow/frg_worker/settings.tcl \
+		flow/frg_worker/eco.tcl flow/common/extract.tcl flow/common/read_kit.tcl flow/common/stage_checks.tcl)
+
+$(WORKER)/5_1_eco.odb: $(WORKER)/stamps/eco
+	$(call extract,$(WORKER)/5_route.def,$(WORKER)/5_1_eco_input.spef,$(WORKER)/logs/5_1_eco_extract.log,flow/frg_worker/settings.tcl)
+	OUT=$(WORKER) ECO_SPEF=$(WORKER)/5_1_eco_input.spef $(call layout_stage,flow/frg_worker/eco.tcl,$(WORKER)/logs/5_1_eco.log)
+
+$(WORKER)/stamps/finish: $(WORKER)/5_1_eco.odb FORCE
+	$(call content_stamp,$@,$(WORKER)/5_1_eco.odb constraints/frg_worker/func.sdc flow/frg_worker/settings.tcl \
 		flow/frg_worker/finish.tcl flow/common/read_kit.tcl flow/common/stage_checks.tcl)
 
 $(WORKER)/6_final.odb: $(WORKER)/stamps/finish
@@ -182,7 +191,8 @@ $(WORKER)/views/frg_worker.lef: $(WORKER)/6_final.odb flow/frg_worker/views.tcl 
 	OUT=$(WORKER) VIEW_CORNER=typical $(call layout_stage,flow/frg_worker/views.tcl,$(WORKER)/logs/7_views_typical.log)
 	python3 flow/common/block_abstract.py $(WORKER)/views/frg_worker_drawn.lef $@ M6
 
-$(WORKER)/views/frg_worker_slow.lib $(WORKER)/views/frg_worker_typical.lib $(WORKER)/views/frg_worker_fast.lib: \
+$(WORKER)/views/frg_worker_slow.lib $(WORKER)/views/frg_worker_typical.lib $(WORKER)/views/frg_worker_fast.lib \
+	$(WORKER)/views/frg_worker_clock.txt: \
 	$(WORKER)/views/frg_worker.lef
 
 # The top's flow reads the worker's views from its synthesis on

@@ -23,7 +23,7 @@ $(POOL_BACKEND)/4_place.odb: $(POOL_BACKEND)/stamps/input
 # Clock tree, SRAM clocks and repair
 $(POOL_BACKEND)/stamps/cts: $(POOL_BACKEND)/4_place.odb $(WORKER_VIEWS)/frg_worker.lef FORCE
 	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl flow/frg_pool/clock_structure.tcl flow/common/clock_gates.tcl flow/frg_pool/scan_order.tcl \
-		$(POOL_WORKER_LIBS))
+		$(POOL_WORKER_LIBS) $(WORKER_VIEWS)/frg_worker_clock.txt)
 
 $(POOL_BACKEND)/5_cts.odb: $(POOL_BACKEND)/stamps/cts
 	$(call pool_backend_stage,flow/frg_pool/cts.tcl,5_cts)
@@ -65,8 +65,8 @@ $(POOL_BACKEND)/6_3_eco_input.v: $(POOL_BACKEND)/stamps/eco_input
 	$(call pool_backend_stage,flow/frg_pool/eco_input.tcl,6_3_eco_input)
 
 # Parasitics of the routed layout from the extraction that sign-off runs
-$(POOL_BACKEND)/6_3_eco_input.spef: $(POOL_BACKEND)/6_3_eco_input.v flow/frg_pool/extract.tcl
-	WORKER_VIEWS=$(WORKER_VIEWS) $(call extract,$(POOL_BACKEND)/6_2_route.def,$@,$(POOL_BACKEND)/logs/6_3_eco_extract.log)
+$(POOL_BACKEND)/6_3_eco_input.spef: $(POOL_BACKEND)/6_3_eco_input.v flow/common/extract.tcl
+	WORKER_VIEWS=$(WORKER_VIEWS) $(call extract,$(POOL_BACKEND)/6_2_route.def,$@,$(POOL_BACKEND)/logs/6_3_eco_extract.log,flow/frg_pool/settings.tcl)
 
 $(POOL_BACKEND)/6_3_eco_paths.txt: $(POOL_BACKEND)/6_3_eco_input.v $(POOL_BACKEND)/6_3_eco_input.spef $(POOL_WORKER_SPEF) $(POOL_WORKER_FAST_SPEF) \
 		scripts/flat_timing.tcl $(POOL_SDC)

@@ -306,9 +306,20 @@ proc clock_tree_path {liberty type} {
   }
   return $value
 }
+# The balance takes the mean arrival over the worker's registers, which its views stage writes
+# beside the views. The midpoint of the view's earliest and latest clock tree paths is printed for
+# comparison: on route 19 it lay 31 ps before the registers' mean, which clocked the workers late.
 set worker_liberty [dict get $worker_libs slow]
-set worker_insertion [expr {([clock_tree_path $worker_liberty min] + [clock_tree_path $worker_liberty max]) / 2.0}]
-puts [format "clock structure: worker insertion %.1f ps from its slow view" $worker_insertion]
+set view_midpoint [expr {([clock_tree_path $worker_liberty min] + [clock_tree_path $worker_liberty max]) / 2.0}]
+set worker_clock_file [file join [file dirname $worker_liberty] frg_worker_clock.txt]
+set handle [open $worker_clock_file]
+set worker_clock_text [read $handle]
+close $handle
+if {![regexp -line {^register_insertion_slow ([0-9]+(\.[0-9]+)?)$} $worker_clock_text -> worker_insertion]} {
+  error "clock structure: no register_insertion_slow in $worker_clock_file"
+}
+puts [format "clock structure: worker insertion %.1f ps at its registers (view midpoint %.1f ps)" \
+  $worker_insertion $view_midpoint]
 
 # Balance the regions and the workers at the slow corner
 # Each tap's tree is balanced in itself, but the taps differ by their depth, and the workers'

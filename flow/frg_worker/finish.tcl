@@ -6,7 +6,7 @@ set macro_libs [list $macro_lib]
 source flow/common/read_kit.tcl
 set_thread_count 4
 
-read_db $::env(OUT)/5_route.odb
+read_db $::env(OUT)/5_1_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/frg_worker/func.sdc
 set_propagated_clock [all_clocks]

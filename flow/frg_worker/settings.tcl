@@ -62,3 +62,9 @@ set clock_max_skew 30
 set clock_max_slew 50
 set setup_margin 10
 set hold_margin 10
+
+# Hold ECO on the routed layout: endpoints under 12 ps at the fast corner on sign-off's extraction,
+# each with at least 60 ps of setup to pay for its delay cell, so that 5 ps stand at sign-off and in
+# flat timing, which reads hold inside the worker up to a few ps worse
+set eco_hold_margin 12
+set eco_setup_reserve 60

@@ -36,7 +36,27 @@ read_spef $views/frg_worker_$corner.model.spef
 write_timing_model -corner $corner -library_name frg_worker_$corner $views/frg_worker_$corner.lib
 
 # Keep M6 shapes exact so that the top sees the tracks left free for it
+# The mean clock arrival over the registers goes beside the views for the top's balance pass: the
+# view gives only the earliest and latest clock tree paths, whose midpoint lay 31 ps before the
+# registers' mean on route 19, as clock gates and their trees sit between most registers and the pin.
 if {$corner eq "slow"} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "views: no register clock pins"
+  }
+  set handle [open $views/frg_worker_clock.txt w]
+  puts $handle [format "register_insertion_slow %.1f" [expr {$sum / $count}]]
+  puts $handle "registers $count"
+  close $handle
+  puts [format "views: %d registers, mean clock arrival %.1f ps at the slow corner" $count [expr {$sum / $count}]]
   write_abstract_lef -bloat_factor 0 $views/frg_worker_drawn.lef
 }
 puts "views: $corner done"

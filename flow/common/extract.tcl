@@ -1,6 +1,12 @@
-# Extraction of a routed top as sign-off does it
+# Extraction of a routed level as sign-off does it
+#
+# EXTRACT_SETTINGS names the level's settings, which give the kit, the threshold flavours and the
+# macros' LEFs.
 
-source flow/frg_pool/settings.tcl
+source $::env(EXTRACT_SETTINGS)
+if {![info exists macro_lefs]} {
+  set macro_lefs [list $macro_lef]
+}
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
   read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -15,7 +21,7 @@ read_def $::env(EXTRACT_DEF)
 
 # Take the cut resistances from the kit's wire values, as sign-off does
 # The layout tool's own extraction read 11% more capacitance on route 18 than sign-off's, which hid
-# 2 ps of a flat hold miss from the ECO.
+# 2 ps of a flat hold miss from the top's ECO.
 source $kit_dir/setRC.tcl
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
