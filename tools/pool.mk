@@ -12,9 +12,9 @@ define picture
 QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
-# $(call extract,DEF,SPEF,LOG): openroad extracts, since the layout tool's extraction reads 11% more
-# capacitance than sign-off's
+# $(call extract,DEF,SPEF,LOG,SETTINGS): openroad extracts, since the layout tool's extraction reads 11% more
+# capacitance than sign-off's; SETTINGS is the level's settings script
 define extract
-EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -threads $(TOOL_THREADS) -exit flow/frg_pool/extract.tcl > $(3) 2>&1 || \
+EXTRACT_SETTINGS=$(4) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -threads $(TOOL_THREADS) -exit flow/common/extract.tcl > $(3) 2>&1 || \
   { tail -5 $(3); echo "extract: FAIL"; exit 1; }; test -s $(2) || { echo "extract: FAIL, no $(2)"; exit 1; }
 endef
