@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci worker worker-synth worker-floorplan worker-place worker-equivalence worker-early \
-	worker-final worker-views worker-picture worker-sim check-floorplan check-floorplan-cases check-layout-log-cases signoff-ci signoff-ci-worker signoff-ci-pool signoff \
+	worker-final worker-views worker-picture worker-picture-doc worker-sim check-floorplan check-floorplan-cases check-layout-log-cases signoff-ci signoff-ci-worker signoff-ci-pool signoff \
 	signoff-worker signoff-pool pool-early macro-libs macro-libs-case check-top check-top-case
 
 all: worker
@@ -206,6 +206,12 @@ $(WORKER)/6_final.png: $(WORKER)/6_final.def flow/common/picture.tcl
 worker-final: $(WORKER)/6_final.odb
 worker-views: $(WORKER)/views/frg_worker.lef
 worker-picture: $(WORKER)/6_final.png
+
+# README picture of the routed worker, a reduced copy of its layout picture
+doc/images/frg_worker_final.png: $(WORKER)/6_final.png
+	convert $< -resize 560x -colors 32 $@
+
+worker-picture-doc: doc/images/frg_worker_final.png
 
 # Full sign-off, every level from a clean build to GDS
 # SIGNOFF_FLAGS passes --record or --release to both runs

@@ -172,6 +172,12 @@ Check                        Netlists                                        Res
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 18)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 18)        fail
 ``check-poweroff-pool``      route 18 with the ECO's private buffers         pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 19)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 19)        fail
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 19)        fail
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 21)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 21)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 21)        pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
@@ -186,7 +192,10 @@ so a force on them would have reached those registers::
   netlist query: FAIL, u_worker2.scan_en shares net181852 with g_writer[2].u_writer.high_q[1]$_DFF_P_.SE
 
 The ECO now gives each such pin a buffer of its own, and the clean run at
-``e9dfdf6`` passes every check (``runs/frg_pool_clean_signoff.rst``). The earlier
+``e9dfdf6`` passes every check (``runs/frg_pool_clean_signoff.rst``). Route 19 failed
+the four-state run on an unknown clock gate enable in the worker's header and the power-off run
+on a worker chain that ended on a register that only traffic loads (``runs/frg_pool_route_19.rst``);
+both are fixed, and route 21, in ``make signoff SIGNOFF_FLAGS=--record``, passes every check. The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one

@@ -117,24 +117,25 @@ and board comes on top and is yours to budget.
 Net             Worker, limit   Top, limit      Both levels, limit   Worst point at the top
                 0.4%            2.0%            2.4%
 =============== =============== =============== ==================== =========================
-``VDD``         n/a             1.11%           1.11%                ``_068331_`` at
-                                                                     (41.6, 187.1) um
-``VDD_FRAG``    0.25% (its      1.17%           1.42%                the pin of ``u_worker2``
+``VDD``         n/a             1.22%           1.22%                ``clock_root_north`` at
+                                                                     (132.5, 2.4) um
+``VDD_FRAG``    0.29% (its      0.98%           1.27%                the pin of ``u_worker2``
                 ``VDD``)                                             at (62.3, 31.4) um
-``VSS``         0.28%           1.38%           1.66%                ``_068275_`` at
-                                                                     (41.6, 187.4) um
+``VSS``         0.29%           1.84%           2.13%                ``clock_gate_feed_1`` at
+                                                                     (50.7, 177.7) um
 =============== =============== =============== ==================== =========================
 
-The figures come from the clean ``make signoff`` run at commit ``e9dfdf6``
-(route 18): the worker's and the top's sign-off ``ir`` checks, and
-``make check-top`` for the sum over both levels. The worker's worst points
-are ``memory_clock_3_buffer`` (``VDD``) and ``memory_clock_1_buffer``
-(``VSS``). ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on route 21
+(commit ``716468e``, the layouts of release 1.2): the worker's and the top's
+sign-off ``ir`` checks, and ``make check-top`` for the sum over both levels.
+The worker's worst points are ``memory_clock_2_buffer`` (``VDD``) and
+``memory_clock_1_buffer`` (``VSS``). The top's ``VSS`` point is the buffer
+that feeds a region's high clock gates. ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
 (``doc/images/drop_VDD.png``, ``doc/images/drop_VSS.png``).
 
-The power behind these figures is 17.2 mW for each worker at its own
+The power behind these figures is 14.35 mW for each worker at its own
 workload (worker sign-off with the macro power of the specification) and
-128.5 mW for the block with its four workers (top sign-off of route 18). The
+115.6 mW for the block with its four workers (top sign-off of route 21). The
 SRAM and register-file power in them is the specification's fixed figure for
 each macro, so the drop and the power are estimates.
 
@@ -156,14 +157,14 @@ register files with 10%. The uncertainty is the margin for the jitter of the
 clock that you deliver. The two clocks need no phase relation, because every
 crossing inside the block is synchronized.
 
-Inside the block, ``clk`` reaches the top's registers 353 ps after its pin at
-the slow corner, with 40 ps of skew, and the worker's registers 169 ps after
-the worker's clock pin, with 17 ps of skew (``clocks`` checks of the top's and
-the worker's sign-off in the clean run at ``e9dfdf6``). Over both levels the
-registers arrive within 52 ps of each other, 335 to 387 ps after the pin
-without derate (``make clock-report``). The clock slew at the registers is at
-most 47.6 ps, and the registers on port paths lie within 19.4 ps of their
-mean arrival. The tree is built from a designed trunk from the pin to the
+Inside the block, ``clk`` reaches the top's registers 367 ps after its pin at
+the slow corner, with 48 ps of skew, and the worker's registers 190 ps after
+the worker's clock pin, with 28 ps of skew (``clocks`` checks of the top's and
+the worker's sign-off of route 21). Over both levels the registers arrive
+within 56.8 ps of each other, 347.4 to 404.2 ps after the pin without derate
+(``make clock-report``). The clock slew at the registers is at most 44.0 ps,
+and the registers on port paths lie within 26.5 ps of their mean arrival.
+The tree is built from a designed trunk from the pin to the
 spine's centre (the specification, section Clocks and modes). The Liberty
 views are written with the trees propagated, so their arcs include these
 delays. Balance your tree to the block's registers, because the port budgets
@@ -206,11 +207,11 @@ Ports                               Clock   Input delay      Output delay      M
 The upper figure is the setup budget of your logic, and a lower figure of 0
 means that your logic must meet hold with no help from the block. The resets
 have no budget, because they are asserted asynchronously and released
-through the block's synchronizers. With these budgets the block meets setup by 51.2 ps (``func`` and
-``iso``) and hold by at least 5.3 ps in every mode (top sign-off in the clean run at ``e9dfdf6``). The worst
-setup path now lies inside the block, from the write port to the SRAMs' address, and the ports keep
-more than that: the 1.2 ps of release 1.0 at ``in_valid`` came from a delay cell for hold before a
-late leaf of the old tree. The inputs need hold buffers inside the block, because their minimum
+through the block's synchronizers. With these budgets the block meets setup by 48.8 ps (``func`` and
+``iso``) and hold by at least 6.4 ps in every mode (top sign-off of route 21, release 1.2). The worst
+setup path lies inside the block, from the free-slot vector to the dispatcher's ``in_ready``
+register, and the ports keep more than that: the 1.2 ps of release 1.0 at ``in_valid`` came from a
+delay cell for hold before a late leaf of the old tree. The inputs need hold buffers inside the block, because their minimum
 budget of 0 ps counts from the mean arrival and the ingress registers sit in the latest region.
 
 Software and board sequences

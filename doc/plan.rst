@@ -313,8 +313,13 @@ stay at the leaves. The balance pass takes each high gate as a region of its
 own.
 
 The eight taps differ in depth, and a worker's registers lie the worker's own
-insertion delay behind its pin, the mean of its timing view's shortest and
-longest clock tree path (168.6 ps at the slow corner). After the leaf level is
+insertion delay behind its pin: the mean clock arrival over its 4,824
+registers at the slow corner, which the worker's views stage writes beside
+its views (195.3 ps in route 21). The midpoint of the view's shortest and
+longest clock tree path, which the balance took before, lay 42 ps earlier
+(153.2 ps), because 25 clock gates and their trees stand between the pin and
+most registers, and it clocked route 19's workers about 30 ps after the top's
+registers. After the leaf level is
 built, an early tap or worker gate gets ``BUFx4`` delay cells ahead of it
 (about 27 ps each), then the size whose registers' mean arrival comes nearest
 to the latest region's. The leaf level uses LVT buffers (``BUFx4``, ``BUFx8``
@@ -379,12 +384,12 @@ Sizes
 ~~~~~
 
 The table gives the first estimates and the sizes that the routed layouts
-measure (route 18, ``make pool-instances``).
+measure (route 21 of release 1.2, sign-off ``size`` and ``make pool-instances``).
 
 ========================== ============================================== =================== ===================
 Item                       Derivation of the estimate                     Estimate            Measured
 ========================== ============================================== =================== ===================
-Worker cells               24,000 cells at about 0.15 um² each            3,600 um²           14,822 cells
+Worker cells               24,000 cells at about 0.15 um² each            3,600 um²           13,450 cells
 Worker macros              4 x 8.36 x 33.6 um                             1,124 um²           1,124 um²
 Worker outline             4,724 um² at 53% utilization, 2:1              134 x 67 um         122.3 x 61.2 um
 Worker pins                2 + 289 receive + 277 transmit + 1 + 10 test   579                 579
@@ -392,8 +397,8 @@ Spine height               84 um data macros and a row band each side     about 
 Die width                  2 workers and one 12 um channel                about 280 um        258.6 um
 Die height                 2 workers, two 12 um channels and the spine    about 258 um        288.1 um
 Spine macros               8 x 16.72 x 84 um + 2 x 8.36 x 42 um           11,938 um²          11,938 um²
-Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,416 cells
-Placed instances           top and four workers                           about 113,000       157,705
+Top cells                  20,000 to 25,000 cells with the link table     about 5,000 um²     48,742 cells
+Placed instances           top and four workers                           about 113,000       150,607
 ========================== ============================================== =================== ===================
 
 The worker's four macros stand in one row of 33.4 um along the edge opposite
@@ -413,27 +418,38 @@ one worker, and the total counts each worker's cells and not its block.
 Kind                       Top          Worker       Total
 ========================== ============ ============ ============
 Registers                  14,419       4,824        33,715
-Register inverters         4,816        3,417        18,484
-Logic                      29,800       6,982        57,728
+Register inverters         4,942        3,122        17,430
+Logic                      29,464       5,894        53,040
 Clamps                     1,064        0            1,064
-Clock tree and gates       2,177        196          2,961
-Repair buffers             19,433       991          23,397
-Hold buffers               3,671        1,172        8,359
+Clock tree and gates       2,009        254          3,025
+Repair buffers             18,462       960          22,302
+Hold buffers               1,982        1,513        8,034
 Taps                       7,395        1,144        11,971
 Macros                     10           4            26
 Worker blocks              4            n/a          not counted
-Total                      82,789       18,730       157,705
+Total                      79,751       17,715       150,607
 ========================== ============ ============ ============
 
-The count lies about 45,000 above the estimate for three reasons. The kit's
-scan flip-flop has an inverted output only, so 18,484 registers also cost an
+The count lies about 37,600 above the estimate for three reasons. The kit's
+scan flip-flop has an inverted output only, so 17,430 registers also cost an
 inverter. The top's repair buffers drive the 512-bit buses and the link
 table's wide fan-outs across a die of 259 x 288 um; release 1.0 had 24,808 of
 them, most placed by the placer's early repair passes, and the repairs after
 placement now insert fewer on the spread placement. The taps (11,971) stand
 every 25 um in every row of both levels. Hold buffers and delay cells were
 14,677 at the top before the changes of routes 14 and 15 (runs, record of the
-pool's hold buffers), 3,726 in route 16 and 3,671 in route 18.
+pool's hold buffers), 3,726 in route 16, 3,671 in route 18 and 1,982 in
+route 21.
+
+Release 1.2 took the count from 157,705 (route 18) to 150,607. Clock gating
+in the worker's RTL took out the hold multiplexers of its idle register
+groups (18,730 to 17,715 instances a worker, with the hold ECO's 51 delay
+cells), and the top's large gates high in the tree replaced 482 leaf gate
+copies. The aim of 140,000 was missed after three attempts (runs, record of
+route 19): synthesis storing complements behind ``QN`` fails the sign-off
+register check, and routing the long buses on M5 to M7 left slew repair
+unchanged, because the drivers' strength sets most of the slew, and broke
+detailed routing.
 
 Spine
 ~~~~~
@@ -559,6 +575,36 @@ Each worker counts at the power of its own testbench's workload, which cuts
 9,000-byte packets to a 1,500-byte MTU without pause. The top counts at a
 window of its own workload in which credits were held while the buffer
 filled and then returned, so that egress commits one beat per cycle.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Route 21 of release 1.2 draws 115.6 mW at the sign-off workload, of which the
+macros take 55.4 mW at the specification's powers (``make power-split`` over
+both levels, each worker counted four times at its own run's 14.35 mW):
+
+============================ ============ ============
+Class (mW)                   Route 18     Route 21
+============================ ============ ============
+Clock network                16.6         13.1
+Registers                    33.9         25.9
+Combinational logic          6.4          6.5
+Buffers                      16.0         14.7
+Macros                       55.6         55.4
+Total                        128.5        115.6
+============================ ============ ============
+
+Leakage is 0.07 mW in all, so the threshold mix is no lever, and the macro
+power is fixed. The levers were the register clock pins and the clock
+network. In the worker, 3,420 of 4,824 registers sat on the free-running
+clock, most of them holding their value behind a hold multiplexer; grouped
+by shared enable behind 25 clock gates, 572 remain there, and the worker's
+registers fell from 5.6 to 3.6 mW and its clock network from 1.9 to
+1.15 mW. At the top, the large gates whose enables have the slack stay high
+in the tree (see Clocks and modes), and the gates' own power fell from 2.0
+to 1.1 mW. 78% of the top's registers and 88% of the worker's now sit behind
+a clock gate. The top's registers behind a gate are clocked on 21% of
+cycles at the workload.
 
 Latency and throughput
 ----------------------

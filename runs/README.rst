@@ -54,6 +54,9 @@ pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        
 pool   route 19, long nets M5-M7 routed    n/a      n/a      n/a       0        499660 n/a        ``frg_pool_route_19.rst``
 worker gated registers           routed    +55.0    0        +5.7      0        0     3927       ``frg_pool_route_19.rst``
 pool   route 19, high gates      routed    +42.6    0        +7.5      0        0     23876      ``frg_pool_route_19.rst``
+worker route 20, chain ends     routed    +43.7    0        +4.4      0        0     3902       ``frg_pool_route_19.rst``
+worker route 21, hold ECO        routed    +43.7    0        +9.0      0        0     3905       ``frg_pool_route_21.rst``
+pool   route 21, worker balance  routed    +48.8    0        +6.4      0        0     23790      ``frg_pool_route_21.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -83,6 +86,10 @@ sources are:
 - route 18, trunk roots: ``runs/signoff.csv`` as route 18's ``--record`` run wrote it (12,280.3 um2)
 - route 18, clean sign-off: the report of the clean run of release 1.1 (12,280.5 um2), which carries
   the ECO's scan-enable buffers that came after the ``--record`` run
+- route 19 and the worker's gated registers: the sign-off reports of route 19's ``--record`` run
+- the worker of route 20: the figures line of its ``--record`` run (2,778.1 um2 of cells)
+- route 21, both levels: ``runs/signoff.csv`` as route 21's ``--record`` run wrote it (11,851.6 and
+  2,781.1 um2 of cells)
 
 Route 14's hold-classes run and both route 15 runs have no area. Their reports were not kept, and
 their records count instances instead of area.
