@@ -57,6 +57,7 @@ pool   route 19, high gates      routed    +42.6    0        +7.5      0        
 worker route 20, chain ends     routed    +43.7    0        +4.4      0        0     3902       ``frg_pool_route_19.rst``
 worker route 21, hold ECO        routed    +43.7    0        +9.0      0        0     3905       ``frg_pool_route_21.rst``
 pool   route 21, worker balance  routed    +48.8    0        +6.4      0        0     23790      ``frg_pool_route_21.rst``
+pool   route 21, clean sign-off  routed    +48.8    0        +6.4      0        0     23790      ``frg_pool_clean_signoff.rst``
 ====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -68,7 +69,9 @@ sign-off rows the sign-off command's. The rows of routes 17 and 18 and of the wo
 gates are the sign-off command's, from ``make signoff SIGNOFF_FLAGS=--record`` on the development
 build. The worker's leaf-gate tree was signed off with route 17 and then taken out again. Both route
 16 rows are the sign-off command's, the first from the development build and the second from the
-clean run at ``8bcc9f8``.
+clean run at ``8bcc9f8``. The rows of routes 19 to 21 are the sign-off command's, from ``--record`` runs on the
+development builds and, for route 21's clean row, from the clean run at ``4d677f5``; route 19's long
+net trial stopped at detailed routing, whose violation count it gives.
 
 Areas up to route 13 are the flow's design area, which counts tap cells. From route 14 on they are
 the sign-off command's ``cell_area_um2`` with the memories added (for the top, ``macro_area_um2``
@@ -147,12 +150,17 @@ bars applied and every own check passing (``frg_pool_clean_signoff.rst``). Its a
 and the weaknesses that stand at this release are in the README. To rebuild release 1.1, check out
 ``e9dfdf6`` in a fresh clone and run ``make signoff`` on an empty build folder.
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Route 19 (``frg_pool_route_19.rst``) is the development build of ``2b38836``, with the gated worker
-and the top's large clock gates high in the tree. ``make signoff SIGNOFF_FLAGS=--record`` gave
-``SIGNOFF PASS`` at both levels and 116.6 mW at the sign-off workload, but its gate-level four-state
-and power-off runs of the top failed, and both causes are fixed in the RTL and the worker's chain
-order since. Its record was not committed, so ``runs/signoff.csv`` still holds route 18. Release 1.2
-needs a layout with both fixes, its ``--record`` run and a clean run.
+Release 1.2 is commit ``4d677f5``, with route 21 (``frg_pool_route_21.rst``) as the layouts of both
+levels: the worker gated in the RTL with its hold ECO, and the top with its large clock gates high
+in the tree and its balance on the workers' registers. Route 19 (``frg_pool_route_19.rst``), the
+first layout of the release, was not released, because its gate-level four-state and power-off runs
+of the top failed; route 20 carried both fixes but missed the worker's hold aim. ``runs/signoff.csv``
+was renewed by ``make signoff SIGNOFF_FLAGS=--record`` on the development build of ``716468e``, and
+one ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``4d677f5`` then passed at both
+levels with the release bars applied, every own check passing and the same layouts
+(``frg_pool_clean_signoff.rst``). Its aims, their figures and the weaknesses that stand at this
+release are in the README. To rebuild release 1.2, check out ``4d677f5`` in a fresh clone and run
+``make signoff`` on an empty build folder.

@@ -1,6 +1,96 @@
 Clean sign-off runs of both levels
 ==================================
 
+Run at 4d677f5 (route 21, release 1.2)
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``4d677f5``, with an
+empty build folder and four threads to each tool. Both sign-off runs applied the release bars and
+compared their figures with ``runs/signoff.csv``, which route 21's ``--record`` run on the
+development build of ``716468e`` wrote (the commit between changes nothing that the build reads).
+The run started at 16:51:04, took 3,782 s and ended with exit 0. Its layouts equal those of the
+development build: top ``6_final.def`` SHA-256 ``f5264ea1f37c3091...``, worker
+``023a09750a7fd678...``.
+
+::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  record   frg_worker 20 of 20 items passed; frg_pool 22 of 22 items passed
+  mutants  frg_pool all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+  mutants  frg_pool control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  mutants  frg_worker all    90 % (at least 85), 27 of 30 caught
+  mutants  frg_worker control 85 % (at least 70), 17 of 20 caught
+  ir       drop/VDD: 1.22 % (at most 2), 8.54 mV at clock_root_north (132.462, 2.43)
+  ir       drop/VDD_FRAG: 0.97529 % (at most 2), 6.83 mV at u_worker2 (62.256, 31.368)
+  ir       drop/VSS: 1.8393 % (at most 2), 12.9 mV at clock_gate_feed_1 (50.652, 177.66)
+  ir       frg_worker drop/VDD: 0.29043 % (at most 0.4), drop/VSS: 0.28743 % (at most 0.4)
+
+Worker: setup +43.7 ps, hold +9.0 ps, clock insertion 190 ps with 28 ps of skew, 14.35 mW, cell area
+2,781.1 um2, 13,450 synthesized cells, line coverage 100% and branch coverage 97.8%. Top: setup
++48.8 ps (``func``, ``iso``), hold +6.4 ps (every mode), clock insertion 367 ps with 48 ps of skew,
+port skew 26.5 ps and a clock slew of 44.0 ps, 115.6 mW, cell area 11,851.6 um2, 48,742 synthesized
+cells, line coverage 99.4% and branch coverage 98.7%. The top's surviving mutants are the reset term
+of worker 3's ingress, the lost-read term of the ingress throttle and the bank term of the lost-read
+prediction; the worker's are the six listed in ``frg_pool_route_19.rst``.
+
+Own checks (``make signoff``, three at a time):
+
+============================== ========================================================= ===========
+Check                          Result                                                    Wall end
+============================== ========================================================= ===========
+``check-floorplan``            52 passed, 0 failed                                       17:54
+``check-top``                  23 passed; insertion 367 ps, skew 48 ps; rails over both  17:54
+                               levels VDD 1.22%, VDD_FRAG 1.27%, VSS 2.13% (at most
+                               2.4%)
+``check-top-case``             rejected as expected                                      17:54
+``check-gate``                 scan and four-state of both levels, power-off from        17:54
+                               unknown worker state (``CHECK PASS``)
+``check-gate-cases``           cut chain and worker without reset rejected               17:54
+``check-gate-cases-pool``      worker left on and open clamp rejected                    17:54
+``flat-timing``                setup +43.7 ps (``func``, ``iso``), +7,883.3 ps           17:54
+                               (``shift``); hold +6.4 ps (``func``, ``iso``), +8.2 ps
+                               (``shift``)
+``flat-timing-case``           800 ps rejected (-97.3 ps)                                17:54
+``views``                      worker 11 views, top 13 views, all agree                  17:54
+``views-case``                 three spoiled views rejected                              17:54
+``pool-instances``             top 79,751 and worker 17,715 instances without fill       17:54
+``clock-report``               top registers 364.7 to 416.6 ps (derated), skew 51.8 ps;  17:54
+                               all registers 59.6 ps, with the macros 138.8 ps
+``clock-report-case``          worker without registers rejected                         17:54
+``buffer-split``               20,886 repair buffers, 5,972 of them setup rebuffers      17:54
+``buffer-split-case``          cell missing from the netlist rejected                    17:54
+``power-split``                115.608 mW, equal to the report's total                   17:54
+``power-split-case``           unreadable number rejected                                17:54
+``power-split-activity-case``  unreadable toggle rate rejected                           17:54
+============================== ========================================================= ===========
+
+The own checks ran between the end of the top's sign-off and 17:54:06; the log gives no time for
+each, so the column gives the end of the whole run.
+
+=========================== ========= ==================================================
+Stage                       Ended     Note
+=========================== ========= ==================================================
+Worker synthesis            16:51:11
+Worker floorplan to route   16:52:04  floorplan, placement, tree, route
+Worker hold ECO             16:52:13  extraction and 51 delay cells
+Worker finishing            16:52:14
+Worker sign-off             16:56:33  about 4 min
+Worker views                16:56:45
+Top synthesis               16:56:56
+Top placement               16:57:54
+Top clock tree              16:58:36  designed distribution and balance
+Top global, detailed route  17:00:47
+Top ECO flat runs           17:04:44  4 min
+Top ECO                     17:04:49  no change
+Top finishing and GDS       17:05:11
+Top sign-off                17:43:01  about 38 min
+Own checks                  17:54:06  11 min
+=========================== ========= ==================================================
+
+Stage ends are the times at which each stage wrote its log or report in the clean build folder.
+
 Run at e9dfdf6 (route 18, release 1.1)
 --------------------------------------
 

@@ -18,7 +18,8 @@ clock, and the isolation clamps and sequencers of the workers, whose rail
 
 Release 1.2 is commit `4d677f5`. One `make signoff SIGNOFF_FLAGS=--release`
 in a fresh clone of it, on an empty build folder with four threads to each
-tool, rebuilt every stage from the RTL and gave @CLEAN_VERDICTS@, with the
+tool, rebuilt every stage from the RTL and gave `SIGNOFF PASS frg_worker` (29 checks) and `SIGNOFF PASS frg_pool`
+(30 checks, `drc`, `lvs` and `record` included), with the
 release bars of the sign-off command applied to both runs and every own
 check passing. Its layouts are route 21 (`runs/frg_pool_route_21.rst`), and
 the clean run is recorded in `runs/frg_pool_clean_signoff.rst`. To rebuild
@@ -98,7 +99,9 @@ Known weaknesses that stand at release 1.2:
 ## Targets and results
 
 Figures of release 1.2 come from route 21's `make signoff
-SIGNOFF_FLAGS=--record` on the development build of `716468e`, @CLEAN_SAME@
+SIGNOFF_FLAGS=--record` on the development build of `716468e`, whose layouts
+the clean run at `4d677f5` rebuilt exactly (the same `6_final.def` at both
+levels) and signed off with the same figures.
 Those of release 1.1 come from its clean run at `e9dfdf6`, and those of
 release 1.0 from its clean run at `8bcc9f8`. Routed figures are the sign-off
 command's, on extracted wires. Paths through the SRAMs and register files,
