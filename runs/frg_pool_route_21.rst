@@ -126,6 +126,24 @@ Ingress hold buffers          1,921        947          671
 Worker hold buffers           1,172        1,865        1,513
 ============================= ============ ============ ============
 
+``make buffer-split`` of the top by the step that inserted each buffer (route 18's figures are those
+given in release 1.1's records, which name no other step):
+
+============================= ============ ============ ============
+Repair step                   Route 18     Route 19     Route 21
+============================= ============ ============ ============
+Setup rebuffering             6,295        5,096        5,972
+Slew                          10,816       10,304       10,255
+Wire length                   n/a          975          1,025
+Hold                          3,656        2,245        1,982
+Input and output buffers      n/a          1,186        1,186
+Total repair buffers          23,671       20,350       20,886
+============================= ============ ============ ============
+
+The total also counts the port, test-slew, capacitance and inverter remap buffers. On the worker
+links 5,754 slew and 1,636 rebuffering buffers remain, 7,661 repair buffers in that group against
+6,866 at route 19. The ingress bus holds 671 hold buffers, against 1,921 at route 18.
+
 Instances come from ``make pool-instances``, without fill; repair and ingress hold buffers from
 ``make buffer-split``. Top cell area 11,851.6 um2 (12,280.3 at route 18), worker cell area
 2,781.1 um2. The breakdown of route 21's top (worker): registers 14,419 (4,824), register inverters
