@@ -1,11 +1,4 @@
 # Worker hold ECO on the routed layout
-#
-# The route stage repairs hold at global route with a margin of hold_margin, but the routed clock
-# wires move the gated branches' arrivals by several ps, and the scan paths between branches
-# (QN straight into SI) came out at +4.4 ps at sign-off on route 20. This stage times the routed
-# layout on parasitics extracted as sign-off extracts them, and puts a delay cell in front of each
-# endpoint under eco_hold_margin at the fast corner, if its setup slack at the slow corner can
-# pay for it. Every other cell stays where it is, and only the touched nets are routed again.
 
 source flow/frg_worker/settings.tcl
 set macro_lefs [list $macro_lef]
@@ -25,6 +18,8 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 
+# Time the routed layout on the sign-off extraction, since the routed clock wires move the gated
+# branches' arrivals by several ps after the route stage's hold repair
 report_worst_slack -min -digits 1 > $reports/5_1_eco_before.txt
 report_worst_slack -max -digits 1 >> $reports/5_1_eco_before.txt
 report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 \
