@@ -117,14 +117,14 @@ powers, and are estimates. Releases 1.0 and 1.1 have the same worker.
 | Modes `func`, `iso`, `shift` (100 MHz) | `func`, `shift` | `func`, `shift` | all three at SS, TT and FF | all three at SS, TT and FF | all three at SS, TT and FF | sign-off |
 | I/O budgets 425 / 470 / 1,600 ps | n/a | n/a | `sdc`, `constrained` pass | `sdc`, `constrained` pass | `sdc`, `constrained` pass | sign-off |
 | SLVT at most 32% of cells | 0% | 0% | 0% | 0% | 0% | `make check-top` |
-| Worker outline 2:1 at 53%, pins on one long edge | 122.3 x 61.2 um (7,479 um², goal 7,250 to 7,700), pins on the south edge | the same outline and pins | n/a | n/a | n/a | `make check-floorplan`, sign-off `goals` |
+| Worker outline 2:1 at 53%, pins on one long edge | 122.3 x 61.2 um (7,479 um², goal 7,250 to 7,700), pins on the south edge | the same outline and pins, placed at 53.5% utilization | n/a | n/a | n/a | `make check-floorplan`, sign-off `goals` |
 | A third of the worker's M6 tracks left to the top | 92% of the reserved tracks free | 92% | n/a | n/a | n/a | `make check-floorplan` |
 | Top: workers in 2x2 around the spine, channels at most 12 um | n/a | n/a | channels 11.78 um | channels 11.78 um | channels 11.78 um | `make check-top` |
 | Static IR drop, 0.4% worker and 2.0% top at peak | 0.25% `VDD`, 0.28% `VSS` | 0.29% `VDD`, 0.29% `VSS` | 1.45% `VDD`, 1.17% `VDD_FRAG`, 1.64% `VSS` | 1.11% `VDD`, 1.17% `VDD_FRAG`, 1.38% `VSS` | 1.22% `VDD`, 0.98% `VDD_FRAG`, 1.84% `VSS` | sign-off `ir` |
 | Drop of each rail over both levels, 2.4% at peak | n/a | n/a | `VDD` 1.45%, `VDD_FRAG` 1.42%, `VSS` 1.92% | `VDD` 1.11%, `VDD_FRAG` 1.42%, `VSS` 1.66% | `VDD` 1.22%, `VDD_FRAG` 1.27%, `VSS` 2.13% | `make check-top` |
 | First-beat latency at most 10 cycles | n/a | n/a | 8 in the sign-off runs | 8 in the sign-off runs | 8 in the sign-off runs | `test=latency`, `test=throttle` |
 | Egress at least 0.99 beats per cycle | 0.990 (worker output) | 0.990 | 1.000 | 1.000 | 1.000 | `test=workload`, sign-off `goals` |
-| Cells (planned 48,000 worker, 34,000 top, at most 1.5 times) | 14,822 | 13,450 | 48,416 | 48,416 | 48,742 | sign-off `size` |
+| Cells: planned 24,000 a worker and 17,000 for the top's own logic; the specification's Sizes keep 24,000 and correct the top to 20,000 to 25,000; sign-off ceiling 72,000 and 51,000 (1.5 times its settings of 48,000 and 34,000) | 14,822 | 13,450 | 48,416 | 48,416 | 48,742 | sign-off `size` |
 | About 113,000 placed instances | 18,730 each | 17,715 each | 87,461 with the workers as blocks, 162,377 with their cells | 82,789 with the workers as blocks, 157,705 with their cells | 79,751 with the workers as blocks, 150,607 with their cells | `make pool-instances` |
 | Power at the sign-off workload | 17.2 mW | 14.35 mW | 124.8 mW with the four workers | 128.5 mW with the four workers | 115.6 mW with the four workers | sign-off `power` |
 
