@@ -28,10 +28,11 @@ Target                      What it proves                                      
 ``check-scan-pool``         all 32 chains of the top shift through their lengths      2 s
 ``check-fourstate-worker``  worker control outputs are known after an 8-cycle reset   1 s
 ``check-fourstate-pool``    top control outputs are known after both resets           10 s
-``check-poweroff-pool``     workers off with unknown state disturb no top state       2.5 min
+``check-poweroff-pool``     workers off with unknown state disturb no top state, and  5.5 min
+                            every clamp output is 0 while its clamps are closed
 ``check-gate-cases``        the scan and worker four-state checks reject bad inputs   5 s
-``check-gate-cases-pool``   the power-off check rejects a worker left on and an open  3.5 min
-                            clamp
+``check-gate-cases-pool``   the power-off check rejects a worker left on, an open     7 min
+                            ``idle`` clamp and an open ``tx_data`` clamp
 =========================== ========================================================= =========
 
 ``make check-gate`` runs the first five. The LVT and SLVT cells have no model
@@ -114,6 +115,30 @@ fragments, and all four workers off with the fragmentation packets punted,
 after which each worker is powered up and carries fragments alone. Every
 egress beat is checked against the reference model.
 
+The clamps are also checked bit by bit, because a clamp fault on a bit that
+the top's logic masks never reaches a flop. ``tb/gate/netlist_query.py
+clamps`` finds the clamp cells by instance name
+(``g_worker[W].u_clamp.g_bit[K].u_and``) and fails unless each one is a
+two-input AND gate, every output bit of a worker that has a load at the top
+reaches it through exactly one clamp of that worker and nothing else, the
+enable pins of each worker's clamps trace back through buffers to one enable
+of its own, and the total is 1,064. Each worker has 266 clamps, because the
+top leaves ``tx_sop``, ``tx_bytes``, ``tx_port`` and ``tx_seq`` (16 bits)
+unread and synthesis removed their clamps. The query reads the released top
+even when a bad case simulates an altered copy.
+
+From the end of the top's reset, the testbench samples each worker's clamp
+enable in the middle of every ``clk`` cycle, and an unknown enable fails the
+run. In every cycle after the first one in which the enable is seen low, and
+until it is seen high again, all 266 clamp outputs of that worker must be 0.
+A 1 or an X on any of them stops the run with the first wrong cells and a
+``CHECK FAIL: clamp`` line. At the end, each worker's clamps must have been
+checked in every cycle of its rail-off window, with every clamp input
+unknown, and each window must be at least 3,000 cycles long (6,000 in all
+for ``u_worker1``, which is turned off twice). On the current release the
+run checks 9,610,314 clamp bits in 36,129 worker cycles, 33,395 of them with
+the rail off.
+
 What the checks do not cover
 ----------------------------
 
@@ -123,9 +148,8 @@ What the checks do not cover
   on each flop, because forces on every flop output made the run exceed its
   30-minute limit. The eight clock-gate latches of each worker are not made
   unknown.
-- A clamp fault that the top's logic masks is not seen. A ``tx_valid`` clamp
-  built as a buffer passed, because the writer takes ``tx_valid`` only with its
-  own ``tx_ready``, which is 0 while no packet is tagged to that worker.
+- The clamps are checked only while they are closed. That an open clamp
+  passes its bit is shown by the traffic, not bit by bit.
 - Top flops are watched from the end of the warm-up, before which some table
   entries are unknown by design.
 - The four-state checks start from X everywhere, not from random start
@@ -141,7 +165,21 @@ power-off check fails when the outputs are forced while the worker is still
 on (``+skip_power_down``), because the top's writer registers and
 ``in_ready`` then go unknown, and when the ``idle`` clamp of ``u_worker1`` is
 built as a buffer (``tests/cases/gate/worker_clamp_buffer.txt``), because
-``u_ctrl.worker_idle_q[1]`` then goes unknown at rail-off.
+``u_ctrl.worker_idle_q[1]`` then goes unknown at rail-off. That case runs
+with the clamp check off (``+skip_clamp_check``), so that the watch on the
+top's flops is still what stops it. The ``tx_data[76]`` clamp of
+``u_worker2`` built as a buffer (``tests/cases/gate/worker_clamp_tx_data.txt``)
+is masked by the top, and the clamp check stops it in the first checked
+cycle, while the worker is still off after the reset::
+
+  [24.466 ns] clamp g_worker[2].u_clamp.g_bit[100].u_and (u_worker2.tx_data[76]): output x, input x, enable 0
+  CHECK FAIL: clamp of u_worker2 lets 1 of 266 bits through while closed, after 1 checked cycles
+
+The make rule accepts that case only with this line and the named clamp in
+the log. With the clamp check off, the same netlist passes the whole run. The
+clamp query itself fails on a clamp built as a buffer, on an enable pin
+tied to 1, on a clamp cell renamed out of its pattern and on a
+total other than 1,064.
 
 Results
 -------

@@ -14,6 +14,7 @@ module gate_poweroff_pool_tb;
   `include "top_flops.svh"
   `include "worker_outputs.svh"
   `include "worker_state.svh"
+  `include "worker_clamps.svh"
 
   localparam int OFF_CYCLES = 3000;
   localparam int TRAFFIC_CYCLES = 4000;
@@ -80,8 +81,94 @@ module gate_poweroff_pool_tb;
     return $isunknown(top_flop_state) || $isunknown(top_outputs) || (bus.eg_valid === 1'b1 && $isunknown(bus.eg_data));
   endfunction
 
-  // Check every top flop and top output in the middle of every clk cycle, and stop at the first unknown
+  // Clamp check state
+  bit                      skip_clamp_check = 1'b0;
+  bit [CLAMP_WORKERS-1:0]  rail_is_off = '0;
+  logic [CLAMP_WORKERS-1:0] enable_before = '1;
+  longint                  rail_off_cycles[CLAMP_WORKERS];
+  longint                  clamp_cycles[CLAMP_WORKERS];
+  longint                  clamp_off_cycles[CLAMP_WORKERS];
+  longint                  clamp_unknown_cycles[CLAMP_WORKERS];
+  longint                  clamp_bits_checked = 0;
+
+  // Print the clamp bits of a worker that are not 0, and stop
+  function automatic void clamp_failure(input int unsigned index);
+    int unsigned wrong;
+    wrong = 0;
+    for (int i = 0; i < CLAMP_BITS; i++) begin
+      if (clamp_out[index][i] !== 1'b0) begin
+        if (wrong < 8) begin
+          $display("[%0.3f ns] clamp %s (u_worker%0d.%s): output %b, input %b, enable %b", $realtime,
+            clamp_cells[index][i], index, clamp_ports[i], clamp_out[index][i], clamp_in[index][i], clamp_enable[index]);
+        end
+        wrong += 1;
+      end
+    end
+    $display("CHECK FAIL: clamp of u_worker%0d lets %0d of %0d bits through while closed, after %0d checked cycles",
+      index, wrong, CLAMP_BITS, clamp_cycles[index]);
+    $fatal(1, "power-off");
+  endfunction
+
+  // Check every clamp output of each worker whose clamps were already closed a cycle ago
+  function automatic void check_clamps();
+    for (int w = 0; w < CLAMP_WORKERS; w++) begin
+      if (rail_is_off[w]) begin
+        rail_off_cycles[w] += 1;
+      end
+      if ($isunknown(clamp_enable[w])) begin
+        $display("CHECK FAIL: clamp enable of u_worker%0d is unknown at %0.3f ns", w, $realtime);
+        $fatal(1, "power-off");
+      end
+      if (clamp_enable[w] === 1'b0 && enable_before[w] === 1'b0) begin
+        clamp_cycles[w] += 1;
+        clamp_bits_checked += CLAMP_BITS;
+        if (rail_is_off[w]) begin
+          clamp_off_cycles[w] += 1;
+          if ($countbits(clamp_in[w], 1'bx, 1'bz) == CLAMP_BITS) begin
+            clamp_unknown_cycles[w] += 1;
+          end
+        end
+        if (clamp_out[w] !== '0) begin
+          clamp_failure(w);
+        end
+      end
+      enable_before[w] = clamp_enable[w];
+    end
+  endfunction
+
+  // Fail unless every cycle with a rail off was checked with every input of its clamps unknown, and each rail
+  // was off at least as long as the steps of this run hold it off
+  function automatic void check_clamp_count();
+    longint least;
+    longint least_total;
+    least_total = 0;
+    for (int w = 0; w < CLAMP_WORKERS; w++) begin
+      least = OFF_CYCLES * (w == worker ? 2 : 1);
+      least_total += least;
+      $display("u_worker%0d clamps checked in %0d cycles, in %0d of %0d cycles with the rail off (at least %0d), %0d of them with every input unknown",
+        w, clamp_cycles[w], clamp_off_cycles[w], rail_off_cycles[w], least, clamp_unknown_cycles[w]);
+      if (rail_off_cycles[w] < least || clamp_off_cycles[w] != rail_off_cycles[w] ||
+          clamp_unknown_cycles[w] != rail_off_cycles[w]) begin
+        $display("CHECK FAIL: clamp of u_worker%0d checked in %0d of %0d cycles with the rail off, %0d with every input unknown, at least %0d expected",
+          w, clamp_off_cycles[w], rail_off_cycles[w], clamp_unknown_cycles[w], least);
+        $fatal(1, "power-off");
+      end
+    end
+    $display("%0d clamp bits checked in %0d worker cycles, %0d of them with the rail off", clamp_bits_checked,
+      clamp_cycles.sum(), clamp_off_cycles.sum());
+    if (clamp_bits_checked < longint'(CLAMP_BITS) * least_total) begin
+      $display("CHECK FAIL: clamp bits checked %0d, below the %0d that the off windows imply", clamp_bits_checked,
+        longint'(CLAMP_BITS) * least_total);
+      $fatal(1, "power-off");
+    end
+  endfunction
+
+  // Check the clamps, then every top flop and top output, in the middle of every clk cycle, and stop at the first
+  // unknown. The clamps go first so that an open clamp is named before the flops that it reaches.
   always @(negedge bus.clk) begin
+    if (core_checks && !skip_clamp_check) begin
+      check_clamps();
+    end
     if (watching) begin
       watched_cycles += 1;
       if (top_unknown()) begin
@@ -204,6 +291,7 @@ module gate_poweroff_pool_tb;
 
   // Rail off: the worker's outputs, flops and register files go unknown
   task automatic rail_off(input int unsigned index);
+    rail_is_off[index] = 1'b1;
     force_outputs(index);
     lose_state(index);
     #0.001;
@@ -216,6 +304,7 @@ module gate_poweroff_pool_tb;
     expect_lost(index, "at the end of the off window");
     release_outputs(index);
     release_words(index);
+    rail_is_off[index] = 1'b0;
     #0.001;
     $display("[%0.3f ns] rail of u_worker%0d on", $realtime, index);
     expect_lost(index, "with the rail on before power-up");
@@ -432,8 +521,21 @@ module gate_poweroff_pool_tb;
   initial begin
     void'($value$plusargs("worker=%d", worker));
     skip_power_down = $test$plusargs("skip_power_down");
+    skip_clamp_check = $test$plusargs("skip_clamp_check");
     foreach (worker_beats[w]) begin
       worker_beats[w] = 0;
+    end
+    for (int w = 0; w < CLAMP_WORKERS; w++) begin
+      rail_off_cycles[w] = 0;
+      clamp_cycles[w] = 0;
+      clamp_off_cycles[w] = 0;
+      clamp_unknown_cycles[w] = 0;
+    end
+    if (skip_clamp_check) begin
+      $display("clamp outputs not checked in this run");
+    end else begin
+      $display("%0d clamp outputs of %0d workers checked in every cycle with their clamps closed", CLAMP_BITS,
+        CLAMP_WORKERS);
     end
     start_environment();
     minimum_resets(CORE_RESET_CYCLES, BUS_RESET_CYCLES);
@@ -465,6 +567,9 @@ module gate_poweroff_pool_tb;
 
     // Verdict
     watching = 1'b0;
+    if (!skip_clamp_check) begin
+      check_clamp_count();
+    end
     if (control_errors > 0 || state_errors > 0 || env.errors > 0) begin
       $display("CHECK FAIL: %0d unknown control outputs, %0d worker state errors, %0d bench errors", control_errors,
         state_errors, env.errors);

@@ -605,6 +605,172 @@ def write_cells(args):
     print(f"{count} LVT and SLVT cells mapped to their RVT models")
 
 
+CLAMP_INSTANCE = re.compile(r"^g_worker\[(\d+)\]\.u_clamp\.g_bit\[(\d+)\]\.u_and$")
+
+
+def write_clamps(args):
+    modules = {}
+    for path in args.netlist:
+        modules.update(parse_netlist(path))
+    top = modules.get(args.top)
+    if top is None:
+        fail(f"top {args.top} is in none of the netlists")
+    child = modules.get(args.module)
+    if child is None:
+        fail(f"module {args.module} is in none of the netlists")
+    workers = {}
+    for master, name, pins in top.instances:
+        match = re.fullmatch(r"u_worker(\d+)", name)
+        if master == args.module and match:
+            workers[int(match.group(1))] = pins
+    if not workers:
+        fail(f"{args.top} holds no instance u_worker<N> of {args.module}")
+    kit = kit_directions(args.flow_home)
+
+    # Join the top's assigned nets, then list the drivers and loads of each net
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    for left, right in top.assigns:
+        for a, b in zip(left, right):
+            a, b = find(a), find(b)
+            if a != b:
+                parent[a] = b
+    macros = macro_directions(args.root)
+    drivers = defaultdict(list)
+    loads = defaultdict(list)
+    cells = {}
+    for master, name, pins in top.instances:
+        if master in modules:
+            directions = modules[master].direction
+        else:
+            library = kit.get(kit_name(master)) or macros.get(master)
+            if library is None:
+                fail(f"no model for cell {master} ({name})")
+            directions = library["pins"]
+            cells[name] = (master, pins)
+        for pin, nets in pins.items():
+            names = modules[master].bits(pin) if master in modules else [pin] * len(nets)
+            for net, bit in zip(nets, names):
+                if net.startswith("1'b"):
+                    continue
+                entry = (name, pin, bit)
+                if directions.get(pin) == "output":
+                    drivers[find(net)].append(entry)
+                else:
+                    loads[find(net)].append(entry)
+
+    # Find the clamp cells by name and check each one's pins
+    clamps = defaultdict(dict)
+    for name, (master, pins) in cells.items():
+        match = CLAMP_INSTANCE.match(name)
+        if not match:
+            continue
+        worker, position = int(match.group(1)), int(match.group(2))
+        if worker not in workers:
+            fail(f"clamp {name} names no worker instance of {args.top}")
+        if not CLAMP_CELL.match(master) or set(pins) != {"A", "B", "Y"}:
+            fail(f"clamp {name} is a {master}, not a two-input AND gate")
+        if any(len(nets) != 1 or nets[0].startswith("1'b") for nets in pins.values()):
+            fail(f"clamp {name} has a pin tied to a constant or unconnected: {pins}")
+        source = drivers.get(find(pins["A"][0]), [])
+        if len(source) != 1 or source[0][0] != f"u_worker{worker}":
+            fail(f"clamp {name} takes {pins['A'][0]} on A, driven by {source}, not by an output of u_worker{worker}")
+        clamps[worker][position] = (name, source[0][2], pins["B"][0])
+
+    # Trace each clamp enable back through its buffer tree to one root per worker
+    enables = {}
+    for worker, bits in sorted(clamps.items()):
+        roots = set()
+        for name, port, net in bits.values():
+            net = find(net)
+            for depth in range(32):
+                source = drivers.get(net, [])
+                if len(source) != 1:
+                    fail(f"the enable of clamp {name} has {len(source)} drivers on {net}")
+                driver = source[0][0]
+                master = cells.get(driver, ("", {}))[0]
+                if not BUFFER_CELL.match(master):
+                    break
+                net = find(cells[driver][1]["A"][0])
+            roots.add((source[0][0], source[0][1], net))
+        if len(roots) != 1:
+            fail(f"the clamps of u_worker{worker} take their enable from {len(roots)} roots: {sorted(roots)[:4]}")
+        enables[worker] = roots.pop()
+    if len({root[2] for root in enables.values()}) != len(enables):
+        fail(f"two workers share a clamp enable: {enables}")
+
+    # Check that every loaded output bit of each worker reaches the top through its clamp alone
+    outputs = [bit for port in child.ports if child.direction.get(port) == "output" for bit in child.bits(port)]
+    expected_bits = None
+    total = 0
+    for worker, pins in sorted(workers.items()):
+        guarded = {port: name for name, port, enable in clamps[worker].values()}
+        unloaded = []
+        for port in outputs:
+            name = port.split("[")[0]
+            nets = pins.get(name, [])
+            position = child.bits(name).index(port)
+            net = nets[position] if position < len(nets) else None
+            reached = loads.get(find(net), []) if net and not net.startswith("1'b") else []
+            if not reached:
+                unloaded.append(port)
+                if port in guarded:
+                    fail(f"u_worker{worker}.{port} has a clamp but no load")
+                continue
+            if port not in guarded:
+                fail(f"u_worker{worker}.{port} reaches {reached[:3]} without a clamp")
+            if len(reached) != 1 or reached[0][:2] != (guarded[port], "A"):
+                fail(f"u_worker{worker}.{port} reaches {reached[:3]} besides its clamp {guarded[port]}")
+        count = len(clamps[worker])
+        if count != len(outputs) - len(unloaded):
+            fail(f"u_worker{worker} has {count} clamps for {len(outputs) - len(unloaded)} loaded output bits")
+        bits = sorted((position, port) for position, (name, port, enable) in clamps[worker].items())
+        if expected_bits is None:
+            expected_bits = bits
+        elif bits != expected_bits:
+            fail(f"the clamps of u_worker{worker} guard other bits than those of u_worker{min(workers)}")
+        total += count
+        ports = sorted({port.split("[")[0] for port in unloaded})
+        print(f"u_worker{worker}: {count} clamps on {count} of {len(outputs)} output bits, enable from "
+              f"{enables[worker][0]}.{enables[worker][1]}; without a load: {', '.join(ports) or 'none'}")
+    if len(clamps) != len(workers):
+        fail(f"{len(workers)} workers, clamps for {len(clamps)}")
+    if args.expect is not None and total != args.expect:
+        fail(f"{total} clamp cells, expected {args.expect}")
+
+    # Write one vector of clamp outputs and inputs per worker, in the order of the clamp bits
+    size = len(expected_bits)
+    with open(args.out, "w") as handle:
+        handle.write("// Generated by tb/gate/netlist_query.py from " + ", ".join(args.netlist) + "\n")
+        handle.write(f"localparam int CLAMP_WORKERS = {len(workers)};\n")
+        handle.write(f"localparam int CLAMP_BITS = {size};\n")
+        handle.write("wire [CLAMP_WORKERS-1:0] clamp_enable;\n")
+        handle.write("wire [CLAMP_WORKERS-1:0][CLAMP_BITS-1:0] clamp_out;\n")
+        handle.write("wire [CLAMP_WORKERS-1:0][CLAMP_BITS-1:0] clamp_in;\n")
+        handle.write("string clamp_cells [CLAMP_WORKERS][CLAMP_BITS];\n")
+        handle.write("string clamp_ports [CLAMP_BITS];\n")
+        for worker in sorted(workers):
+            cell, pin, net = enables[worker]
+            handle.write(f"assign clamp_enable[{worker}] = `GATE_TOP.{reference(cell)}.{pin};\n")
+            for index, (position, port) in enumerate(expected_bits):
+                name = clamps[worker][position][0]
+                handle.write(f"assign clamp_out[{worker}][{index}] = `GATE_TOP.{reference(name)}.Y;\n")
+                handle.write(f"assign clamp_in[{worker}][{index}] = `GATE_TOP.{reference(name)}.A;\n")
+        handle.write("initial begin\n")
+        for index, (position, port) in enumerate(expected_bits):
+            handle.write(f"  clamp_ports[{index}] = \"{port}\";\n")
+        for worker in sorted(workers):
+            for index, (position, port) in enumerate(expected_bits):
+                handle.write(f"  clamp_cells[{worker}][{index}] = \"{clamps[worker][position][0]}\";\n")
+        handle.write("end\n")
+    print(f"{total} clamp cells on {len(workers)} workers, {size} each")
+
+
 def read_case(path):
     with open(path) as handle:
         lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
@@ -673,19 +839,20 @@ def open_clamp(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["chains", "outputs", "flops", "cells", "cut", "open-clamp"])
+    parser.add_argument("action", choices=["chains", "outputs", "flops", "cells", "cut", "open-clamp", "clamps"])
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--top")
     parser.add_argument("--module")
     parser.add_argument("--chains", type=int, default=0)
     parser.add_argument("--case")
     parser.add_argument("--private", action="append")
+    parser.add_argument("--expect", type=int)
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
     actions = {"chains": write_chains, "outputs": write_outputs, "flops": write_flops, "cells": write_cells,
-               "cut": cut_link, "open-clamp": open_clamp}
+               "cut": cut_link, "open-clamp": open_clamp, "clamps": write_clamps}
     actions[args.action](args)
 
 
