@@ -68,13 +68,18 @@ check-fourstate-pool:
 		$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_fourstate_pool_tb.sv)
 
 # Worker power-off with its outputs, flops and register files unknown
-# $(call gate_poweroff_queries,FOLDER,POOL_NETLIST): the worker outputs and state, and the top flops
+# $(call gate_poweroff_queries,FOLDER,POOL_NETLIST): the worker outputs and state, the top flops and the clamps.
+# The clamp list is always taken from the released top, so that the clamp that a bad case alters stays on it.
+GATE_CLAMP_CELLS := 1064
+
 define gate_poweroff_queries
 $(GATE_QUERY) outputs --netlist $(2) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
 	--module frg_worker --out $(1)/worker_outputs.svh
 $(GATE_QUERY) flops --netlist $(2) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
 	--module frg_worker --private clk,scan_en,scan_in --out $(1)/worker_state.svh
 $(GATE_QUERY) flops --netlist $(2) --top frg_pool --out $(1)/top_flops.svh
+$(GATE_QUERY) clamps --netlist $(GATE_POOL_NETLIST) --netlist $(GATE_WORKER_NETLIST) --top frg_pool \
+	--module frg_worker --expect $(GATE_CLAMP_CELLS) --out $(1)/worker_clamps.svh
 endef
 
 check-poweroff-pool:
@@ -98,8 +103,12 @@ check-gate-cases:
 	@echo "gate case worker without reset: rejected as expected"
 
 # The power-off check must reject a worker whose outputs go unknown while it is on, and a clamp built as a
-# buffer; the clamp case counts only when the watch on the top's flops and outputs is what stops it
+# buffer. The idle clamp case runs without the clamp check (+skip_clamp_check), which would otherwise stop it
+# first, and counts only when the watch on the top's flops and outputs is what stops it. The tx_data clamp
+# case is masked by the top's logic, so only the clamp check can stop it, and it counts only when the check
+# names that clamp.
 GATE_CLAMP_CASE := tests/cases/gate/worker_clamp_buffer.txt
+GATE_MASKED_CASE := tests/cases/gate/worker_clamp_tx_data.txt
 
 check-gate-cases-pool: check-poweroff-pool
 	@if $(MAKE) -f $(GATE_MAKEFILE) --no-print-directory gate-case-worker-on; then \
@@ -114,8 +123,20 @@ check-gate-cases-pool: check-poweroff-pool
 	@if ! grep -q '^CHECK FAIL: the top lost a value' $(GATE_BUILD)/poweroff_clamp/poweroff_clamp.log; then \
 		echo "gate case worker_clamp_buffer: FAIL, the run failed for another reason"; exit 1; fi
 	@echo "gate case worker_clamp_buffer: rejected as expected"
+	$(call gate_netlists,$(GATE_BUILD)/poweroff_masked,$(GATE_POOL_NETLIST) $(GATE_WORKER_NETLIST))
+	$(GATE_QUERY) open-clamp --case $(GATE_MASKED_CASE) --netlist $(GATE_POOL_NETLIST) --netlist $(GATE_WORKER_NETLIST) \
+		--top frg_pool --out $(GATE_BUILD)/poweroff_masked/open_clamp.v
+	$(call gate_poweroff_queries,$(GATE_BUILD)/poweroff_masked,$(GATE_BUILD)/poweroff_masked/open_clamp.v)
+	@if $(MAKE) -f $(GATE_MAKEFILE) --no-print-directory gate-case-masked-clamp; then \
+		echo "gate case worker_clamp_tx_data: FAIL, the power-off check passed"; exit 1; fi
+	@clamp=$$(sed -n 's/^clamp=//p' $(GATE_MASKED_CASE)); \
+	if ! grep -q '^CHECK FAIL: clamp of u_worker2 lets 1 of ' $(GATE_BUILD)/poweroff_masked/poweroff_masked.log || \
+	   ! grep -qF "clamp $$clamp (" $(GATE_BUILD)/poweroff_masked/poweroff_masked.log; then \
+		echo "gate case worker_clamp_tx_data: FAIL, the run failed for another reason"; exit 1; fi
+	@echo "gate case worker_clamp_tx_data: rejected as expected"
 
-.PHONY: check-gate-cases-pool gate-case-scan-cut gate-case-no-reset gate-case-worker-on gate-case-clamp-buffer
+.PHONY: check-gate-cases-pool gate-case-scan-cut gate-case-no-reset gate-case-worker-on gate-case-clamp-buffer \
+	gate-case-masked-clamp
 gate-case-scan-cut:
 	$(call gate_simulate,$(GATE_BUILD)/scan_cut,scan_cut,gate_scan_tb,$(GATE_BUILD)/scan_cut/cut.v tb/gate/gate_scan_tb.sv)
 
@@ -130,6 +151,11 @@ gate-case-worker-on:
 
 gate-case-clamp-buffer:
 	$(call gate_simulate,$(GATE_BUILD)/poweroff_clamp,poweroff_clamp,gate_poweroff_pool_tb,\
-		$(GATE_BUILD)/poweroff_clamp/open_clamp.v $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv)
+		$(GATE_BUILD)/poweroff_clamp/open_clamp.v $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv,\
+		+skip_clamp_check)
+
+gate-case-masked-clamp:
+	$(call gate_simulate,$(GATE_BUILD)/poweroff_masked,poweroff_masked,gate_poweroff_pool_tb,\
+		$(GATE_BUILD)/poweroff_masked/open_clamp.v $(GATE_WORKER_NETLIST) $(GATE_POOL_BENCH) tb/gate/gate_poweroff_pool_tb.sv)
 
 check-gate: check-scan-worker check-fourstate-worker check-scan-pool check-fourstate-pool check-poweroff-pool
