@@ -76,6 +76,14 @@ package frg_worker_model_pkg;
       return 20 + ((copied.size() + 3) / 4) * 4;
     endfunction
 
+    // Payload bytes that fit the MTU behind a header, at least 8
+    function int piece_length(input int mtu, input int header_length);
+      if (mtu - header_length < 8) begin
+        return 8;
+      end
+      return ((mtu - header_length) / 8) * 8;
+    endfunction
+
     // Fill the checksum of the header in fragment_bytes
     function void set_checksum(input int header_length);
       logic [31:0] sum;
@@ -145,12 +153,19 @@ package frg_worker_model_pkg;
       bit last;
       bit missing;
 
+      // Take an IHL below 5 as 5, and raise a total length below the header length to it
       h1 = 4 * int'(packet_byte(0) & 8'h0f);
+      if (h1 < 20) begin
+        h1 = 20;
+      end
       total = {packet_byte(2), packet_byte(3)};
+      if (total < h1) begin
+        total = h1;
+      end
       received = packet.size();
       h2 = later_header_length(h1);
-      p1 = ((mtu - h1) / 8) * 8;
-      p2 = ((mtu - h2) / 8) * 8;
+      p1 = piece_length(mtu, h1);
+      p2 = piece_length(mtu, h2);
       payload = total - h1;
       original_offset = int'({packet_byte(6) & 8'h1f, packet_byte(7)});
       flags = packet_byte(6);
@@ -164,9 +179,10 @@ package frg_worker_model_pkg;
         summary[packets] = {summary[packets], $sformatf(" %02h", packet_byte(k))};
       end
 
+      // A packet of header alone still leaves as one fragment
       offset = 0;
       index = 0;
-      while (offset < payload) begin
+      while (offset < payload || index == 0) begin
         piece = (index == 0) ? p1 : p2;
         if (piece > payload - offset) begin
           piece = payload - offset;
@@ -201,7 +217,7 @@ package frg_worker_model_pkg;
         set_checksum(header_length);
 
         // Append the payload and pad what never arrived
-        missing = 0;
+        missing = (index == 0 && received < h1);
         for (int k = 0; k < piece; k++) begin
           position = h1 + offset + k;
           if (position < received) begin

@@ -12,6 +12,9 @@ module frg_worker_tb;
     logic [3:0]   port;
     logic [5:0]   seq;
     logic [13:0]  mtu;
+    int           packet;
+    int           pause;
+    bit           opens;
   } rx_beat_t;
 
   typedef struct packed {
@@ -104,11 +107,19 @@ module frg_worker_tb;
   int    reset_count;
   int    phase_length;
   int    cycle_limit;
+  int    edge_pct;
+  int    low_mtu_pct;
+  int    huge_pct;
+  int    end_stall_pct;
 
   // Idle and progress limits in cycles
   localparam int IDLE_DELAY = 16;
   localparam int STALL_LIMIT = 4000;
   localparam int MOST_ERRORS = 8;
+
+  // Bounds on the output pace in cycles
+  localparam int START_LIMIT = 80;
+  localparam int FILL_DELAY = 16;
 
   // Inputs change at the falling edge, so outputs that follow them within a cycle are seen
   logic         rst_n_next;
@@ -160,6 +171,16 @@ module frg_worker_tb;
   int       overlaps;
   int       packet_gap;
   int       fragment_gap;
+  int       ready_cycle[int];
+  int       complete_cycle[int];
+  int       started_packet;
+  int       release_cycle;
+  int       start_wait;
+  int       pause_left;
+  int       ready_low_cycle;
+  int       edge_packets;
+  int       stall_packet;
+  int       stall_mark;
 
   // Draw reproducible numbers
   function automatic logic [31:0] random_word();
@@ -227,8 +248,9 @@ module frg_worker_tb;
       return;
     end
     finished = 1;
-    $display("RESULT test=%s seed=%0d cycles=%0d packets=%0d fragments=%0d cut=%0d rx_beats=%0d tx_beats=%0d resets=%0d errors=%0d",
-             test, seed, cycle, model.packets, model.fragments, model.cut_packets, rx_beats, tx_beats, resets_done, errors);
+    $display("RESULT test=%s seed=%0d cycles=%0d packets=%0d edge=%0d fragments=%0d cut=%0d rx_beats=%0d tx_beats=%0d resets=%0d start_wait=%0d errors=%0d",
+             test, seed, cycle, model.packets, edge_packets, model.fragments, model.cut_packets, rx_beats, tx_beats, resets_done,
+             start_wait, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -257,6 +279,10 @@ module frg_worker_tb;
     reset_count = 0;
     phase_length = 0;
     cycle_limit = 200000;
+    edge_pct = 0;
+    low_mtu_pct = 0;
+    huge_pct = 0;
+    end_stall_pct = 0;
     if (test == "workload") begin
       packet_count = 20;
       size_min = 9000;
@@ -279,6 +305,7 @@ module frg_worker_tb;
       size_max = 3000;
       truncate_pct = 50;
       overlong_pct = 40;
+      edge_pct = 30;
     end else if (test == "mtu68") begin
       packet_count = 200;
       size_max = 1200;
@@ -286,6 +313,7 @@ module frg_worker_tb;
       near_mtu_pct = 40;
       ihl_min = 13;
       truncate_pct = 10;
+      low_mtu_pct = 30;
     end else if (test == "backpressure") begin
       packet_count = 100;
       size_max = 5000;
@@ -314,6 +342,8 @@ module frg_worker_tb;
       packet_count = 60;
       size_min = 6000;
       mtu_min = 576;
+      huge_pct = 10;
+      end_stall_pct = 100;
       gap_pct = 10;
       ready_pct = 70;
       stall_pct = 1;
@@ -383,8 +413,8 @@ module frg_worker_tb;
     int boundary;
     int choice;
     h2 = model.later_header_length(h1);
-    p1 = ((mtu - h1) / 8) * 8;
-    p2 = ((mtu - h2) / 8) * 8;
+    p1 = model.piece_length(mtu, h1);
+    p2 = model.piece_length(mtu, h2);
     boundary = h1 + p1 + p2 * random_range(0, (total - h1 - p1) / p2);
     choice = random_range(0, 5);
     case (choice)
@@ -402,7 +432,7 @@ module frg_worker_tb;
     logic [31:0] sum;
     logic [15:0] word;
     int first_total;
-    first_total = h1 + ((mtu - h1) / 8) * 8;
+    first_total = h1 + model.piece_length(mtu, h1);
     sum = 32'd0;
     for (int k = 0; k < h1; k += 2) begin
       word = {model.packet[k], model.packet[k + 1]};
@@ -427,24 +457,57 @@ module frg_worker_tb;
   function automatic void make_packet();
     int ihl;
     int h1;
+    int h2;
     int total;
+    int effective_total;
     int mtu;
     int port;
     int received;
     int offset;
     int beats;
+    int kind;
+    int opening_beat;
     bit more_fragments;
     rx_beat_t beat;
 
+    // Pick an input outside the worker's contract now and then
+    kind = -1;
+    if (chance(edge_pct)) begin
+      kind = random_range(0, 5);
+      edge_packets = edge_packets + 1;
+    end
+
     ihl = random_range(ihl_min, ihl_max);
+    if (kind == 1) begin
+      ihl = random_range(5, 8);
+    end
     h1 = 4 * ihl;
     total = random_range(size_min, size_max);
+    if (chance(huge_pct)) begin
+      total = random_range(32829, 65535);
+    end
     if (chance(near_mtu_pct)) begin
       mtu = total - random_range(1, 40);
     end else begin
       mtu = random_range(mtu_min, smaller(mtu_max, total - 1));
     end
     mtu = smaller(larger(mtu, mtu_min), smaller(mtu_max, total - 1));
+    case (kind)
+      0: begin
+        total = random_range(0, h1 - 1);
+        mtu = random_range(68, 1500);
+      end
+      1: begin
+        total = random_range(h1, 32);
+        mtu = random_range(68, 1500);
+      end
+      2: begin
+        ihl = random_range(0, 4);
+        h1 = 20;
+      end
+      default: begin
+      end
+    endcase
     port = random_range(0, 15);
     more_fragments = 0;
     offset = 0;
@@ -468,6 +531,16 @@ module frg_worker_tb;
     end
     add_options(h1);
 
+    // Bring the MTU below 68, often to within 8 bytes of a header length
+    if (kind == 5 || chance(low_mtu_pct)) begin
+      h2 = model.later_header_length(h1);
+      case (random_range(0, 2))
+        0: mtu = h2 + random_range(0, 7);
+        1: mtu = h1 + random_range(0, 7);
+        default: mtu = random_range(0, 67);
+      endcase
+    end
+
     // Push the checksum sums to their corners now and then
     if (chance(8)) begin
       foreach (model.packet[k]) begin
@@ -482,7 +555,14 @@ module frg_worker_tb;
 
     // Payload and length as received
     received = total;
-    if (chance(truncate_pct)) begin
+    effective_total = larger(total, h1);
+    if (kind == 0 || kind == 1) begin
+      case (random_range(0, 2))
+        0: received = random_range(1, effective_total);
+        1: received = effective_total + random_range(0, 40);
+        default: received = effective_total + random_range(33, 4400);
+      endcase
+    end else if (chance(truncate_pct)) begin
       received = short_length(h1, total, mtu);
     end else if (chance(overlong_pct)) begin
       received = total + (chance(70) ? random_range(1, 40) : random_range(41, 300));
@@ -494,8 +574,9 @@ module frg_worker_tb;
       void'(model.packet.pop_back());
     end
 
-    // Receive beats
+    // Receive beats; the first fragment can start once the first two beats are in
     beats = (received + 31) / 32;
+    opening_beat = smaller(2, beats) - 1;
     for (int b = 0; b < beats; b++) begin
       beat.data = random_beat();
       for (int i = 0; i < 32; i++) begin
@@ -503,13 +584,33 @@ module frg_worker_tb;
           beat.data[8 * i +: 8] = model.packet[32 * b + i];
         end
       end
-      beat.sop = (b == 0);
+      beat.sop = (b == 0) || (kind == 3 && chance(30));
       beat.eop = (b == beats - 1);
       beat.bytes = (b == beats - 1) ? 5'(received % 32) : 5'd0;
       beat.port = 4'(port);
       beat.seq = next_seq[port];
       beat.mtu = 14'(mtu);
+      beat.packet = model.packets;
+      beat.pause = 0;
+      beat.opens = (b == opening_beat);
+      if (b == 1 && (kind == 0 || kind == 1)) begin
+        beat.pause = random_range(20, 300);
+      end
       rx_queue.push_back(beat);
+    end
+
+    // Beats between packets
+    if (kind == 4) begin
+      for (int k = random_range(1, 3); k > 0; k--) begin
+        beat.data = random_beat();
+        beat.sop = 1'b0;
+        beat.eop = chance(50);
+        beat.bytes = 5'(random_range(0, 31));
+        beat.packet = -1;
+        beat.pause = 0;
+        beat.opens = 0;
+        rx_queue.push_back(beat);
+      end
     end
 
     model.add_packet(port, int'(next_seq[port]), mtu);
@@ -524,6 +625,7 @@ module frg_worker_tb;
     int count;
     int errors_before;
     string where;
+    string place;
     if (model.expected.size() == 0) begin
       fail($sformatf("beat sent with no fragment expected (sop %0d eop %0d port %0d seq %0d)", tx_sop, tx_eop, tx_port, tx_seq));
       return;
@@ -548,10 +650,11 @@ module frg_worker_tb;
     if (want.eop && (tx_last !== want.last || tx_error !== want.error)) begin
       fail($sformatf("%s: last/error %0d/%0d, expected %0d/%0d", where, tx_last, tx_error, want.last, want.error));
     end
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < 32; i++) begin
       if (tx_data[8 * i +: 8] !== want.data[8 * i +: 8]) begin
-        fail($sformatf("%s: byte %0d of the beat (fragment byte %0d) is %02h, expected %02h",
-                       where, i, 32 * int'(want.beat) + i, tx_data[8 * i +: 8], want.data[8 * i +: 8]));
+        place = (i < count) ? $sformatf("fragment byte %0d", 32 * int'(want.beat) + i) : "past tx_bytes";
+        fail($sformatf("%s: byte %0d of the beat (%s) is %02h, expected %02h", where, i, place, tx_data[8 * i +: 8],
+                       want.data[8 * i +: 8]));
         break;
       end
     end
@@ -567,7 +670,14 @@ module frg_worker_tb;
   // Offer the next beat, holding one not taken, and set tx_ready
   function automatic void drive_inputs(input bit rx_fire, input bit at_once);
     bit offer;
-    offer = rx_queue.size() > 0 && (at_once || (rx_valid && !rx_fire) || timing_below(100) >= gap_pct);
+    if (rx_queue.size() > 0 && !(rx_valid && !rx_fire) && rx_queue[0].pause > 0 && pause_left == 0) begin
+      pause_left = rx_queue[0].pause;
+      rx_queue[0].pause = 0;
+    end
+    if (pause_left > 0) begin
+      pause_left = pause_left - 1;
+    end
+    offer = rx_queue.size() > 0 && pause_left == 0 && (at_once || (rx_valid && !rx_fire) || timing_below(100) >= gap_pct);
     if (offer) begin
       rx_valid_next = 1'b1;
       rx_data_next = rx_queue[0].data;
@@ -611,6 +721,7 @@ module frg_worker_tb;
     in_reset = 1;
     reset_age = 0;
     rx_queue.delete();
+    pause_left = 0;
     model.expected.delete();
     accepted_packets = model.packets;
     finished_packets = model.packets;
@@ -745,6 +856,14 @@ module frg_worker_tb;
     fragment_gap = 0;
     last_tx_cycle = -1;
     next_report = 2000;
+    started_packet = -1;
+    release_cycle = 0;
+    start_wait = 0;
+    pause_left = 0;
+    ready_low_cycle = 0;
+    edge_packets = 0;
+    stall_packet = -1;
+    stall_mark = 0;
     for (int p = 0; p < 16; p++) begin
       next_seq[p] = 6'(random_range(0, 63));
     end
@@ -796,6 +915,8 @@ module frg_worker_tb;
     bit tx_fire;
     bit held;
     int gap;
+    int delay;
+    int packet;
     tx_view_t now;
 
     cycle = cycle + 1;
@@ -813,6 +934,7 @@ module frg_worker_tb;
       if (reset_age >= (resets_done == 0 ? 10 : 8)) begin
         in_reset = 0;
         rst_n_next = 1'b1;
+        release_cycle = cycle;
         quiet_cycles = 0;
         free_cycles = 0;
         idle_wait = 0;
@@ -867,12 +989,38 @@ module frg_worker_tb;
         idle_wait = 0;
       end
 
-      // Transmit, idle in the workload only where a header goes in
+      // Start a packet's first fragment soon after its first beats are in and the packet before it has left
+      if (tx_valid === 1'b1 && model.expected.size() > 0 && model.expected[0].sop && model.expected[0].fragment == 0 &&
+          int'(model.expected[0].packet) != started_packet) begin
+        started_packet = int'(model.expected[0].packet);
+        if (ready_cycle.exists(started_packet)) begin
+          delay = cycle - larger(ready_cycle[started_packet], larger(last_tx_cycle, release_cycle));
+          start_wait = larger(start_wait, delay);
+          if (delay > START_LIMIT) begin
+            fail($sformatf("packet %0d: first fragment offered %0d cycles after it could start, more than %0d",
+                           started_packet, delay, START_LIMIT));
+          end
+        end
+      end
+
+      // Send a fragment without holes once its packet is in and tx_ready has stayed high
+      if (tx_ready !== 1'b1) begin
+        ready_low_cycle = cycle;
+      end
+      if (tx_valid !== 1'b1 && model.expected.size() > 0 && !model.expected[0].sop && cycle - ready_low_cycle > FILL_DELAY) begin
+        packet = int'(model.expected[0].packet);
+        if (complete_cycle.exists(packet) && cycle - complete_cycle[packet] > FILL_DELAY) begin
+          fail($sformatf("tx_valid low inside packet %0d fragment %0d, before beat %0d, %0d cycles after the packet's last beat was taken",
+                         packet, model.expected[0].fragment, model.expected[0].beat, cycle - complete_cycle[packet]));
+        end
+      end
+
+      // Transmit, idle in the workload only where a first fragment's header goes in
       if (tx_fire) begin
         if (test == "workload" && last_tx_cycle >= 0 && model.expected.size() > 0) begin
           gap = cycle - last_tx_cycle - 1;
-          if (!model.expected[0].sop && gap > 0) begin
-            fail($sformatf("%0d idle cycles with tx_ready high inside packet %0d fragment %0d, before beat %0d", gap,
+          if (!(model.expected[0].sop && model.expected[0].fragment == 0) && gap > 0) begin
+            fail($sformatf("%0d idle cycles with tx_ready high inside packet %0d, before fragment %0d beat %0d", gap,
                            model.expected[0].packet, model.expected[0].fragment, model.expected[0].beat));
           end else if (model.expected[0].fragment == 0) begin
             packet_gap = larger(packet_gap, gap);
@@ -890,9 +1038,28 @@ module frg_worker_tb;
         last_tx_time = $realtime;
       end
 
-      // Receive
+      // Stall transmit for long just before a packet's last beats, while the next packet streams in
+      if (tx_fire && end_stall_pct > 0 && model.expected.size() > 0 && int'(model.expected[0].packet) != stall_packet) begin
+        packet = int'(model.expected[0].packet);
+        gap = 0;
+        while (gap < model.expected.size() && int'(model.expected[gap].packet) == packet && gap <= 8) begin
+          gap = gap + 1;
+        end
+        if (stall_mark == 0) begin
+          stall_mark = 2 + timing_below(7);
+        end
+        if (gap == stall_mark) begin
+          stall_packet = packet;
+          stall_mark = 0;
+          if (timing_below(100) < end_stall_pct) begin
+            stall_left = 150 + timing_below(151);
+          end
+        end
+      end
+
+      // Receive, ignoring rx_sop inside a packet and beats outside one
       if (rx_fire) begin
-        if (rx_sop) begin
+        if (rx_sop && !rx_open) begin
           if (accepted_packets != finished_packets) begin
             overlaps = overlaps + 1;
           end
@@ -900,9 +1067,15 @@ module frg_worker_tb;
           rx_open = 1;
           rx_beats_in_packet = 0;
         end
-        rx_beats_in_packet = rx_beats_in_packet + 1;
-        if (rx_eop) begin
-          rx_open = 0;
+        if (rx_open) begin
+          rx_beats_in_packet = rx_beats_in_packet + 1;
+          if (rx_queue[0].opens) begin
+            ready_cycle[rx_queue[0].packet] = cycle;
+          end
+          if (rx_eop) begin
+            rx_open = 0;
+            complete_cycle[rx_queue[0].packet] = cycle;
+          end
         end
         rx_beats = rx_beats + 1;
         void'(rx_queue.pop_front());
