@@ -186,9 +186,9 @@ module frg_worker_ingress (
 
   assign capture_data = beat_data & bit_keep;
 
-  // Decode the first beat
-  assign first_ihl = beat_data[3:0];
-  assign first_total = {beat_data[23:16], beat_data[31:24]};
+  // Decode the first beat from its valid bytes, so that missing header bytes read as 0
+  assign first_ihl = capture_data[3:0];
+  assign first_total = {capture_data[23:16], capture_data[31:24]};
   assign first_header = (first_ihl < 4'd5) ? 6'd20 : {first_ihl, 2'b00};
   assign first_small = (first_total[15:6] == '0) && (first_total[5:0] < first_header);
   assign first_needed_total = {1'b0, first_total[15:5]} + {11'd0, first_total[4:0] != 5'd0};
