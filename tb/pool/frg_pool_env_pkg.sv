@@ -8,6 +8,7 @@ package frg_pool_env_pkg;
   localparam int PORTS = 16;
   localparam int WORKERS = 4;
   localparam int LATENCY_LIMIT = 10;
+  localparam int WORKER_GAP_LIMIT = 19;
 
   // Reorder buffer size and reserve of the specification, section Slot reserve
   localparam int SLOTS = 256;
@@ -91,6 +92,7 @@ package frg_pool_env_pkg;
     realtime           rst_release_time = 0.0;
     int unsigned       straddled = 0;
     int unsigned       hreset_edges = 0;
+    int unsigned       hreset_low_edges = 0;
 
     // AHB state
     bit                ahb_pending = 1'b0;
@@ -468,7 +470,16 @@ package frg_pool_env_pkg;
         hreset_edges = 0;
         ahb_error_first = 1'b0;
         ahb_pending = 1'b0;
+
+        // The slave is idle from the first edge of hresetn on, even with a transfer in its wait states
+        if (hreset_low_edges < 100) begin
+          hreset_low_edges += 1;
+        end
+        if (checks_on && hreset_low_edges >= 2 && !(vif.ahb_hreadyout === 1'b1 && vif.ahb_hresp === 1'b0)) begin
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b at edge %0d of hresetn", vif.ahb_hreadyout, vif.ahb_hresp, hreset_low_edges));
+        end
       end else begin
+        hreset_low_edges = 0;
         if (hreset_edges < 100) begin
           hreset_edges += 1;
         end

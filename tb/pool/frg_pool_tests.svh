@@ -227,6 +227,7 @@
 
       held_fill_latency();
       worker_ingress_rate();
+      worker_drop_rate();
 
       // One-beat packets of a port after a credit hold, with an idle port's packet among them
       for (int i = 0; i < 4; i++) begin
@@ -292,6 +293,51 @@
           fail($sformatf("worker ingress rate: %0d beats taken over %0d cycles, expected at most %0d", beats, span + 1, 2 * beats - 1));
         end
       end
+    endtask
+
+    // Bytes past the total length enter a worker at the full rate, even while an earlier packet that
+    // cannot leave fills part of its staging memory
+    task worker_drop_rate();
+      frg_packet   held;
+      frg_packet   packet;
+      int unsigned beats;
+      longint      span;
+      set_mtu(1, 68);
+      set_mtu(3, 576);
+      hold_credits(16'h00F8, 1'b1);
+      fill_held(16'h00F8, SLOTS - RESERVE - 16, "worker drop rate");
+      for (int w = 0; w < WORKERS; w++) begin
+        enable_only(4'(1 << w));
+
+        // Send a held port's worker packet, which fills the buffer to its reserve and stays in the worker
+        held = datagram(3, 3000, 5);
+        send(held);
+        packet = factory.ipv4(1, 4, 5, 300, 3000, 1'b0, OPTIONS_RANDOM);
+        packet.gap_percent = 0;
+        send(packet);
+        wait_accepted(held, 5000, $sformatf("worker %0d drop rate", w));
+        while ((packet.accept_cycle < 0 || packet.last_accept_cycle < packet.accept_cycle) && cycle < held.accept_cycle + 3000) begin
+          @(posedge vif.clk);
+        end
+
+        // Check the rate of the packet past its total length
+        beats = beat_count(packet);
+        if (packet.accept_cycle < 0 || packet.last_accept_cycle < packet.accept_cycle) begin
+          fail($sformatf("worker %0d drop rate: a packet of %0d beats past its total length not taken within 3000 cycles", w, beats));
+        end else begin
+          span = packet.last_accept_cycle - packet.accept_cycle;
+          $display("[%0.1f ns] latency: over-long packet of %0d beats taken in %0d cycles by worker %0d beside a held packet", $realtime, beats, span + 1, w);
+          if (span > 2 * (beats - 1)) begin
+            fail($sformatf("worker %0d drop rate: %0d beats of a packet past its total length taken in %0d cycles, expected at most %0d",
+              w, beats, span + 1, 2 * beats - 1));
+          end
+        end
+      end
+      hold_credits(16'h00F8, 1'b0);
+      wait_drained(50000, "worker drop rate");
+      enable_only(4'hF);
+      set_mtu(1, 1500);
+      set_mtu(3, 1500);
     endtask
 
     // Random credit holds while the generator runs
@@ -645,8 +691,35 @@
       wait_drained(100000, name);
     endtask
 
+    // One-beat packets streamed into a port with credits leave as fast as they enter
+    task stream_window(input int unsigned port, input string name);
+      longint start_cycle;
+      longint start_beats;
+      longint port_start;
+      real    ratio;
+      port_start = port_beats[port];
+      for (int i = 0; i < 360; i++) begin
+        send(datagram(port, 64, 5));
+      end
+
+      // Measure once the stream has settled, while the ingress still has packets to offer
+      while (port_beats[port] - port_start < 64) begin
+        @(posedge vif.clk);
+      end
+      start_cycle = cycle;
+      start_beats = eg_beats_total;
+      wait_cycles(200);
+      ratio = real'(eg_beats_total - start_beats) / real'(cycle - start_cycle);
+      $display("FIGURE %s_beats_per_cycle %0.4f", name, ratio);
+      if (ratio < 0.99) begin
+        fail($sformatf("%s: %0.4f beats per cycle while one-beat packets stream in at one per cycle", name, ratio));
+      end
+      wait_drained(100000, name);
+    endtask
+
     task test_drain();
       software_start(64, 4'h0);
+      stream_window(0, "drain_stream");
       drain_window(16'h0001, "drain_one_port");
       drain_window(16'h00FF, "drain_eight_ports");
       finish_run("drain");
@@ -727,6 +800,7 @@
         fail($sformatf("power: the buffer kept %0d beats at the start and %0d at the end", kept_before, kept_after));
       end
       reset_during_ingress();
+      idle_while_entering();
       finish_run("power");
     endtask
 
@@ -777,6 +851,47 @@
         $display("[%0.1f ns] power: %s done", $realtime, step);
       end
       enable_only(4'hF);
+    endtask
+
+    // Read WORKER_STATUS of the only enabled worker while a packet still enters it. A read that starts
+    // 6 cycles after the first beat is accepted and ends before the last one is accepted must see the
+    // packet held, IDLE 0 and OPEN 1. The packets carry 60-byte headers, whose options keep the worker
+    // longest between its first beat and its first read.
+    task idle_while_entering();
+      frg_packet   packet;
+      logic [31:0] status;
+      longint      start;
+      int unsigned checked;
+      string       step;
+      checked = 0;
+      for (int w = 0; w < WORKERS; w++) begin
+        enable_only(4'(1 << w));
+        for (int delay = 6; delay <= 15; delay += 9) begin
+          step = $sformatf("IDLE of worker %0d while a packet enters", w);
+          wait_drained(50000, step);
+          packet = datagram(12 + rng.below(4), 3000, 15);
+          send(packet);
+          wait_accepted(packet, 5000, step);
+          while (cycle < packet.accept_cycle + delay) begin
+            @(posedge vif.clk);
+          end
+          start = cycle;
+          reg_read(ADDR_WORKER_STATUS + 12'(4 * w), status);
+          if (packet.last_accept_cycle < packet.accept_cycle) begin
+            checked += 1;
+            if (status[5:4] != 2'b10 || status[2:0] != STATE_ON) begin
+              fail($sformatf("%s: WORKER_STATUS reads %08x in cycles %0d to %0d after the first beat, expected ON with OPEN and not IDLE",
+                step, status, start - packet.accept_cycle, cycle - packet.accept_cycle));
+            end
+          end
+        end
+      end
+      wait_drained(50000, "IDLE while a packet enters");
+      enable_only(4'hF);
+      $display("[%0.1f ns] power: %0d WORKER_STATUS reads while a packet entered its worker", $realtime, checked);
+      if (checked < 8) begin
+        fail($sformatf("power: only %0d WORKER_STATUS reads ended while their packet entered", checked));
+      end
     endtask
 
     task test_worker_reset();
@@ -1630,7 +1745,126 @@
         end
       end
       generator_on = 1'b0;
+      worker_beside_stream();
       finish_run("review");
+    endtask
+
+    // Largest number of cycles between two egress beats of a packet, from its first beat to its last
+    task packet_egress_gap(input frg_packet packet, input int unsigned limit, output longint gap);
+      longint last_beat;
+      longint beats_seen;
+      int unsigned waited;
+      gap = 0;
+      last_beat = -1;
+      beats_seen = port_beats[packet.port];
+      waited = 0;
+      while ((packet.items_left > 0 || packet.accept_cycle < 0) && waited < limit) begin
+        @(posedge vif.clk);
+        waited += 1;
+        if (port_beats[packet.port] != beats_seen) begin
+          if (last_beat >= 0 && cycle - last_beat > gap) begin
+            gap = cycle - last_beat;
+          end
+          last_beat = cycle;
+          beats_seen = port_beats[packet.port];
+        end
+      end
+      if (packet.items_left > 0) begin
+        fail($sformatf("packet %0d of port %0d not out after %0d cycles", packet.id, packet.port, limit));
+      end
+    endtask
+
+    // A worker packet of an idle port while one other port streams long passthrough packets at the full rate;
+    // the limit is the sum in the specification, section Latency and throughput
+    task worker_beside_stream();
+      frg_packet packet;
+      longint    gap;
+      wait_drained(100000, "worker beside a stream");
+      set_mtu(1, 576);
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 3; j++) begin
+          send(plain(2, 9000));
+        end
+        wait_cycles(40);
+        packet = datagram(1, 3000, 5);
+        ingress_queue.insert(1, packet);
+        packet_egress_gap(packet, 5000, gap);
+        $display("[%0.1f ns] review: worker packet beside a stream, longest egress gap %0d", $realtime, gap);
+        if (gap > WORKER_GAP_LIMIT) begin
+          fail($sformatf("worker beside a stream: %0d cycles between two beats of packet %0d, expected at most %0d",
+            gap, packet.id, WORKER_GAP_LIMIT));
+        end
+        wait_drained(100000, "worker beside a stream");
+      end
+    endtask
+
+    // First beats of an idle port offered right behind short young packets of a port with credits,
+    // while that port's slow worker packet ahead of them is cut and the buffer falls to its reserve.
+    // The last packet of the fill sets where among the short packets the reserve is reached, and the
+    // two calls use different ones.
+    task young_at_reserve(input int unsigned extra, input int unsigned size);
+      wait_drained(100000, "young at reserve");
+      send(datagram(9, 9000, 5));
+      for (int i = 0; i < 14; i++) begin
+        send(plain(9, 1024));
+      end
+      send(plain(9, 64 * extra));
+      for (int i = 0; i < 14; i++) begin
+        send(plain(9, size));
+        send(plain(0, 64));
+      end
+      wait_drained(100000, "young at reserve");
+      $display("[%0.1f ns] throttle: worst first-beat latency %0d after first beats behind young packets at the reserve", $realtime, latency_worst);
+    endtask
+
+    // A first beat of an idle port taken right behind a one-beat young packet of a port with credits,
+    // while the head and the passthrough writer hold packets that are the oldest of their own ports.
+    // With young_first the young packet goes ahead of a two-beat packet of port 2 instead, so that it is
+    // in the passthrough writer when the first beat of port 0 is offered. The port's passthrough fill
+    // waits behind its own slow worker packet, and its size sets how close to the reserve the young
+    // packet finds the buffer.
+    task young_behind_oldest(input int unsigned fill, input bit young_first);
+      frg_packet   worker;
+      frg_packet   last_fill;
+      frg_packet   oldest_one;
+      frg_packet   oldest_two;
+      frg_packet   young;
+      frg_packet   idle;
+      int unsigned left;
+      wait_drained(100000, "young behind oldest");
+
+      // Queue the worker packet and the fill behind it
+      worker = datagram(9, 4000, 5);
+      send(worker);
+      left = fill;
+      while (left > 0) begin
+        last_fill = plain(9, left >= 16 ? 1024 : 64 * left);
+        send(last_fill);
+        left -= left >= 16 ? 16 : left;
+      end
+
+      // Queue the packets of ports 2, 3, 9 and 0 back to back
+      oldest_one = plain(2, young_first ? 128 : 64);
+      oldest_two = plain(3, 64);
+      young = plain(9, 64);
+      idle = plain(0, 64);
+      if (young_first) begin
+        send(oldest_two);
+        send(young);
+        send(oldest_one);
+      end else begin
+        send(oldest_one);
+        send(oldest_two);
+        send(young);
+      end
+      send(idle);
+      wait_packet_done(idle, 20000, "young behind oldest");
+
+      // Report the round
+      $display("[%0.1f ns] throttle: fill of %0d slots%s, ports 2, 3, 9 and 0 taken %0d, %0d, %0d and %0d cycles after it, port 0 latency %0d with %0d fragments of the worker packet still to leave",
+        $realtime, fill, young_first ? " with port 9 ahead of port 2" : "", oldest_one.accept_cycle - last_fill.last_accept_cycle, oldest_two.accept_cycle - last_fill.last_accept_cycle,
+        young.accept_cycle - last_fill.last_accept_cycle, idle.accept_cycle - last_fill.last_accept_cycle,
+        idle.first_beat_cycle - idle.accept_cycle, worker.items_left);
     endtask
 
     // Idle-port first beats while ports with credits keep the buffer at its reserve behind their own
@@ -1669,6 +1903,16 @@
           end
         end
       join
+      young_at_reserve(3, 192);
+      young_at_reserve(4, 128);
+
+      // Sweep the fill across the reserve, because the worker's own slots shift the free count by one or two
+      for (int fill = SLOTS - RESERVE - 6; fill <= SLOTS - RESERVE + 1; fill++) begin
+        young_behind_oldest(fill, 1'b0);
+      end
+      for (int fill = SLOTS - RESERVE - 6; fill <= SLOTS - RESERVE + 1; fill++) begin
+        young_behind_oldest(fill, 1'b1);
+      end
       finish_run("throttle");
     endtask
 
