@@ -21,6 +21,7 @@ module frg_dispatch (
   input  logic             write_throttled,
   input  logic             worker_starving,
   input  logic             near_reserve,
+  input  logic             reserve_close,
 
   // Packets leaving on egress
   input  logic             packet_done,
@@ -89,6 +90,7 @@ module frg_dispatch (
   logic                  inside_q;
   logic                  inside_next;
   logic                  first_ok;
+  logic                  ingress_young;
 
   // Packet in progress
   logic         in_packet_q;
@@ -247,6 +249,14 @@ module frg_dispatch (
   // Flag a first beat taken but not yet written, for which the write port holds back a waiting worker
   assign first_pending = (head_valid && head_sop) || (skid_valid && skid_sop) || (pass_valid && pass_first);
 
+  // Flag a passthrough beat between the ingress and the writer that may belong to a packet
+  // with an older one of its port, which can stall at the reserve with a first beat behind it.
+  // The port of a first beat taken in this cycle is not known in time, so that beat counts too.
+  assign ingress_young = (in_packet_q && !to_worker_q && (seq_q != rd_seq[port_q]))
+                      || (start && (next_seq_q[head_port] != rd_seq[head_port]))
+                      || (skid_valid && skid_sop)
+                      || (push && in_sop);
+
   // Take no beat behind a head that stalls, and a first beat only where it will not wait behind
   // a worker packet, a stalled passthrough slot, a write port that loses read cycles, a buffer
   // close to its reserve or a worker that waited 8 cycles to write, so that its latency starts when
@@ -256,6 +266,7 @@ module frg_dispatch (
                   && !(pass_valid && !pass_take)
                   && !write_throttled
                   && !near_reserve
+                  && !(reserve_close && ingress_young)
                   && !worker_starving;
 
   always_ff @(posedge clk) begin

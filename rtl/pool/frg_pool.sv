@@ -91,6 +91,7 @@ module frg_pool #(
   logic                  worker_starving;
   logic                  first_pending;
   logic                  near_reserve;
+  logic                  reserve_close;
   logic                  pass_take;
   logic [3:0]            rx_valid;
   logic [255:0]          rx_data;
@@ -210,6 +211,7 @@ module frg_pool #(
     .write_throttled  (write_throttled),
     .worker_starving  (worker_starving),
     .near_reserve     (near_reserve),
+    .reserve_close    (reserve_close),
     .packet_done      (packet_done),
     .packet_done_port (packet_done_port),
     .pass_valid       (pass_valid),
@@ -459,6 +461,7 @@ module frg_pool #(
     .write_throttled  (write_throttled),
     .worker_starving  (worker_starving),
     .near_reserve     (near_reserve),
+    .reserve_close    (reserve_close),
     .eg_valid         (eg_valid),
     .eg_data          (eg_data),
     .eg_sop           (eg_sop),

@@ -41,6 +41,7 @@ module frg_rob #(
   output logic              write_throttled,
   output logic              worker_starving,
   output logic              near_reserve,
+  output logic              reserve_close,
 
   // Egress
   output logic              eg_valid,
@@ -150,7 +151,8 @@ module frg_rob #(
   // Flag a young passthrough slot that the beats already in the dispatcher could hold at the reserve
   logic pass_young;
 
-  assign near_reserve = pass_young && (free_count < (SB+1)'(12));
+  assign reserve_close = free_count < (SB+1)'(12);
+  assign near_reserve  = pass_young && reserve_close;
 
   frg_write_port #(
     .SLOTS (SLOTS)
