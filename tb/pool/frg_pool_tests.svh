@@ -692,13 +692,14 @@
     endtask
 
     // One-beat packets streamed into a port with credits leave as fast as they enter
-    task stream_window(input int unsigned port, input string name);
+    task stream_window(input int unsigned port, input int unsigned packets, input int unsigned window,
+                       input string name, input bit figure);
       longint start_cycle;
       longint start_beats;
       longint port_start;
       real    ratio;
       port_start = port_beats[port];
-      for (int i = 0; i < 360; i++) begin
+      for (int i = 0; i < packets; i++) begin
         send(datagram(port, 64, 5));
       end
 
@@ -708,18 +709,27 @@
       end
       start_cycle = cycle;
       start_beats = eg_beats_total;
-      wait_cycles(200);
+      wait_cycles(window);
       ratio = real'(eg_beats_total - start_beats) / real'(cycle - start_cycle);
-      $display("FIGURE %s_beats_per_cycle %0.4f", name, ratio);
+      if (figure) begin
+        $display("FIGURE %s_beats_per_cycle %0.4f", name, ratio);
+      end else begin
+        $display("[%0.1f ns] %s: port %0d streams at %0.4f beats per cycle", $realtime, name, port, ratio);
+      end
       if (ratio < 0.99) begin
-        fail($sformatf("%s: %0.4f beats per cycle while one-beat packets stream in at one per cycle", name, ratio));
+        fail($sformatf("%s: port %0d at %0.4f beats per cycle while one-beat packets stream in at one per cycle", name, port, ratio));
       end
       wait_drained(100000, name);
     endtask
 
     task test_drain();
       software_start(64, 4'h0);
-      stream_window(0, "drain_stream");
+      stream_window(0, 360, 200, "drain_stream", 1'b1);
+
+      // Each port keeps its own descriptor window
+      for (int port = 1; port < PORTS; port++) begin
+        stream_window(port, 200, 100, "drain_stream", 1'b0);
+      end
       drain_window(16'h0001, "drain_one_port");
       drain_window(16'h00FF, "drain_eight_ports");
       finish_run("drain");
