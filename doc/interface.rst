@@ -233,16 +233,30 @@ most 10, whatever the other 15 ports are doing, as long as no port without
 credits keeps the buffer down to its reserve (section Slot reserve): a
 buffer filled by held ports cannot take the beat until their credits return.
 The pool holds ``in_ready`` low before a first beat that it could not move on
-at once, for example behind a worker packet's beats or a write port that is
-losing read cycles, so a sender can see ``in_ready`` low although the buffer
-has room.
+at once, for example behind a worker packet's beats, behind a write port that
+is losing read cycles, or, with fewer than 12 slots free, behind a packet
+that is not the oldest of its port. A sender can therefore see ``in_ready``
+low although the buffer has room.
 The commit sends one beat per
 cycle while it holds readable beats of ports with credits, except in a cycle
 that it gives to a waiting write because the bank of the buffer that is not
 being read has no free slot. It gives up at most every second cycle.
 
 A packet sent to a worker enters at one 32-byte beat per cycle, so the ingress
-is held for one cycle after each of its 64-byte beats.
+is held for one cycle after each of its 64-byte beats. Bytes beyond the total
+length take no room in the worker, so they enter at that rate even while the
+worker holds an earlier packet that cannot leave.
+
+Passthrough beats have first claim on the write port, but a worker's 64-byte
+slot that has waited 8 cycles is written after at most 6 more: the next write
+cycle, the three beats already between the ingress and the write port, and two
+cycles on the bank being read (design specification, section Write port). The
+slot holds two of the worker's 32-byte beats and is full again 3 cycles after
+it is written, because ``tx_ready`` is registered. The commit may then read the
+other port, once in turn and once for a first beat with priority, before it
+reads the worker's beat. A worker packet whose port has credits and no older
+packet therefore leaves with at most 19 cycles (3 + 8 + 6 + 2) between two of
+its beats while one other port streams passthrough packets at the full rate.
 
 Credits
 ~~~~~~~
@@ -338,6 +352,13 @@ Reset      1 to ``RESET`` in ON   DRAINING as for a power-down, then RESETTING, 
                                   ``RESET`` then clears and STATE is ON.
 ========== ====================== ==================================================================
 
+A first beat for a worker takes the same three steps to the worker's receive
+port as to the passthrough writer (design specification, section Latency and
+throughput). A worker with nothing to hold takes it at once, its ``idle``
+falls at the next edge and ``IDLE`` follows one cycle later. ``IDLE`` therefore
+reads 0 from the sixth cycle after the first beat of a packet sent to the
+worker is accepted, at least until the last beat of that packet is accepted.
+
 ``RESET`` written in any other state is ignored, and writing 0 to it does not
 cancel a pending reset. If ``RESET`` and a ``POWER`` drop are written together
 in ON, the reset runs first and the power-down after it. A ``POWER`` change
@@ -363,8 +384,10 @@ rst_n    20 ``clk`` cycles   every ``clk`` register, the reorder buffer and the 
                              are cleared; every worker goes to OFF; ``in_ready`` and ``eg_valid``
                              are low from the first ``clk`` edge of the reset until 4 cycles after
                              its release at most
-hresetn  4 ``hclk`` cycles   the AHB slave returns to idle; a transfer in flight may or may not
-                             take effect; the registers keep their values
+hresetn  4 ``hclk`` cycles   the AHB slave returns to idle, with ``ahb_hreadyout`` high and
+                             ``ahb_hresp`` low from the first ``hclk`` edge of the reset; a
+                             transfer in flight may or may not take effect; the registers keep
+                             their values
 worker   8 ``clk`` cycles    through ``WORKER_CTRL.RESET`` or power-up, as above
 ======== =================== ======================================================================
 
@@ -435,13 +458,35 @@ before any of the next, in order, with the header and payload rules above.
 ``tx_valid`` is high and ``tx_ready`` low. ``tx_valid`` does not depend on
 ``tx_ready`` in the same cycle. The worker keeps accepting beats while it
 sends, so it overlaps the output of one packet with the input of the next.
-With ``tx_ready`` held high it sends one beat per cycle inside a fragment and
-between the fragments of one packet, and idles only for a few cycles before
-the first fragment of a packet while it builds that packet's headers. A
-sender on ``rx`` holds a beat until it is taken. Bytes beyond ``tx_bytes`` on the last
-beat of a fragment are 0. The worker holds at most two packets, so
-``rx_ready`` also falls at a packet boundary while a second whole packet
-waits.
+With ``tx_ready`` held high it sends one beat per cycle inside a fragment,
+and idles for a few cycles before the first fragment of a packet while it
+builds that packet's headers. A sender on ``rx`` holds a beat until it is
+taken. Bytes beyond ``tx_bytes`` on the last beat of a fragment are 0. The
+worker holds at most two packets, so ``rx_ready`` also falls at a packet
+boundary while a second whole packet waits.
+
+Between two fragments of one packet the worker idles for a number of cycles
+that follows from where the fragments lie in the received packet. Let ``H``
+be the packet's header length, ``H2`` the header length of its later
+fragments, and for fragment ``k`` let ``O(k)`` be its payload offset in bytes
+and ``n(k)`` its number of beats. Fragment ``k`` (``k`` at least 1) is built
+from the received 32-byte beats from ``s(k) = (H + O(k) - H2) / 32`` on,
+rounded down, and ``s(0) = 0``. It needs a read of its own first, ``r(k) =
+1``, when ``s(k) <= s(k-1) + n(k-1) - 2``, else ``r(k) = 0``, and ``r(0) =
+1``. Between the last beat of fragment ``k-1`` and the first beat of fragment
+``k`` the worker then idles for exactly
+
+    ``r(k) + max(0, 3 - n(k-1) - r(k-1))`` cycles,
+
+provided that the whole packet was taken at least 16 cycles before that last
+beat and ``tx_ready`` was high in the 10 cycles before it. Fragments of three
+or more beats that each start in a new received beat therefore follow each
+other without an idle cycle.
+
+Beats past the total length take no room in the staging memory. From the
+fourth beat past the total length on, ``rx_ready`` stays high for them as
+long as the packets held in the worker fill at most 100 of its 128 beats,
+counted up to each packet's total length.
 
 The kit's scan flip-flop has an inverted output only, so every stage of a
 chain inverts. Whether a whole chain inverts follows from the number of its

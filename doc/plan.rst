@@ -123,11 +123,28 @@ cycle in two. Among the other workers the write port goes round-robin.
 A worker that has waited 8 cycles waits on while a first beat lies between the
 ingress and the write port (in the ingress head, its skid entry or the
 passthrough writer) and the passthrough writer can write, and the ingress
-takes no first beat while a worker has waited 8 cycles. The worker then waits
-at most for the three beats that were already inside. No write takes the bank
-being read in the cycle after a first beat is written, which is the cycle of
-that beat's read. Both rules came after the first RTL freeze, from a
-testbench run that gave a first-beat latency of 11 (runs, record of route 16).
+takes no first beat while a worker has waited 8 cycles. A worker's wait counts
+every cycle in which its beat waits, but for these rules and for its own write
+cycle the worker counts as having waited 8 cycles only while its beat may take
+a slot. The passthrough writer can write when it holds a beat that may take a
+slot. Because ``in_ready`` is registered, the ingress can still take a first
+beat in the cycle in which a worker reaches 8. The worker then waits at most
+for the three beats that were already inside. No write takes the bank being
+read in the cycle after a first beat is written, which is the cycle of that
+beat's read. Both rules came after the first RTL freeze, from a testbench run
+that gave a first-beat latency of 11 (runs, record of route 16).
+
+A packet that is not the oldest of its port can wait at the reserve in the
+passthrough writer until its older packet has been read, and a first beat
+behind it in the ingress waits with it. With fewer than 12 slots free the
+ingress therefore takes no first beat while such a packet may lie between
+the ingress and the write port: in the passthrough writer, in the head or
+the skid entry, or as the packet still entering. The first beat taken in the
+same cycle counts as such a packet, since its port is not known in time to
+set ``in_ready``. Twelve slots cover the reserve of six and the beats that
+can be written before the young packet's beat. This rule came with release
+1.3, from the commit pipeline model and a testbench run that gave a latency
+of 249 (see Verification).
 
 Slot reserve
 ~~~~~~~~~~~~
@@ -660,8 +677,9 @@ S2   The commit gives up its read only for a write that may take a free slot in 
 S3   Passthrough has first claim on the write port, but a worker writer that has waited
      8 cycles takes the next write cycle, so full-rate passthrough cannot starve a worker;
      while a first beat is on its way to the write port the worker waits on, and the
-     ingress takes no first beat until the worker has written (this hold-back is not in
-     the model: the testbench's throttle and review runs exercise it).
+     ingress takes no first beat until the worker has written; near the reserve the
+     ingress also takes no first beat behind a passthrough packet that is not the
+     oldest of its port (the model holds both bounds).
 S4   Only a first beat whose port had a credit and nothing older when it was written has
      priority, so at most one such beat becomes ready in a cycle.
 S5   An over-MTU IPv4 packet whose port MTU is below 68 takes the punt path, so a worker
@@ -692,10 +710,18 @@ folder's guide (Protocol models) describes. The protocol model follows the
 messages between the dispatcher, a worker and its sequencer, the write
 logic, the buffer, the descriptor queues, the commit and the traffic
 manager. The commit pipeline model steps the write logic and the commit one
-cycle at a time with all of their tables. Both check ownership, data, order
-and deadlock at two ports and up to three writers. Each rule above was also
-removed in turn, and the runs must then fail. Every counterexample is kept
-as a trace in ``tests/cases/model/`` for a directed test.
+cycle at a time with all of their tables, and its throttle runs add the
+ingress head, its skid entry and the passthrough writer. Both check
+ownership, data, order and deadlock at two or three ports and up to three
+writers. Without the refusal behind a packet that is not the oldest of its
+port, the throttle run fails: a first beat taken right behind such packets
+waits with them at the reserve, past the latency limit, although no port
+without credits holds the reserve. With the refusal the run passes, and a
+worker that waited 8 cycles loses at most three write cycles. The model's
+buffer of four slots is always close to its reserve, so it applies the
+refusal at every fill level. Each rule above was also removed in turn, and
+the runs must then fail. Every counterexample is kept as a trace in
+``tests/cases/model/`` for a directed test.
 
 The top-level testbench is self-checking against a reference model written
 from the interface specification. It prints ``FIGURE egress_beats_per_cycle``

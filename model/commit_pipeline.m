@@ -17,6 +17,16 @@ const
   WRITE_WAIT_MAX: 1;
   PASS_WAIT_MAX: 3;
 
+  -- Ingress stages and the throttle of a worker that waited WAIT cycles
+  THROTTLE: 0;
+  WAIT: 8;
+  HOLD_MAX: 3;
+  FIRST_DELAY_MAX: 3;
+
+  -- A refusal that the design does not have: no first beat while a
+  -- passthrough packet that is not the oldest of its port is open
+  YOUNG_REFUSAL: 0;
+
   -- Each nonzero value removes one rule of the design, and the run must then fail
   MUTANT: 0;
 
@@ -30,6 +40,16 @@ type
   len_t: 1..MAXLEN;
   count_t: 0..QMAX;
   slot_state_t: enum { FREE, PREFETCHED, WRITTEN, HELD };
+  age_t: 0..FIRST_DELAY_MAX+3;
+  offer_t: 0..NPORT*MAXLEN+1;
+
+  ingress_rec: record
+    valid: boolean;
+    first: boolean;
+    port: port_t;
+    len: len_t;
+    age: age_t;
+  end;
 
   content_t: record
     port: port_t;
@@ -46,7 +66,8 @@ type
     head: slot_t;
     tail: slot_t;
     avail: boolean;
-    lost: 0..STARVE+2;
+    lost: 0..STARVE+HOLD_MAX+2;
+    waited: 0..WAIT;
   end;
 
   desc_t: record
@@ -99,6 +120,12 @@ type
     write_wait: 0..WRITE_WAIT_MAX+1;
     pass_next: boolean;
     pass_wait: 0..PASS_WAIT_MAX+1;
+    head: ingress_rec;
+    skid: ingress_rec;
+    in_ready: boolean;
+    in_left: 0..MAXLEN-1;
+    pass_age: age_t;
+    first_written: boolean;
   end;
 
 var
@@ -146,6 +173,65 @@ end;
 function pool_empty(): boolean;
 begin
   return forall p: port_t do P.port[p].count = 0 endforall;
+end;
+
+-- First beats taken by the ingress and not yet in the passthrough writer
+function ingress_firsts(p: port_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if P.head.valid & P.head.first then
+    if P.head.port = p then
+      n := n + 1;
+    endif;
+  endif;
+  if P.skid.valid & P.skid.first then
+    if P.skid.port = p then
+      n := n + 1;
+    endif;
+  endif;
+  return n;
+end;
+
+function ingress_total(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if P.head.valid & P.head.first then
+    n := n + 1;
+  endif;
+  if P.skid.valid & P.skid.first then
+    n := n + 1;
+  endif;
+  return n;
+end;
+
+function may_write(v: writer_t): boolean;
+begin
+  return P.writer[v].open & P.writer[v].avail
+    & (P.writer[v].seq = P.port[P.writer[v].port].head_seq | free_count() > RESERVE);
+end;
+
+function worker_starving(): boolean;
+begin
+  return THROTTLE = 1
+    & exists v: writer_t do v > 0 & may_write(v) & P.writer[v].waited = WAIT endexists;
+end;
+
+-- Age a timed first beat by one cycle of the latency clock
+function aged(a: age_t; step: 0..1): age_t;
+begin
+  assert a + step <= FIRST_DELAY_MAX + 2 "latency: a first beat waited too long between the ingress and its write";
+  return a + step;
+end;
+
+procedure clear_ingress_beat(var b: ingress_rec);
+begin
+  b.valid := false;
+  b.first := false;
+  undefine b.port;
+  undefine b.len;
+  b.age := 0;
 end;
 
 -- Renumber each port's packets from its oldest one. Only the parity of the
@@ -213,6 +299,7 @@ begin
   P.writer[w].done := 0;
   P.writer[w].avail := false;
   P.writer[w].lost := 0;
+  P.writer[w].waited := 0;
 end;
 
 -- A slot leaves the buffer. No port may still need it.
@@ -269,16 +356,28 @@ begin
   P.write_wait := 0;
   P.pass_next := false;
   P.pass_wait := 0;
+  clear_ingress_beat(P.head);
+  clear_ingress_beat(P.skid);
+  P.in_ready := true;
+  P.in_left := 0;
+  P.pass_age := 0;
+  P.first_written := false;
 end;
 
 -- Environment
 
 -- Ingress is one stream, so nothing new is dispatched while the passthrough
--- writer holds an open packet or the descriptor write buffer is full.
+-- writer holds an open packet or the descriptor write buffer is full. With
+-- the ingress stages in the model, only a worker packet is dispatched here,
+-- and only between the packets of the stream, as if its first beat had just
+-- left the ingress head.
 ruleset p: port_t; w: writer_t; l: len_t do
   rule "dispatch"
-    !P.writer[w].open & !P.writer[0].open & P.port[p].count < QMAX
+    !P.writer[w].open & P.port[p].count < QMAX
     & pool_packets() < PKTMAX & P.wbuf_count < WBDEPTH
+    & (THROTTLE = 0 & !P.writer[0].open
+       | THROTTLE = 1 & w > 0 & P.in_left = 0 & !P.head.valid & !P.skid.valid
+         & (!worker_starving() | MUTANT = 8))
   ==>
   begin
     P.writer[w].open := true;
@@ -294,7 +393,7 @@ endruleset;
 
 ruleset w: writer_t do
   rule "beat arrives"
-    P.writer[w].open & !P.writer[w].avail
+    P.writer[w].open & !P.writer[w].avail & (THROTTLE = 0 | w > 0)
   ==>
   begin
     P.writer[w].avail := true;
@@ -310,10 +409,18 @@ ruleset p: port_t do
   end;
 endruleset;
 
--- One clock cycle
+-- One clock cycle. The sender offers the ingress nothing (0), the next beat
+-- of its packet (1) or a first beat of a port and length (2 on), and offers
+-- only while in_ready is high, so every offer is taken.
 
+ruleset offer: offer_t do
 rule "clock"
-  true
+  offer = 0
+  | THROTTLE = 1 & P.in_ready & offer = 1 & P.in_left > 0
+  | THROTTLE = 1 & P.in_ready & offer >= 2 & P.in_left = 0
+    & P.port[(offer - 2) / MAXLEN].count + ingress_firsts((offer - 2) / MAXLEN) < QMAX
+    & pool_packets() + ingress_total() < PKTMAX
+    & P.wbuf_count < WBDEPTH
 ==>
 var
   O: pool_t;
@@ -338,8 +445,18 @@ var
   macro_busy: array [bank_t] of boolean;
   found: boolean;
   all_in: boolean;
+  starving: array [writer_t] of boolean;
+  first_pending: boolean;
+  hold: boolean;
+  free_before: 0..NSLOT;
+  pass_take: boolean;
+  pop: boolean;
+  arrival: ingress_rec;
+  first_ok: boolean;
+  tick: 0..1;
 begin
   O := P;
+  free_before := free_count();
 
   -- Find writers allowed to take a slot
   for v: writer_t do
@@ -351,7 +468,21 @@ begin
   -- Arbitrate the write port
   has_winner := false;
   undefine winner;
-  if MUTANT != 3 & !(O.pass_next & eligible[0]) then
+  for v: writer_t do
+    starving[v] := THROTTLE = 1 & v > 0 & eligible[v] & O.writer[v].waited = WAIT;
+  endfor;
+  first_pending := (O.head.valid & O.head.first) | (O.skid.valid & O.skid.first)
+    | (O.writer[0].avail & O.writer[0].done = 0);
+  hold := eligible[0] & (O.pass_next | (first_pending & MUTANT != 7));
+  if THROTTLE = 1 & !hold then
+    for v: writer_t do
+      if !has_winner & starving[v] then
+        winner := v;
+        has_winner := true;
+      endif;
+    endfor;
+  endif;
+  if THROTTLE = 0 & MUTANT != 3 & !(O.pass_next & eligible[0]) then
     for v: writer_t do
       if v > 0 & !has_winner & eligible[v] & O.writer[v].lost >= STARVE then
         winner := v;
@@ -368,7 +499,9 @@ begin
       if !has_winner then
         winner := v;
         has_winner := true;
-      elsif winner > 0 & O.writer[v].lost > O.writer[winner].lost then
+      elsif winner > 0 & THROTTLE = 0 & O.writer[v].lost > O.writer[winner].lost then
+        winner := v;
+      elsif winner > 0 & THROTTLE = 1 & O.writer[v].waited > O.writer[winner].waited then
         winner := v;
       endif;
     endif;
@@ -406,8 +539,11 @@ begin
       write_bank := 1 - read_bank;
       writing := true;
     elsif has_winner & !isundefined(O.prefetch[read_bank]) & !O.gave_up & MUTANT != 2
-          & (!(O.port[pick].first & O.port[pick].beat = 0) | MUTANT = 6) then
-      -- The commit gives this cycle to the write, but never a priority first beat
+          & (THROTTLE = 1 | !(O.port[pick].first & O.port[pick].beat = 0) | MUTANT = 6)
+          & (THROTTLE = 0 | !O.first_written | MUTANT = 9) then
+      -- The commit gives this cycle to the write, but never a priority first beat.
+      -- With the ingress, the give-up is settled a cycle ahead as in the design,
+      -- so it is refused in the cycle after any first beat's write.
       reading := false;
       write_bank := read_bank;
       writing := true;
@@ -429,7 +565,8 @@ begin
   -- Check the wait of a write that a free slot could take
   if has_winner & !writing
      & (!isundefined(O.prefetch[0]) | !isundefined(O.prefetch[1])) then
-    if !(O.port[pick].first & O.port[pick].beat = 0) then
+    if THROTTLE = 0 & !(O.port[pick].first & O.port[pick].beat = 0)
+       | THROTTLE = 1 & !O.first_written then
       P.write_wait := O.write_wait + 1;
       assert P.write_wait <= WRITE_WAIT_MAX "latency: a write waited on the bank being read";
     endif;
@@ -455,7 +592,20 @@ begin
 
   -- Count lost write cycles
   for v: writer_t do
-    if v > 0 & eligible[v] & writing & winner != v then
+    if THROTTLE = 1 & starving[v] & writing & winner != v then
+      P.writer[v].lost := O.writer[v].lost + 1;
+      assert P.writer[v].lost <= HOLD_MAX "starvation: a worker that waited 8 cycles lost more write cycles than the beats inside";
+    endif;
+    if THROTTLE = 1 & v > 0 then
+      if O.writer[v].avail & !(writing & winner = v) then
+        if O.writer[v].waited < WAIT then
+          P.writer[v].waited := O.writer[v].waited + 1;
+        endif;
+      else
+        P.writer[v].waited := 0;
+      endif;
+    endif;
+    if THROTTLE = 0 & v > 0 & eligible[v] & writing & winner != v then
       if P.writer[v].lost < STARVE + 2 then
         P.writer[v].lost := P.writer[v].lost + 1;
       endif;
@@ -618,6 +768,11 @@ begin
     endif;
   endfor;
 
+  -- A timed first beat must have priority
+  if THROTTLE = 1 & first_write & winner = 0 & O.pass_age > 0 then
+    assert P.port[O.writer[0].port].first "latency: a first beat with nothing older and a credit has no priority";
+  endif;
+
   -- Route the descriptor of a closed packet
   if closing then
     fseq := close_desc.seq;
@@ -706,13 +861,128 @@ begin
     endif;
   endfor;
 
+  -- Move the ingress stages
+  if THROTTLE = 1 then
+    P.first_written := first_write;
+    pass_take := writing & winner = 0;
+    pop := O.head.valid & (!O.writer[0].avail | pass_take);
+
+    -- A port without credits that keeps the buffer at its reserve stops the
+    -- clock of the first-beat latency, as the interface specification allows
+    tick := 1;
+    if free_before <= RESERVE then
+      for r: slot_t do
+        if O.state[r] = WRITTEN | O.state[r] = HELD then
+          if O.port[O.data[r].port].credit = 0 then
+            tick := 0;
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    -- Age a timed first beat left in the passthrough writer
+    P.pass_age := 0;
+    if O.writer[0].avail & !pass_take & O.pass_age > 0 then
+      P.pass_age := aged(O.pass_age, tick);
+    endif;
+
+    -- Load the head beat into the passthrough writer
+    if pop then
+      if O.head.first then
+        assert !P.writer[0].open "ingress: first beat behind an open passthrough packet";
+        assert P.port[O.head.port].count < QMAX "ingress: more packets than the model holds";
+        P.writer[0].open := true;
+        P.writer[0].port := O.head.port;
+        P.writer[0].seq := seq_add(P.port[O.head.port].head_seq, P.port[O.head.port].count);
+        P.writer[0].len := O.head.len;
+        P.writer[0].done := 0;
+        P.writer[0].lost := 0;
+        P.port[O.head.port].count := P.port[O.head.port].count + 1;
+      else
+        assert P.writer[0].open & !P.writer[0].avail "ingress: later beat without its packet";
+      endif;
+      P.writer[0].avail := true;
+      if O.head.age > 0 then
+        P.pass_age := aged(O.head.age, tick);
+      endif;
+    endif;
+
+    -- Take the offered beat, timing a first beat whose port has nothing older and a credit
+    clear_ingress_beat(arrival);
+    if offer > 0 then
+      arrival.valid := true;
+      if offer >= 2 then
+        arrival.first := true;
+        arrival.port := (offer - 2) / MAXLEN;
+        arrival.len := (offer - 2) % MAXLEN + 1;
+        if O.port[arrival.port].count = 0 & O.port[arrival.port].credit > 0
+           & !(O.head.valid & O.head.first & O.head.port = arrival.port)
+           & !(O.skid.valid & O.skid.first & O.skid.port = arrival.port) then
+          arrival.age := 1;
+        endif;
+        P.in_left := arrival.len - 1;
+      else
+        P.in_left := O.in_left - 1;
+      endif;
+    endif;
+
+    -- Age the first beats that wait in the head and the skid entry
+    if O.head.age > 0 then
+      P.head.age := aged(O.head.age, tick);
+    endif;
+    if O.skid.age > 0 then
+      P.skid.age := aged(O.skid.age, tick);
+    endif;
+
+    -- Shift the head and its skid entry
+    if !O.head.valid | pop then
+      if O.skid.valid then
+        P.head := P.skid;
+        P.skid := arrival;
+      else
+        P.head := arrival;
+        clear_ingress_beat(P.skid);
+      endif;
+    else
+      if O.skid.valid then
+        assert offer = 0 "ingress: beat taken with the skid entry full";
+      else
+        P.skid := arrival;
+      endif;
+    endif;
+
+    -- Register in_ready: room, no stalled head, and a first beat only where the rules allow
+    first_ok := !(exists v: writer_t do starving[v] endexists) | MUTANT = 8;
+    if YOUNG_REFUSAL = 1 then
+      if P.writer[0].open then
+        if P.writer[0].seq != P.port[P.writer[0].port].head_seq then
+          first_ok := false;
+        endif;
+      endif;
+      if P.head.valid & P.head.first then
+        if P.port[P.head.port].count > 0 then
+          first_ok := false;
+        endif;
+      endif;
+      if P.skid.valid & P.skid.first then
+        if P.port[P.skid.port].count > 0 | P.head.first & P.head.port = P.skid.port then
+          first_ok := false;
+        endif;
+      endif;
+    endif;
+    P.in_ready := !(P.head.valid & P.skid.valid) & !(O.head.valid & !pop)
+      & (P.in_left > 0 | first_ok);
+  endif;
+
   -- A cycle that changes nothing while every credit and beat is in is a deadlock
   all_in := forall p: port_t do O.port[p].credit = CMAX endforall
-    & forall v: writer_t do !O.writer[v].open | O.writer[v].avail endforall;
-  assert !(all_in & !pool_empty() & P = O) "deadlock: no progress with every credit and beat in";
+    & forall v: writer_t do !O.writer[v].open | O.writer[v].avail | THROTTLE = 1 & v = 0 endforall
+    & !(O.in_left > 0 & O.in_ready & offer = 0);
+  assert !(all_in & (!pool_empty() | O.head.valid | !O.in_ready) & P = O) "deadlock: no progress with every credit and beat in";
 
   normalize();
 end;
+endruleset;
 
 -- Properties
 

@@ -70,11 +70,11 @@ if {[info exists ::env(FLAT_PATHS)]} {
   set path_margin [expr {[info exists ::env(FLAT_PATH_MARGIN)] ? $::env(FLAT_PATH_MARGIN) : 0}]
   set handle [open $::env(FLAT_PATHS) w]
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000 -slack_max $path_margin] {
-    set slack [format %.1f [sta::time_sta_ui [$path_end slack]]]
+    set path_slack [format %.1f [sta::time_sta_ui [$path_end slack]]]
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || [string first / [get_full_name $inst]] >= 0} continue
-      puts $handle "[get_full_name $inst] [get_property $inst ref_name] $slack"
+      puts $handle "[get_full_name $inst] [get_property $inst ref_name] $path_slack"
     }
   }
   close $handle
