@@ -118,6 +118,11 @@ check-layout-log-cases:
 		tests/cases/layout_log/unread_and_register.log 0; then \
 		echo "layout log case: FAIL, the check passed an unconstrained register"; exit 1; \
 	fi
+	sh tools/hooks/check_layout_log.sh tools/hooks/cases/route_closed_later.log 0
+	@echo "layout log case route_left_open.log, expected to fail"
+	@if sh tools/hooks/check_layout_log.sh tools/hooks/cases/route_left_open.log 0; then \
+		echo "layout log case: FAIL, the check passed a route that a later call left open"; exit 1; \
+	fi
 
 # One run of the worker's testbench in the simulator, such as make worker-sim TEST=random SEED=3
 TEST ?= workload

@@ -24,9 +24,14 @@ if grep -E '^\[WARNING STA-[0-9]+\] .* not found' "$log"; then
   echo "layout log check: FAIL, constraints above match nothing"
   exit 1
 fi
+# A later call of the router can close what an earlier one left, so the last count decides
 if grep -E '^\[WARNING DRT-9910\]' "$log"; then
-  echo "layout log check: FAIL, the router left violations"
-  exit 1
+  last=$(grep -E '^\[INFO DRT-0199\] +Number of violations = [0-9]+' "$log" | tail -n 1 | grep -Eo '= [0-9]+' | grep -Eo '[0-9]+')
+  if [ "$last" != "0" ]; then
+    echo "layout log check: FAIL, the router left violations"
+    exit 1
+  fi
+  echo "layout log check: a later route closed the violations above"
 fi
 # Unconstrained endpoints fail, but for the unread inputs named in LAYOUT_UNREAD_INPUTS
 # A bus name there allows each of its bits.
