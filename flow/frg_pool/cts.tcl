@@ -92,11 +92,11 @@ set clock_tap_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 set clock_gate_sizes {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L}
 
 # Keep a gate high in the tree only where its enable can wait for the tree below it
-# A high gate clocks its enable about 100 ps ahead of its registers, and setup repair keeps 50 ps
-# in hand, which leaves 50 ps for the enable's wires to the gate. The egress and slot read gates
-# are open on every cycle at the workload.
+# A high gate clocks its enable about 190 ps ahead of its registers (the ingress head gate's copies
+# at 240 ps against 434 ps), and setup repair keeps 50 ps in hand, which leaves 20 ps for the
+# enable's wires to the gate. The egress and slot read gates are open on every cycle at the workload.
 set clock_high_gate_loads 48
-set clock_high_gate_slack 200
+set clock_high_gate_slack 260
 set clock_high_gate_span 100
 set clock_free_running_gates {u_rob.u_egress.u_data_gate.u_icg u_rob.u_slot_ram.u_read_gate.u_icg}
 source flow/frg_pool/clock_structure.tcl

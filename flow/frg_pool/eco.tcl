@@ -17,10 +17,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Cells on the paths that flat timing finds failing, with the worker's own netlist in place of
-# its timing view, which the block-level repair cannot see. Each buffer on such a path gets a
-# stronger one and each other RVT cell its LVT twin; the clock network, clock gates and the
-# clamps stay as built.
-set stronger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx12f BUFx8 BUFx12f BUFx10 BUFx12f}
+# its timing view, which the block-level repair cannot see. Each RVT cell on such a path gets its
+# LVT twin; the clock network, clock gates and the clamps stay as built.
+# Buffers keep their size, because a stronger buffer loads its driver more. On the commit path
+# from give_up_bank, four buffers one step stronger cost 30 ps.
 set resizes {}
 set handle [open $::env(ECO_PATHS)]
 foreach line [split [read $handle] "\n"] {
@@ -41,9 +41,7 @@ foreach line [split [read $handle] "\n"] {
   }
   if {$clock_cell || [regexp {^(clkbuf_|clkload|sram_clock_)} $name]} continue
   if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master_name -> base vt]} continue
-  if {[string match BUF* $base] && [dict exists $stronger $base]} {
-    set target [dict get $stronger $base]_ASAP7_75t_$vt
-  } elseif {$vt eq "R"} {
+  if {$vt eq "R"} {
     set target ${base}_ASAP7_75t_L
   } else {
     continue

@@ -143,6 +143,32 @@ global_route -end_incremental
 detailed_route -output_drc $reports/6_2_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter 64
 
+# Route the nets of any violation left once more from scratch
+# A short can stay between two nets that the search keeps on the same tracks, and a new global
+# route of both moves them apart.
+for {set round 1} {$round <= 2} {incr round} {
+  set handle [open $reports/6_2_route_drc.rpt]
+  set drc_nets {}
+  foreach line [split [read $handle] "\n"] {
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set drc_nets $net_name 1
+    }
+  }
+  close $handle
+  if {![dict size $drc_nets]} break
+  puts "route: round $round, [dict size $drc_nets] nets of violations routed again"
+  global_route -start_incremental
+  foreach net_name [dict keys $drc_nets] {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_2_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_end_iter 64
+}
+
 # Check antennas; the kit's LEF states no antenna rules, so no diodes are placed
 check_antennas
 
