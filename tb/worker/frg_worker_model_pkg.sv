@@ -14,6 +14,7 @@ package frg_worker_model_pkg;
     logic [15:0]  packet;
     logic [15:0]  fragment;
     logic [15:0]  beat;
+    logic [1:0]   pause;
   } frg_beat_t;
 
   class frg_worker_model;
@@ -26,6 +27,7 @@ package frg_worker_model_pkg;
     int packets;
     int fragments;
     int cut_packets;
+    int rewinds;
 
     logic [7:0] copied[$];
     logic [7:0] fragment_bytes[$];
@@ -34,6 +36,11 @@ package frg_worker_model_pkg;
       packets = 0;
       fragments = 0;
       cut_packets = 0;
+      rewinds = 0;
+    endfunction
+
+    function int larger(input int a, input int b);
+      return (a > b) ? a : b;
     endfunction
 
     function logic [7:0] packet_byte(input int index);
@@ -103,7 +110,8 @@ package frg_worker_model_pkg;
     endfunction
 
     // Split fragment_bytes into beats
-    function void push_beats(input int port, input int seq, input int fragment, input bit last, input bit error);
+    function void push_beats(input int port, input int seq, input int fragment, input bit last, input bit error,
+                             input int pause);
       int length;
       int beats;
       frg_beat_t beat;
@@ -126,6 +134,7 @@ package frg_worker_model_pkg;
         beat.packet = 16'(packets);
         beat.fragment = 16'(fragment);
         beat.beat = 16'(b);
+        beat.pause = 2'(pause);
         expected.push_back(beat);
       end
     endfunction
@@ -152,6 +161,13 @@ package frg_worker_model_pkg;
       bit reserved;
       bit last;
       bit missing;
+      int start_beat;
+      int beats;
+      int pause;
+      int before_start;
+      int before_beats;
+      bit before_primed;
+      bit primed;
 
       // Take an IHL below 5 as 5, and raise a total length below the header length to it
       h1 = 4 * int'(packet_byte(0) & 8'h0f);
@@ -228,7 +244,24 @@ package frg_worker_model_pkg;
           end
         end
 
-        push_beats(port, seq, index, last || missing, missing);
+        // Idle cycles before the fragment with tx_ready high
+        // A fragment reads received beats start_beat to start_beat + beats, and needs a read of its own first unless
+        // the fragment before it read no further than start_beat + 1. Fewer than three reads delay the next fragment.
+        start_beat = (index == 0) ? 0 : (h1 + offset - h2) / 32;
+        beats = (header_length + piece + 31) / 32;
+        primed = (index == 0) || (start_beat <= before_start + before_beats - 2);
+        pause = 0;
+        if (index > 0) begin
+          pause = int'(primed) + larger(0, 3 - before_beats - int'(before_primed));
+          if (start_beat == before_start + before_beats - 3) begin
+            rewinds = rewinds + 1;
+          end
+        end
+        before_start = start_beat;
+        before_beats = beats;
+        before_primed = primed;
+
+        push_beats(port, seq, index, last || missing, missing, pause);
         fragments = fragments + 1;
         if (missing) begin
           cut_packets = cut_packets + 1;

@@ -111,6 +111,7 @@ module frg_worker_tb;
   int    low_mtu_pct;
   int    huge_pct;
   int    end_stall_pct;
+  int    rewind_pct;
 
   // Idle and progress limits in cycles
   localparam int IDLE_DELAY = 16;
@@ -120,6 +121,10 @@ module frg_worker_tb;
   // Bounds on the output pace in cycles
   localparam int START_LIMIT = 80;
   localparam int FILL_DELAY = 16;
+  localparam int PACE_DELAY = 10;
+  localparam int TAIL_ROOM = 100;
+  localparam int TAIL_DELAY = 2;
+  localparam int TAIL_STALL = 500;
 
   // Inputs change at the falling edge, so outputs that follow them within a cycle are seen
   logic         rst_n_next;
@@ -171,6 +176,11 @@ module frg_worker_tb;
   int       overlaps;
   int       packet_gap;
   int       fragment_gap;
+  int       paced_fragments;
+  int       stated_beats[int];
+  int       taken_beats[int];
+  bit       long_tail[int];
+  int       tail_beats;
   int       ready_cycle[int];
   int       complete_cycle[int];
   int       started_packet;
@@ -248,9 +258,9 @@ module frg_worker_tb;
       return;
     end
     finished = 1;
-    $display("RESULT test=%s seed=%0d cycles=%0d packets=%0d edge=%0d fragments=%0d cut=%0d rx_beats=%0d tx_beats=%0d resets=%0d start_wait=%0d errors=%0d",
+    $display("RESULT test=%s seed=%0d cycles=%0d packets=%0d edge=%0d fragments=%0d cut=%0d rx_beats=%0d tx_beats=%0d resets=%0d start_wait=%0d paced=%0d tail=%0d rewinds=%0d errors=%0d",
              test, seed, cycle, model.packets, edge_packets, model.fragments, model.cut_packets, rx_beats, tx_beats, resets_done,
-             start_wait, errors);
+             start_wait, paced_fragments, tail_beats, model.rewinds, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -283,6 +293,7 @@ module frg_worker_tb;
     low_mtu_pct = 0;
     huge_pct = 0;
     end_stall_pct = 0;
+    rewind_pct = 0;
     if (test == "workload") begin
       packet_count = 20;
       size_min = 9000;
@@ -344,6 +355,7 @@ module frg_worker_tb;
       mtu_min = 576;
       huge_pct = 10;
       end_stall_pct = 100;
+      rewind_pct = 25;
       gap_pct = 10;
       ready_pct = 70;
       stall_pct = 1;
@@ -402,6 +414,25 @@ module frg_worker_tb;
         end
         index = index + length;
       end
+    end
+  endfunction
+
+  // Fill bytes 20 to h1 with options that are all copied
+  function automatic void add_copied_options(input int h1);
+    int index;
+    int length;
+    index = 20;
+    while (index < h1) begin
+      length = random_range(2, h1 - index);
+      if (h1 - index - length == 1) begin
+        length = h1 - index;
+      end
+      model.packet.push_back(8'h80 | 8'(random_range(0, 127)));
+      model.packet.push_back(8'(length));
+      for (int k = 2; k < length; k++) begin
+        model.packet.push_back(8'(random_word()));
+      end
+      index = index + length;
     end
   endfunction
 
@@ -468,6 +499,7 @@ module frg_worker_tb;
     int kind;
     int opening_beat;
     bit more_fragments;
+    bit rewind;
     rx_beat_t beat;
 
     // Pick an input outside the worker's contract now and then
@@ -481,6 +513,12 @@ module frg_worker_tb;
     if (kind == 1) begin
       ihl = random_range(5, 8);
     end
+
+    // Start most later fragments three beats back, with 60-byte headers throughout and pieces of 32n + 8 bytes
+    rewind = (rewind_pct > 0) && chance(rewind_pct);
+    if (rewind) begin
+      ihl = 15;
+    end
     h1 = 4 * ihl;
     total = random_range(size_min, size_max);
     if (chance(huge_pct)) begin
@@ -492,6 +530,9 @@ module frg_worker_tb;
       mtu = random_range(mtu_min, smaller(mtu_max, total - 1));
     end
     mtu = smaller(larger(mtu, mtu_min), smaller(mtu_max, total - 1));
+    if (rewind) begin
+      mtu = 100 + 32 * random_range(0, 2);
+    end
     case (kind)
       0: begin
         total = random_range(0, h1 - 1);
@@ -529,7 +570,11 @@ module frg_worker_tb;
     for (int k = 8; k < 20; k++) begin
       model.packet.push_back(8'(random_word()));
     end
-    add_options(h1);
+    if (rewind) begin
+      add_copied_options(h1);
+    end else begin
+      add_options(h1);
+    end
 
     // Bring the MTU below 68, often to within 8 bytes of a header length
     if (kind == 5 || chance(low_mtu_pct)) begin
@@ -560,7 +605,7 @@ module frg_worker_tb;
       case (random_range(0, 2))
         0: received = random_range(1, effective_total);
         1: received = effective_total + random_range(0, 40);
-        default: received = effective_total + random_range(33, 4400);
+        default: received = effective_total + (chance(50) ? random_range(4000, 4400) : random_range(33, 3999));
       endcase
     end else if (chance(truncate_pct)) begin
       received = short_length(h1, total, mtu);
@@ -613,6 +658,10 @@ module frg_worker_tb;
       end
     end
 
+    stated_beats[model.packets] = (effective_total + 31) / 32;
+    if ((kind == 0 || kind == 1) && received - effective_total >= 4000) begin
+      long_tail[model.packets] = 1;
+    end
     model.add_packet(port, int'(next_seq[port]), mtu);
     next_seq[port] = next_seq[port] + 6'd1;
     generated = generated + 1;
@@ -854,6 +903,8 @@ module frg_worker_tb;
     overlaps = 0;
     packet_gap = 0;
     fragment_gap = 0;
+    paced_fragments = 0;
+    tail_beats = 0;
     last_tx_cycle = -1;
     next_report = 2000;
     started_packet = -1;
@@ -1015,6 +1066,20 @@ module frg_worker_tb;
         end
       end
 
+      // Idle before a later fragment exactly as the fragment geometry gives, once the packet is in and tx_ready has stayed high
+      if (tx_fire && tx_sop && last_tx_cycle >= 0 && model.expected.size() > 0 && model.expected[0].fragment > 0 &&
+          ready_low_cycle < last_tx_cycle - PACE_DELAY) begin
+        packet = int'(model.expected[0].packet);
+        gap = cycle - last_tx_cycle - 1;
+        if (complete_cycle.exists(packet) && complete_cycle[packet] < last_tx_cycle - FILL_DELAY) begin
+          paced_fragments = paced_fragments + 1;
+          if (gap != int'(model.expected[0].pause)) begin
+            fail($sformatf("packet %0d fragment %0d: %0d idle cycles before it with tx_ready high, expected %0d", packet,
+                           model.expected[0].fragment, gap, model.expected[0].pause));
+          end
+        end
+      end
+
       // Transmit, idle in the workload only where a first fragment's header goes in
       if (tx_fire) begin
         if (test == "workload" && last_tx_cycle >= 0 && model.expected.size() > 0) begin
@@ -1057,6 +1122,21 @@ module frg_worker_tb;
         end
       end
 
+      // Drop beats past the stated length without using room, while the packets held fit the staging memory
+      if (rx_open && rx_beats_in_packet > stated_beats[accepted_packets - 1] + TAIL_DELAY) begin
+        gap = 0;
+        for (int p = finished_packets; p < accepted_packets; p++) begin
+          gap = gap + smaller(taken_beats[p], stated_beats[p]);
+        end
+        if (gap <= TAIL_ROOM) begin
+          tail_beats = tail_beats + 1;
+          if (rx_ready !== 1'b1) begin
+            fail($sformatf("packet %0d: rx_ready low at beat %0d, past its %0d stated beats, with %0d stated beats held",
+                           accepted_packets - 1, rx_beats_in_packet + 1, stated_beats[accepted_packets - 1], gap));
+          end
+        end
+      end
+
       // Receive, ignoring rx_sop inside a packet and beats outside one
       if (rx_fire) begin
         if (rx_sop && !rx_open) begin
@@ -1066,9 +1146,16 @@ module frg_worker_tb;
           accepted_packets = accepted_packets + 1;
           rx_open = 1;
           rx_beats_in_packet = 0;
+
+          // Stall transmit behind an older packet while a long tail streams in
+          if (long_tail.exists(rx_queue[0].packet) && model.expected.size() > 1 &&
+              int'(model.expected[1].packet) != rx_queue[0].packet) begin
+            stall_left = TAIL_STALL;
+          end
         end
         if (rx_open) begin
           rx_beats_in_packet = rx_beats_in_packet + 1;
+          taken_beats[accepted_packets - 1] = rx_beats_in_packet;
           if (rx_queue[0].opens) begin
             ready_cycle[rx_queue[0].packet] = cycle;
           end
