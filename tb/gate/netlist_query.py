@@ -683,21 +683,26 @@ def write_clamps(args):
         clamps[worker][position] = (name, source[0][2], pins["B"][0])
 
     # Trace each clamp enable back through its buffer tree to one root per worker
+    # The repair also buffers with pairs of inverters, so inverters are followed too, and every clamp
+    # of a worker must reach the same root through the same parity.
     enables = {}
     for worker, bits in sorted(clamps.items()):
         roots = set()
         for name, port, net in bits.values():
             net = find(net)
+            inversions = 0
             for depth in range(32):
                 source = drivers.get(net, [])
                 if len(source) != 1:
                     fail(f"the enable of clamp {name} has {len(source)} drivers on {net}")
                 driver = source[0][0]
                 master = cells.get(driver, ("", {}))[0]
-                if not BUFFER_CELL.match(master):
+                if INVERTER_CELL.match(master):
+                    inversions += 1
+                elif not BUFFER_CELL.match(master):
                     break
                 net = find(cells[driver][1]["A"][0])
-            roots.add((source[0][0], source[0][1], net))
+            roots.add((source[0][0], source[0][1], net, inversions % 2))
         if len(roots) != 1:
             fail(f"the clamps of u_worker{worker} take their enable from {len(roots)} roots: {sorted(roots)[:4]}")
         enables[worker] = roots.pop()
@@ -755,8 +760,9 @@ def write_clamps(args):
         handle.write("string clamp_cells [CLAMP_WORKERS][CLAMP_BITS];\n")
         handle.write("string clamp_ports [CLAMP_BITS];\n")
         for worker in sorted(workers):
-            cell, pin, net = enables[worker]
-            handle.write(f"assign clamp_enable[{worker}] = `GATE_TOP.{reference(cell)}.{pin};\n")
+            cell, pin, net, odd = enables[worker]
+            invert = "~" if odd else ""
+            handle.write(f"assign clamp_enable[{worker}] = {invert}`GATE_TOP.{reference(cell)}.{pin};\n")
             for index, (position, port) in enumerate(expected_bits):
                 name = clamps[worker][position][0]
                 handle.write(f"assign clamp_out[{worker}][{index}] = `GATE_TOP.{reference(name)}.Y;\n")
