@@ -216,6 +216,10 @@ Check                        Netlists                                        Res
 ``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 21)        pass
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 21)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 21)        pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 22)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 22)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 22)        fail
+``check-poweroff-pool``      route 22, clamp query through inverters         pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
@@ -233,7 +237,14 @@ The ECO now gives each such pin a buffer of its own, and the clean run at
 ``e9dfdf6`` passes every check (``runs/frg_pool_clean_signoff.rst``). Route 19 failed
 the four-state run on an unknown clock gate enable in the worker's header and the power-off run
 on a worker chain that ended on a register that only traffic loads (``runs/frg_pool_route_19.rst``);
-both are fixed, and route 21, in ``make signoff SIGNOFF_FLAGS=--record``, passes every check. The earlier
+both are fixed, and route 21, in ``make signoff SIGNOFF_FLAGS=--record``, passes every check. On
+route 22 the clamp query refused the netlist before it simulated, because the repair had buffered
+worker 3's clamp enable partly through a pair of inverters and the query followed buffers only::
+
+  netlist query: FAIL, the clamps of u_worker3 take their enable from 2 roots
+
+The query now follows inverters too and requires one root and one parity for all clamps of a
+worker; with it, route 22 passes every check. The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one

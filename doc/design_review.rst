@@ -44,8 +44,10 @@ with their own stimulus.
        traffic, every beat checked against the model); in the four-state
        simulator on the routed netlists of route 14, ``check-poweroff-pool``
        (the worker's outputs, flops and register-file words unknown while it
-       is off, no top flip-flop or output unknown in any cycle, ordered
-       traffic through it after power-up and reset) and
+       is off, no top flip-flop or output unknown in any cycle, every one of
+       the 1,064 clamp outputs 0 bit by bit while its clamps are closed,
+       ordered traffic through it after power-up and reset, and a netlist
+       with one masked ``tx_data`` clamp open that must fail) and
        ``check-fourstate-pool``
    * - R3
      - Isolating a worker in the middle of a packet stops the ingress for every
@@ -74,8 +76,10 @@ with their own stimulus.
      - Queues alternate between the two macros by sequence number, reads have
        priority, writes wait in a searched buffer, two descriptors are
        prefetched per port.
-     - ``model-commit-descriptors``; ``test=drain`` (one-beat packets after a
-       credit hold on one and on eight ports, ``FIGURE
+     - ``model-commit-descriptors``; ``test=drain`` (one-beat packets
+       streamed into each of the 16 ports at 0.99 beats per cycle or more,
+       and one-beat packets after a credit hold on one and on eight ports,
+       ``FIGURE
        drain_one_port_beats_per_cycle`` and
        ``drain_eight_ports_beats_per_cycle``, 1.0 each in the top's whole
        sign-off of route 13)
@@ -89,8 +93,12 @@ with their own stimulus.
        first_beat_latency`` (9 in the top's whole sign-off of route 13, 8 on
        the RTL of route 16, goal at most 10); ``test=throttle`` (first beats
        while workers starve and the buffer sits at its reserve; it gave 11 on
-       the first frozen RTL, and the write port's rules changed for it); the
-       limit is also checked in every other run
+       the first frozen RTL, and the write port's rules changed for it; first
+       beats behind one-beat packets that are not the oldest of their port,
+       with the buffer swept across its reserve, gave 15 and 249 on release
+       1.2's RTL, and the ingress refusal near the reserve came from it);
+       ``model-commit-throttle`` and ``model-mutant-young-refusal``; the limit
+       is also checked in every other run
    * - R7
      - The clamp enable is itself on a scan chain, so shifting a 1 through it
        forces the worker's ``scan_out`` pins to 0.
@@ -161,9 +169,13 @@ with their own stimulus.
      - A worker writer that has waited 8 cycles takes the next write cycle,
        and the passthrough path stalls through ``in_ready``.
      - ``model-mutant-starvation``; ``model-mutant-pass-wait`` (the
-       passthrough wait that follows); ``test=review`` (worker packets of
-       1,200 to 9,000 bytes among full-rate passthrough, each out within 9
-       cycles a slot plus 200)
+       passthrough wait that follows); ``model-commit-throttle`` with the
+       ingress stages, and ``model-mutant-hold-back`` and
+       ``model-mutant-ingress-refusal`` (a worker that waited 8 cycles loses
+       at most three write cycles); ``test=review`` (worker packets of 1,200
+       to 9,000 bytes among full-rate passthrough, each out within 9 cycles a
+       slot plus 200, and a worker packet beside a port streaming 9,000-byte
+       packets with at most 19 cycles between two of its beats)
    * - S4
      - A port draining its backlog gets priority for the first beat of every
        packet, two priority beats become ready in one cycle, and the idle
@@ -208,4 +220,6 @@ priority first beat waits in it, a waiting passthrough beat has the write
 cycle after a starved worker's, a power-down or reset drains only after
 dispatch to the worker has stopped, ``tx_ready`` goes only to a worker whose
 clamps are open, and the free count for the reserve includes the prefetched
-slots.
+slots. For release 1.3 the commit pipeline model gained the ingress stages
+and found a sixth: with fewer than 12 slots free, the ingress takes no first
+beat behind a packet that is not the oldest of its port (case R6).

@@ -9,56 +9,59 @@ the cells and memories without fill. The top's area counts its ten SRAMs (11,938
 workers, and the worker's counts its four staging memories (1,123.6 um2). The record in the last column
 gives the cause and what followed.
 
-====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
-Level  Run                       Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
-====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
-worker first synthesis           synthesis +3       0        n/a       n/a      n/a   3381       ``frg_worker_first.rst``
-worker first placement           placement +68.3    0        +14.8     0.099    n/a   3588       ``frg_worker_first.rst``
-worker first sign-off            routed    +69.2    0        +8.4      0        0     3781       ``frg_worker_signoff_1.rst``
-worker second sign-off           routed    +68.0    0        +4.9      0        0     3913       ``frg_worker_signoff_1.rst``
-worker lane 3 pin edge           routed    n/a      n/a      n/a       0        340   3913       ``frg_worker_pin_edge.rst``
-worker third sign-off            routed    +78.6    0        +9.3      0        0     3899       ``frg_worker_ir.rst``
-worker fourth sign-off           routed    +50.3    0        +8.5      0        0     4072       ``frg_worker_ir.rst``
-worker fifth sign-off            routed    +51.6    0        +6.3      0        0     4066       ``frg_worker_pass.rst``
-pool   first synthesis           synthesis +18      0        n/a       n/a      n/a   23004      ``frg_pool_first.rst``
-pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a   20877      ``frg_pool_first.rst``
-pool   placement, 512 slots      placement +15.2    0        n/a       0.095    n/a   27076      ``frg_pool_first.rst``
-pool   placement, 256 slots      placement -21.0    -21      n/a       0.095    n/a   25219      ``frg_pool_first.rst``
-pool   RVT clock tree            global    -92.7    -53597   +8.1      0        n/a   28530      ``frg_pool_backend_1.rst``
-pool   LVT clock tree            global    -84.8    -14277   +9.7      0        n/a   27746      ``frg_pool_backend_1.rst``
-pool   first route               routed    -11.4    -24      +2.9      0        1     28100      ``frg_pool_backend_1.rst``
-pool   second route              routed    +7.5     0        +7.4      0        1     28225      ``frg_pool_backend_2.rst``
-pool   placement, 114 um spine   global    n/a      n/a      n/a       7061     n/a   n/a        ``frg_pool_backend_2.rst``
-worker sign-off, current RTL     routed    +51.6    0        +6.3      0        0     4066       ``frg_worker_pass.rst``
-pool   256 slots, gated          placement +5.4     0        n/a       n/a      n/a   n/a        ``frg_pool_256_slots.rst``
-pool   route 8, 140 um spine     global    -76.9    -10395   n/a       0        n/a   n/a        ``frg_pool_route_256.rst``
-pool   route 9, SRAMs on leaves  global    -27.0    -585     n/a       0        n/a   n/a        ``frg_pool_route_256.rst``
-pool   route 10, register leaves routed    +9.9     0        +5.3      0        0     n/a        ``frg_pool_route_256.rst``
-pool   route 11, VDD_FRAG grid   routed    +4.5     0        +10.2     0        0     25320      ``frg_pool_route_256.rst``
-pool   route 11, whole sign-off  routed    +3.8     0        +10.2     0        0     25320      ``frg_pool_route_256.rst``
-worker sign-off, macro power     routed    +51.6    0        +6.3      0        0     4066       ``frg_pool_route_256.rst``
-pool   route 12, SRAM buffers    global    -43.2    -2926    +9.3      0        n/a   n/a        ``frg_pool_route_256.rst``
-pool   route 13, buffer on leaf  routed    +7.0     0        +10.2     0        0     25341      ``frg_pool_route_256.rst``
-pool   route 13, whole sign-off  routed    +19.5    0        +9.1      0        0     25341      ``frg_pool_route_256.rst``
-worker LVT tree, wired views     routed    +75.4    0        +9.4      0        0     4006       ``frg_pool_hold.rst``
-pool   route 14, hold classes    routed    +4.9     0        +5.3      0        0     n/a        ``frg_pool_hold.rst``
-pool   route 14, --record        routed    +13.4    0        +3.8      0        0     24318      ``frg_pool_hold.rst``
-pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        0     n/a        ``frg_pool_hold.rst``
-pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0     n/a        ``frg_pool_clean_signoff.rst``
-pool   route 16, latency change  routed    +1.2     0        +5.1      0        0     24110      ``frg_pool_route_16.rst``
-pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0     24110      ``frg_pool_clean_signoff.rst``
-worker leaf clock gates          routed    +57.5    0        +8.9      0        0     4013       ``frg_worker_clock_tree.rst``
-pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0     23993      ``frg_pool_clock_structure.rst``
-pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0     24218      ``frg_pool_clock_structure.rst``
-pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0     24219      ``frg_pool_clean_signoff.rst``
-pool   route 19, long nets M5-M7 routed    n/a      n/a      n/a       0        499660 n/a        ``frg_pool_route_19.rst``
-worker gated registers           routed    +55.0    0        +5.7      0        0     3927       ``frg_pool_route_19.rst``
-pool   route 19, high gates      routed    +42.6    0        +7.5      0        0     23876      ``frg_pool_route_19.rst``
-worker route 20, chain ends     routed    +43.7    0        +4.4      0        0     3902       ``frg_pool_route_19.rst``
-worker route 21, hold ECO        routed    +43.7    0        +9.0      0        0     3905       ``frg_pool_route_21.rst``
-pool   route 21, worker balance  routed    +48.8    0        +6.4      0        0     23790      ``frg_pool_route_21.rst``
-pool   route 21, clean sign-off  routed    +48.8    0        +6.4      0        0     23790      ``frg_pool_clean_signoff.rst``
-====== ========================= ========= ======== ======== ========= ======== ===== ========== ============================
+====== ========================= ========= ======== ======== ========= ======== ====== ========== ============================
+Level  Run                       Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2) Record
+====== ========================= ========= ======== ======== ========= ======== ====== ========== ============================
+worker first synthesis           synthesis +3       0        n/a       n/a      n/a    3381       ``frg_worker_first.rst``
+worker first placement           placement +68.3    0        +14.8     0.099    n/a    3588       ``frg_worker_first.rst``
+worker first sign-off            routed    +69.2    0        +8.4      0        0      3781       ``frg_worker_signoff_1.rst``
+worker second sign-off           routed    +68.0    0        +4.9      0        0      3913       ``frg_worker_signoff_1.rst``
+worker lane 3 pin edge           routed    n/a      n/a      n/a       0        340    3913       ``frg_worker_pin_edge.rst``
+worker third sign-off            routed    +78.6    0        +9.3      0        0      3899       ``frg_worker_ir.rst``
+worker fourth sign-off           routed    +50.3    0        +8.5      0        0      4072       ``frg_worker_ir.rst``
+worker fifth sign-off            routed    +51.6    0        +6.3      0        0      4066       ``frg_worker_pass.rst``
+pool   first synthesis           synthesis +18      0        n/a       n/a      n/a    23004      ``frg_pool_first.rst``
+pool   synthesis, 256 slots      synthesis +1       0        n/a       n/a      n/a    20877      ``frg_pool_first.rst``
+pool   placement, 512 slots      placement +15.2    0        n/a       0.095    n/a    27076      ``frg_pool_first.rst``
+pool   placement, 256 slots      placement -21.0    -21      n/a       0.095    n/a    25219      ``frg_pool_first.rst``
+pool   RVT clock tree            global    -92.7    -53597   +8.1      0        n/a    28530      ``frg_pool_backend_1.rst``
+pool   LVT clock tree            global    -84.8    -14277   +9.7      0        n/a    27746      ``frg_pool_backend_1.rst``
+pool   first route               routed    -11.4    -24      +2.9      0        1      28100      ``frg_pool_backend_1.rst``
+pool   second route              routed    +7.5     0        +7.4      0        1      28225      ``frg_pool_backend_2.rst``
+pool   placement, 114 um spine   global    n/a      n/a      n/a       7061     n/a    n/a        ``frg_pool_backend_2.rst``
+worker sign-off, current RTL     routed    +51.6    0        +6.3      0        0      4066       ``frg_worker_pass.rst``
+pool   256 slots, gated          placement +5.4     0        n/a       n/a      n/a    n/a        ``frg_pool_256_slots.rst``
+pool   route 8, 140 um spine     global    -76.9    -10395   n/a       0        n/a    n/a        ``frg_pool_route_256.rst``
+pool   route 9, SRAMs on leaves  global    -27.0    -585     n/a       0        n/a    n/a        ``frg_pool_route_256.rst``
+pool   route 10, register leaves routed    +9.9     0        +5.3      0        0      n/a        ``frg_pool_route_256.rst``
+pool   route 11, VDD_FRAG grid   routed    +4.5     0        +10.2     0        0      25320      ``frg_pool_route_256.rst``
+pool   route 11, whole sign-off  routed    +3.8     0        +10.2     0        0      25320      ``frg_pool_route_256.rst``
+worker sign-off, macro power     routed    +51.6    0        +6.3      0        0      4066       ``frg_pool_route_256.rst``
+pool   route 12, SRAM buffers    global    -43.2    -2926    +9.3      0        n/a    n/a        ``frg_pool_route_256.rst``
+pool   route 13, buffer on leaf  routed    +7.0     0        +10.2     0        0      25341      ``frg_pool_route_256.rst``
+pool   route 13, whole sign-off  routed    +19.5    0        +9.1      0        0      25341      ``frg_pool_route_256.rst``
+worker LVT tree, wired views     routed    +75.4    0        +9.4      0        0      4006       ``frg_pool_hold.rst``
+pool   route 14, hold classes    routed    +4.9     0        +5.3      0        0      n/a        ``frg_pool_hold.rst``
+pool   route 14, --record        routed    +13.4    0        +3.8      0        0      24318      ``frg_pool_hold.rst``
+pool   route 15, chain end fix   routed    +5.0     0        +7.4      0        0      n/a        ``frg_pool_hold.rst``
+pool   route 15, clean sign-off  routed    +3.3     0        +6.0      0        0      n/a        ``frg_pool_clean_signoff.rst``
+pool   route 16, latency change  routed    +1.2     0        +5.1      0        0      24110      ``frg_pool_route_16.rst``
+pool   route 16, clean sign-off  routed    +1.2     0        +5.1      0        0      24110      ``frg_pool_clean_signoff.rst``
+worker leaf clock gates          routed    +57.5    0        +8.9      0        0      4013       ``frg_worker_clock_tree.rst``
+pool   route 17, designed clock  routed    +38.4    0        +5.6      0        0      23993      ``frg_pool_clock_structure.rst``
+pool   route 18, trunk roots     routed    +51.2    0        +5.3      0        0      24218      ``frg_pool_clock_structure.rst``
+pool   route 18, clean sign-off  routed    +51.2    0        +5.3      0        0      24219      ``frg_pool_clean_signoff.rst``
+pool   route 19, long nets M5-M7 routed    n/a      n/a      n/a       0        499660  n/a        ``frg_pool_route_19.rst``
+worker gated registers           routed    +55.0    0        +5.7      0        0      3927       ``frg_pool_route_19.rst``
+pool   route 19, high gates      routed    +42.6    0        +7.5      0        0      23876      ``frg_pool_route_19.rst``
+worker route 20, chain ends      routed    +43.7    0        +4.4      0        0      3902       ``frg_pool_route_19.rst``
+worker route 21, hold ECO        routed    +43.7    0        +9.0      0        0      3905       ``frg_pool_route_21.rst``
+pool   route 21, worker balance  routed    +48.8    0        +6.4      0        0      23790      ``frg_pool_route_21.rst``
+pool   route 21, clean sign-off  routed    +48.8    0        +6.4      0        0      23790      ``frg_pool_clean_signoff.rst``
+worker route 22, ingress decode  routed    +54.6    0        +11.4     0        0      3960       ``frg_pool_route_22.rst``
+pool   route 22a, young refusal  routed    -17.6    -220     n/a       0        0      n/a        ``frg_pool_route_22.rst``
+pool   route 22, leaf ingress    routed    +5.2     0        +7.2      0        0      23720      ``frg_pool_route_22.rst``
+====== ========================= ========= ======== ======== ========= ======== ====== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
 while it ran, so the synthesized netlist was newer than the routed one. Run the sign-off through
