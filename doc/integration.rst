@@ -117,25 +117,25 @@ and board comes on top and is yours to budget.
 Net             Worker, limit   Top, limit      Both levels, limit   Worst point at the top
                 0.4%            2.0%            2.4%
 =============== =============== =============== ==================== =========================
-``VDD``         n/a             1.22%           1.22%                ``clock_root_north`` at
-                                                                     (132.5, 2.4) um
-``VDD_FRAG``    0.29% (its      0.98%           1.27%                the pin of ``u_worker2``
+``VDD``         n/a             1.32%           1.32%                ``port_buffer_12`` at
+                                                                     (133.0, 2.4) um
+``VDD_FRAG``    0.26% (its      0.99%           1.25%                the pin of ``u_worker2``
                 ``VDD``)                                             at (62.3, 31.4) um
-``VSS``         0.29%           1.84%           2.13%                ``clock_gate_feed_1`` at
-                                                                     (50.7, 177.7) um
+``VSS``         0.27%           1.36%           1.63%                ``eg_data[266]`` at
+                                                                     (163.9, 119.9) um
 =============== =============== =============== ==================== =========================
 
-The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on route 21
-(commit ``716468e``, the layouts of release 1.2): the worker's and the top's
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on route 22
+(the layouts of release 1.3): the worker's and the top's
 sign-off ``ir`` checks, and ``make check-top`` for the sum over both levels.
 The worker's worst points are ``memory_clock_2_buffer`` (``VDD``) and
-``memory_clock_1_buffer`` (``VSS``). The top's ``VSS`` point is the buffer
-that feeds a region's high clock gates. ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
+``memory_clock_1_buffer`` (``VSS``). The top's ``VSS`` point is an egress
+data register. ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
 (``doc/images/drop_VDD.png``, ``doc/images/drop_VSS.png``).
 
-The power behind these figures is 14.35 mW for each worker at its own
+The power behind these figures is 14.57 mW for each worker at its own
 workload (worker sign-off with the macro power of the specification) and
-115.6 mW for the block with its four workers (top sign-off of route 21). The
+117.3 mW for the block with its four workers (top sign-off of route 22). The
 SRAM and register-file power in them is the specification's fixed figure for
 each macro, so the drop and the power are estimates.
 
@@ -157,12 +157,12 @@ register files with 10%. The uncertainty is the margin for the jitter of the
 clock that you deliver. The two clocks need no phase relation, because every
 crossing inside the block is synchronized.
 
-Inside the block, ``clk`` reaches the top's registers 367 ps after its pin at
-the slow corner, with 48 ps of skew, and the worker's registers 190 ps after
-the worker's clock pin, with 28 ps of skew (``clocks`` checks of the top's and
-the worker's sign-off of route 21). Over both levels the registers arrive
-within 56.8 ps of each other, 347.4 to 404.2 ps after the pin without derate
-(``make clock-report``). The clock slew at the registers is at most 44.0 ps,
+Inside the block, ``clk`` reaches the top's registers 362 ps after its pin at
+the slow corner, with 46 ps of skew, and the worker's registers 179 ps after
+the worker's clock pin, with 29 ps of skew (``clocks`` checks of the top's and
+the worker's sign-off of route 22). Over both levels the registers arrive
+within 49.0 ps of each other without derate, from 343.1 ps after the pin
+(``make clock-report``). The clock slew at the registers is at most 44.4 ps,
 and the registers on port paths lie within 26.5 ps of their mean arrival.
 The tree is built from a designed trunk from the pin to the
 spine's centre (the specification, section Clocks and modes). The Liberty
@@ -207,9 +207,9 @@ Ports                               Clock   Input delay      Output delay      M
 The upper figure is the setup budget of your logic, and a lower figure of 0
 means that your logic must meet hold with no help from the block. The resets
 have no budget, because they are asserted asynchronously and released
-through the block's synchronizers. With these budgets the block meets setup by 48.8 ps (``func`` and
-``iso``) and hold by at least 6.4 ps in every mode (top sign-off of route 21, release 1.2). The worst
-setup path lies inside the block, from the free-slot vector to the dispatcher's ``in_ready``
+through the block's synchronizers. With these budgets the block meets setup by 5.2 ps (``func`` and
+``iso``) and hold by at least 7.2 ps in every mode (top sign-off of route 22, release 1.3). The worst
+setup path lies inside the block, from the write port's ``give_up_bank`` to a commit entry
 register, and the ports keep more than that: the 1.2 ps of release 1.0 at ``in_valid`` came from a
 delay cell for hold before a late leaf of the old tree. The inputs need hold buffers inside the block, because their minimum
 budget of 0 ps counts from the mean arrival and the ingress registers sit in the latest region.
