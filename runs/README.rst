@@ -96,6 +96,8 @@ sources are:
 - the worker of route 20: the figures line of its ``--record`` run (2,778.1 um2 of cells)
 - route 21, both levels: ``runs/signoff.csv`` as route 21's ``--record`` run wrote it (11,851.6 and
   2,781.1 um2 of cells)
+- route 22, both levels: ``runs/signoff.csv`` as route 22's ``--record`` run wrote it (11,782.3 and
+  2,836.0 um2 of cells); route 22a failed setup and has no area
 
 Route 14's hold-classes run and both route 15 runs have no area. Their reports were not kept, and
 their records count instances instead of area.
@@ -167,3 +169,19 @@ levels with the release bars applied, every own check passing and the same layou
 (``frg_pool_clean_signoff.rst``). Its aims, their figures and the weaknesses that stand at this
 release are in the README. To rebuild release 1.2, check out ``4d677f5`` in a fresh clone and run
 ``make signoff`` on an empty build folder.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``b264be9``, with route 22 (``frg_pool_route_22.rst``) as the layouts of both
+levels, rebuilt on RTL that two new tests changed: the worker's ingress decodes a first beat's
+header from the stored beat, and the pool's ingress holds a first beat behind a packet that may not
+be the oldest of its port near the reserve. The testbenches, the power-off check and the commit
+pipeline model grew as ``frg_verification_1_3.rst`` records. Route 22a, the first top layout of this
+RTL, was not released, because it missed setup by 17.6 ps. ``runs/signoff.csv`` was renewed by
+``make signoff SIGNOFF_FLAGS=--record`` on the development build, and one ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of ``b264be9`` then passed at both levels with the
+release bars applied, every own check passing and the same layouts (``frg_pool_clean_signoff.rst``).
+Its aims, their figures (top setup +5.2 ps and 152,373 instances missed) and the weaknesses that
+stand at this release are in the README. To rebuild release 1.3, check out ``b264be9`` in a fresh
+clone and run ``make signoff`` on an empty build folder.

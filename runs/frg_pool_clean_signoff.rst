@@ -1,6 +1,87 @@
 Clean sign-off runs of both levels
 ==================================
 
+Run at b264be9 (route 22, release 1.3)
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``b264be9``, with an
+empty build folder and four threads to each tool (``TOOL_THREADS``). Both sign-off runs applied the
+release bars and compared their figures with ``runs/signoff.csv``, which route 22's ``--record`` run
+on the development build wrote (``frg_pool_route_22.rst``). The run started at 00:28:54, took 3,621 s
+and ended with exit 0. Its layouts equal those of the development build: top ``6_final.def``
+SHA-256 ``71a2d961794d3081...``, worker ``778215da8b8676b4...``.
+
+::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  record   frg_worker 20 of 20 items passed; frg_pool 22 of 22 items passed
+  mutants  frg_pool all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+  mutants  frg_pool control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  mutants  frg_worker all    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+  mutants  frg_worker control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  ir       drop/VDD: 1.3229 % (at most 2), 9.26 mV at port_buffer_12 (133.029, 2.43)
+  ir       drop/VDD_FRAG: 0.99057 % (at most 2), 6.93 mV at u_worker2 (62.256, 31.368)
+  ir       drop/VSS: 1.3599 % (at most 2), 9.52 mV at u_rob.u_egress.eg_data[266]$_DFF_P_ (163.863, 119.88)
+  ir       frg_worker drop/VDD: 0.26229 % (at most 0.4), drop/VSS: 0.26657 % (at most 0.4)
+
+Worker: setup +54.6 ps, hold +11.4 ps, 14.57 mW, cell area 2,836.0 um2, 13,543 synthesized cells,
+line coverage 100% and branch coverage 99.1%. Top: setup +5.2 ps (``func``, ``iso``), hold +7.2 ps
+(every mode), clock insertion 362 ps with 46 ps of skew, 117.3 mW, cell area 11,782.3 um2, 48,940
+synthesized cells, line coverage 99.4% and branch coverage 98.7%. The surviving mutants (top: the
+reset term of worker 3's ingress count and the bank term of the lost-read prediction; worker: the
+release point two beats behind the read) and the reasons that no input exposes them are in
+``frg_verification_1_3.rst``.
+
+Own checks (``make signoff``, three at a time), all passing:
+
+============================== ========================================================= ===========
+Check                          Result                                                    Ended
+============================== ========================================================= ===========
+``check-gate``                 scan and four-state of both levels, power-off from        01:21:38
+                               unknown worker state with 9,610,314 clamp bits checked
+                               (``CHECK PASS``)
+``check-gate-cases``           cut chain and worker without reset rejected               01:19:05
+``check-gate-cases-pool``      worker left on, open clamp and masked ``tx_data`` clamp   01:29:15
+                               rejected
+``flat-timing``                setup +5.2 ps (``func``, ``iso``), +7,856.1 ps            01:27:07
+                               (``shift``); hold +6.2 ps (``func``), +5.2 ps (``iso``),
+                               +9.0 ps (``shift``)
+``flat-timing-case``           fast clock rejected                                       01:27:50
+``clock-report``               all registers within 51.5 ps (derated), 49.0 ps without   01:27:24
+``buffer-split``               28,926 buffers and inverters, 2,624.5 um2                 01:27:30
+``power-split``                the report's totals of both levels                        01:27:39
+``check-floorplan``            52 passed, 0 failed                                       01:27:41
+``views``                      worker 11 views, top 13 views, all agree                  01:28:55
+``check-top``                  23 passed; insertion 362 ps, skew 46 ps; rails over both  01:28:04
+                               levels VDD 1.32%, VDD_FRAG 1.25%, VSS 1.63% (at most
+                               2.4%)
+``pool-instances``             top 78,545 and worker 18,458 instances without fill       01:28:14
+cases of each own check        every bad case rejected as expected                       01:29:15
+============================== ========================================================= ===========
+
+=========================== ========= ==================================================
+Stage                       Ended     Note
+=========================== ========= ==================================================
+Worker synthesis            00:29:00
+Worker floorplan to route   00:29:31  floorplan, placement, tree, route
+Worker hold ECO             00:29:41  extraction and 100 delay cells
+Worker finishing            00:29:42
+Worker sign-off             00:36:34  about 7 min
+Worker views                00:36:48
+Top synthesis               00:36:59
+Top floorplan and grid      00:37:02
+Top placement               00:37:44
+Top clock tree              00:38:33
+Top global route            00:39:15
+Top detailed route          00:41:22
+Top ECO                     00:45:38  flat timing, 18 LVT swaps, 94 hold delay cells
+Top finishing and GDS       00:46:04
+Top sign-off                01:18:47  about 33 min
+Own checks                  01:29:15  from 01:18:47, three at a time, views included
+=========================== ========= ==================================================
+
 Run at 4d677f5 (route 21, release 1.2)
 --------------------------------------
 
