@@ -158,7 +158,7 @@ ci: signoff-ci worker-place worker-equivalence worker-early pool-early check-flo
 # Worker clock tree, routing and finishing
 $(WORKER)/stamps/cts: $(WORKER)/3_place.odb FORCE
 	$(call content_stamp,$@,$(WORKER)/3_place.odb constraints/frg_worker/func.sdc flow/frg_worker/settings.tcl \
-		flow/frg_worker/cts.tcl flow/common/read_kit.tcl flow/common/stage_checks.tcl)
+		flow/frg_worker/cts.tcl flow/common/scan_order.tcl flow/common/read_kit.tcl flow/common/stage_checks.tcl)
 
 $(WORKER)/4_cts.odb: $(WORKER)/stamps/cts
 	OUT=$(WORKER) $(call layout_stage,flow/frg_worker/cts.tcl,$(WORKER)/logs/4_cts.log)

@@ -22,7 +22,7 @@ $(POOL_BACKEND)/4_place.odb: $(POOL_BACKEND)/stamps/input
 
 # Clock tree, SRAM clocks and repair
 $(POOL_BACKEND)/stamps/cts: $(POOL_BACKEND)/4_place.odb $(WORKER_VIEWS)/frg_worker.lef FORCE
-	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl flow/frg_pool/clock_structure.tcl flow/common/clock_gates.tcl flow/frg_pool/scan_order.tcl \
+	$(call content_stamp,$@,$(POOL_BACKEND)/4_place.odb $(POOL_SDC) $(POOL_BACKEND_SCRIPTS) flow/frg_pool/cts.tcl flow/frg_pool/clock_structure.tcl flow/common/clock_gates.tcl flow/common/scan_order.tcl \
 		$(POOL_WORKER_LIBS) $(WORKER_VIEWS)/frg_worker_clock.txt)
 
 $(POOL_BACKEND)/5_cts.odb: $(POOL_BACKEND)/stamps/cts

@@ -183,7 +183,12 @@ global_connect
 detailed_placement
 
 # Order each scan chain leaf by leaf
-source flow/frg_pool/scan_order.tcl
+set scan_order_ports {}
+for {set chain 0} {$chain < $top_clk_chains} {incr chain} {
+  lappend scan_order_ports "scan_in\[[expr {$top_clk_first_chain + $chain}]\]"
+}
+lappend scan_order_ports "scan_in\[$top_hclk_chain\]"
+source flow/common/scan_order.tcl
 
 # Time the ports against the built tree, then repair both corners
 set ::clock_tree_built 1

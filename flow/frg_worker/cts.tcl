@@ -33,9 +33,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
-# Give each memory a buffer of its own beside the nearest leaf buffer of its clock's tree, fed from the same
-# branch, so that the memory is clocked with the registers around it. The walk goes through buffers only, so
-# no gated branch is taken.
+# Give each memory a buffer of its own beside its pins, fed from the nearest leaf buffer's input net
+# The walk goes through buffers only, so no gated branch is taken.
 proc tree_leaf_buffers {root} {
   set leaves {}
   set pending [list $root]
@@ -43,15 +42,19 @@ proc tree_leaf_buffers {root} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set branches 0
+    set registers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
         incr branches
       }
+      if {[$iterm isInputSignal] && [string match "SDF*" [[$inst getMaster] getName]]} {
+        incr registers
+      }
     }
     set driver [$net getFirstOutput]
-    if {$branches == 0 && $driver ne "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    if {$branches == 0 && $registers > 0 && $driver ne "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
       lappend leaves [$driver getInst]
     }
   }
@@ -64,6 +67,7 @@ foreach entry $memory_clock_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
   dict set memory_roots [[$iterm getInst] getName] $root
 }
+set memory_buffers [dict create]
 set index 0
 dict for {name iterms} $memories {
   set box [[lindex $iterms 0] getBBox]
@@ -82,7 +86,7 @@ dict for {name iterms} $memories {
   if {$best eq ""} {
     error "no leaf buffer of the clock of $name"
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_${index}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_master] memory_clock_${index}_buffer]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -92,9 +96,53 @@ dict for {name iterms} $memories {
   }
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
+  dict set memory_buffers $name [list $buffer $best]
   puts "cts: $name takes memory_clock_$index beside [$best getName], [expr {$best_distance / 1000.0}] um away"
   incr index
 }
+
+# Move each memory's buffer up the tree until the memory is clocked no later than its leaf's registers
+# Fed level with the leaf buffer, the memories were clocked 23 to 37 ps after the registers that
+# write them, and hold repair padded each of their inputs against the memory's 50 ps hold time.
+proc mean_clock_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+estimate_parasitics -placement
+dict for {name entry} $memory_buffers {
+  lassign $entry buffer leaf
+  set pin [get_pins "[get_full_name [get_cells $name]]/wclk"]
+  set target [mean_clock_arrival [[$leaf findITerm Y] getNet]]
+  while {[get_property $pin arrival_max_rise] > $target} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked at %.1f ps, its leaf's registers at %.1f ps" $name [get_property $pin arrival_max_rise] $target]
+}
+
+# Order each scan chain leaf by leaf
+# The chains were stitched by location before the tree was built, so most shift hops crossed from one
+# clock gate's branch to another's and took a hold buffer.
+set scan_order_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_order_ports "scan_in\[$chain\]"
+}
+source flow/common/scan_order.tcl
+detailed_placement
 
 # Time the ports against the tree, then repair
 set ::clock_tree_built 1

@@ -60,6 +60,7 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
+set memory_clock_master BUFx12_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 

@@ -184,17 +184,11 @@ proc remove_unloaded {nets} {
   }
 }
 
-set chain_ports {}
-for {set chain 0} {$chain < $top_clk_chains} {incr chain} {
-  lappend chain_ports "scan_in\[[expr {$top_clk_first_chain + $chain}]\]"
-}
-lappend chain_ports "scan_in\[$top_hclk_chain\]"
-
 set flop_count 0
 set moved 0
 set cross_before 0
 set cross_after 0
-foreach port $chain_ports {
+foreach port $scan_order_ports {
   set flops [chain_flops $port]
   if {[llength $flops] < 2} {
     error "scan order: the chain from $port has [llength $flops] flops"
@@ -242,5 +236,5 @@ foreach inst [$block getInsts] {
 if {$flop_count != $scan_flops} {
   error "scan order: the chains hold $flop_count of $scan_flops scan flops"
 }
-puts "scan order: [llength $chain_ports] chains, $flop_count flops, $moved scan inputs moved"
+puts "scan order: [llength $scan_order_ports] chains, $flop_count flops, $moved scan inputs moved"
 puts "scan order: hops between leaves $cross_before before, $cross_after after"
