@@ -74,6 +74,12 @@ $(WORKER)/3_place.odb: $(WORKER)/stamps/place
 
 $(WORKER)/3_place.def: $(WORKER)/3_place.odb
 
+# Worker hold buffers by endpoint class and clock branch, on the fast view's parasitics
+.PHONY: worker-hold-report
+worker-hold-report: $(WORKER)/6_final.odb $(WORKER)/views/frg_worker_fast.lib
+	OUT=$(WORKER) $(call layout_stage,flow/frg_worker/hold_report.tcl,$(WORKER)/logs/hold_report.log)
+	@grep '^hold report:' $(WORKER)/logs/hold_report.log
+
 # Worker equivalence, placed netlist against the RTL
 $(WORKER)/eq/in/ref.v: $(WORKER)/stamps/synth
 	@mkdir -p $(dir $@)
