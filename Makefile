@@ -296,11 +296,14 @@ flat-timing-case-run:
 .PHONY: flat-timing flat-timing-case flat-timing-case-run
 
 # Clock tree of clk across both levels, func at the slow corner, with the sign-off parasitics
+# The registers that the top's clock tree stage clocks early on purpose (clock_early_registers in
+# flow/frg_pool/cts.tcl) are reported as a group of their own
+CLOCK_USEFUL_SKEW := u_rob.u_write_port.give_up_bank$$_DFF_P_
 define clock_report
 @mkdir -p $(FLAT)
 FLAT_MODE=func FLAT_CORNER=slow FLAT_WORKER_NETLIST=$(1) FLAT_TOP_NETLIST=$(POOL_BACKEND)/6_final.v \
 	FLAT_WORKER_SPEF=build/signoff/frg_worker/parasitics/SS.spef FLAT_TOP_SPEF=build/signoff/frg_pool/parasitics/SS.spef \
-	CLOCK_REPORT=$(2) sta -no_splash -exit scripts/clock_report.tcl > $(3) 2>&1; status=$$?; grep '^clock report:' $(3); exit $$status
+	CLOCK_REPORT=$(2) CLOCK_USEFUL_SKEW='$(CLOCK_USEFUL_SKEW)' sta -no_splash -exit scripts/clock_report.tcl > $(3) 2>&1; status=$$?; grep '^clock report:' $(3); exit $$status
 endef
 
 # The report is written only on a pass, and the log stays either way

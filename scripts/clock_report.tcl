@@ -104,8 +104,22 @@ foreach worker $workers {
 foreach group $group_names {
   set members($group) {}
 }
+# Registers clocked early on purpose form a group of their own, outside the skew of all registers
+set useful_skew {}
+if {[info exists ::env(CLOCK_USEFUL_SKEW)]} {
+  set useful_skew $::env(CLOCK_USEFUL_SKEW)
+}
+if {[llength $useful_skew]} {
+  lappend group_names useful_skew
+  dict set group_titles useful_skew "useful skew registers"
+  set members(useful_skew) {}
+}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[dict exists $macro_pins [get_property [$pin instance] ref_name]]} continue
+  if {[get_full_name [$pin instance]] in $useful_skew} {
+    lappend members(useful_skew) $pin
+    continue
+  }
   set group top_registers
   if {[regexp {^(u_worker[0-9]+)/} [get_full_name $pin] -> owner]} {
     set group ${owner}_registers
@@ -130,6 +144,9 @@ foreach group $group_names {
   if {[llength $members($group)] == 0} {
     fail "no clock pins among the [dict get $group_titles $group]"
   }
+}
+if {[llength $useful_skew] && [llength $members(useful_skew)] != [llength $useful_skew]} {
+  fail "[llength $members(useful_skew)] of the [llength $useful_skew] useful skew registers were found"
 }
 
 # Read the parasitics of the top, then of each worker by instance. They are read after
@@ -178,7 +195,9 @@ proc report_groups {suffix} {
     if {[string match *_registers $group]} {
       lappend registers {*}$values
     }
-    lappend everything {*}$values
+    if {$group ne "useful_skew"} {
+      lappend everything {*}$values
+    }
     lassign [summary $values] low mean high count
     record [format "%-24s %8.1f %8.1f %8.1f %8.1f %6d" [dict get $::group_titles $group] $low $mean $high [expr {$high - $low}] $count]
     set insertion($group) [list $low $mean $high $count]
