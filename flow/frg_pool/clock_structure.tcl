@@ -374,6 +374,26 @@ proc balance_pass {target} {
       incr delay_cells
       estimate_parasitics -placement
     }
+
+    # Try one more delay cell where the chain stopped early, and keep it only if it comes nearer
+    # Stopping within 0.6 of a step left the south workers 17 ps before the rest.
+    set early [expr {$target - [balance_arrival $cell]}]
+    if {$early > 0 && $chain <= 4} {
+      set source [[$cell findITerm $input_pin] getNet]
+      set delay [clock_driver clock_delay_$delay_cells $clock_delay_master $x $y [list [$cell findITerm $input_pin]]]
+      estimate_parasitics -placement
+      if {abs($target - [balance_arrival $cell]) < $early} {
+        $delay setDoNotTouch 1
+        incr delay_cells
+      } else {
+        set net [[$delay findITerm Y] getNet]
+        [$cell findITerm $input_pin] disconnect
+        [$cell findITerm $input_pin] connect $source
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+      }
+    }
     set best [[$cell getMaster] getName]
     set best_error [expr {abs($target - [balance_arrival $cell])}]
     foreach size [expr {$is_gate ? $clock_gate_sizes : $clock_tap_sizes}] {

@@ -99,7 +99,29 @@ set clock_high_gate_loads 48
 set clock_high_gate_slack 260
 set clock_high_gate_span 100
 set clock_free_running_gates {u_rob.u_egress.u_data_gate.u_icg u_rob.u_slot_ram.u_read_gate.u_icg}
+set clock_early_registers {u_rob.u_write_port.give_up_bank$_DFF_P_}
+set clock_early_levels 2
 source flow/frg_pool/clock_structure.tcl
+
+# Clock the write port's bank choice two levels up its tap's tree
+# give_up_bank launches into the update of every commit entry, about 170 endpoints on one register,
+# and these were the worst setup paths of the top. Its own input has over 400 ps of setup slack,
+# and hold repair pads it.
+foreach name $clock_early_registers {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $clock_early_levels} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: the clock of $name is driven by [$driver getName], not a tree buffer"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "cts: $name clocked from [$net getName]"
+}
+estimate_parasitics -placement
 
 # Walk a clock net through tree buffers and return the buffers that drive no further buffer.
 # Clock gates end the walk, so a gated branch is never picked.
@@ -142,6 +164,8 @@ proc box_centre {box} {
 # 150 ps. Behind the leaf buffer it came 45 ps after the registers, and a leaf that feeds only
 # clock gates arrives a gate ahead of them.
 set sram_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_clock_sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set sram_buffers {}
 set index 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
@@ -168,8 +192,59 @@ foreach entry $sram_clock_pins {
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $sram $buffer $best]
   puts "cts: [$sram getName] clocked by sram_clock_$index beside [$best getName], [expr {$best_distance / 1000.0}] um away"
   incr index
+}
+
+# Move each SRAM's buffer up the tree until the SRAM is clocked no later than its leaf's registers
+# Fed level with the leaf buffer, the SRAMs were clocked 4 to 17 ps after the registers that write
+# them at FF, and hold repair padded their inputs against the 50 ps hold time of their views.
+proc mean_register_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry sram buffer leaf
+  set pin [get_pins "[get_full_name [get_cells [$sram getName]]]/clk"]
+  set target [mean_register_arrival [[$leaf findITerm Y] getNet]]
+  while {[get_property $pin arrival_max_rise] > $target} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+  }
+
+  # Size the buffer for the arrival nearest the registers', from below
+  # A level of the tree is 30 to 50 ps here, and an SRAM clocked that early gave its address
+  # paths the worst setup of the top.
+  set best [[$buffer getMaster] getName]
+  set best_arrival [get_property $pin arrival_max_rise]
+  foreach size $sram_clock_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival)} {
+      set best $size
+      set best_arrival $arrival
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked at %.1f ps by %s, its leaf's registers at %.1f ps" [$sram getName] [get_property $pin arrival_max_rise] $best $target]
 }
 global_connect
 detailed_placement
