@@ -103,7 +103,53 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $shared_pins] worker scan enables that share their net"
-if {![dict size $resizes] && ![llength $slow_pins] && ![dict size $hold_pins] && ![llength $shared_pins]} {
+
+# Find each worker's clamps whose enable comes from a root other than that of most of them
+# Synthesis can build one enable (the sequencer's pass or scan_mode) as two gates of the same
+# function, an OR and an AND of the inverted inputs, for different clamps, as it did for worker 1 at
+# route 23. The power-off check then finds two roots and cannot force the enable as one.
+proc enable_root {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  list [$net getName] [expr {$inversions % 2}]
+}
+set clamp_enables [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_worker\\?\[(\d+)\\?\]\.u_clamp\.g_bit\\?\[\d+\\?\]\.u_and$} [$inst getName] -> worker]} {
+    dict lappend clamp_enables $worker [$inst findITerm B]
+  }
+}
+set enable_moves {}
+dict for {worker pins} $clamp_enables {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [enable_root $pin] $pin
+  }
+  set kept ""
+  dict for {root members} $groups {
+    if {$kept eq "" || [llength $members] > [llength [dict get $groups $kept]]} {
+      set kept $root
+    }
+  }
+  dict for {root members} $groups {
+    if {$root ne $kept} {
+      lappend enable_moves [list $worker {*}$kept $members]
+      puts "eco: [llength $members] clamps of worker $worker move from [lindex $root 0] to [lindex $kept 0]"
+    }
+  }
+}
+if {![dict size $resizes] && ![llength $slow_pins] && ![dict size $hold_pins] && ![llength $shared_pins] && ![llength $enable_moves]} {
   write_db $build_dir/6_3_eco.odb
   puts "eco: nothing to change, written $build_dir/6_3_eco.odb"
   exit
@@ -177,6 +223,66 @@ foreach pin_name $shared_pins {
   lappend changed $buffer
   puts "eco: $pin_name driven by [$buffer getName]"
   incr index
+}
+
+# Drive the moved clamps from a cell of their own on the kept root, a buffer or an inverter for the
+# kept clamps' parity, and take out the cells that are left without loads
+set index 0
+set released {}
+foreach move $enable_moves {
+  lassign $move worker root_name parity members
+  set master [expr {$parity ? "INVx6_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+  set cell [odb::dbInst_create $block [$db findMaster $master] eco_clamp_enable_$index]
+  set net [odb::dbNet_create $block eco_clamp_enable_net_$index]
+  [$cell findITerm A] connect [$block findNet $root_name]
+  [$cell findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $members {
+    lappend released [$pin getNet]
+    set clamp [$pin getInst]
+    $clamp setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    $clamp setDoNotTouch 1
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $cell setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $cell setPlacementStatus PLACED
+  lappend changed $cell
+  puts "eco: [llength $members] clamps of worker $worker driven by eco_clamp_enable_$index ($master)"
+  incr index
+}
+set removed 0
+set pending [lsort -unique [lmap net $released { $net getName }]]
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads || $driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} continue
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  puts "eco: [$driver getName] ([[$driver getMaster] getName]) left without loads, removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+if {[llength $enable_moves]} {
+  puts "eco: $removed cells of the moved enables removed"
 }
 
 # Legalise the resized cells, then release the others again
