@@ -314,7 +314,11 @@ Target                   What it reports                                        
                          skew of the top's registers, each worker's registers,
                          the SRAMs and the register files, the arrival at each
                          worker's pin, and the common path and pessimism credit
-                         of the ten worst setup paths
+                         of the ten worst setup paths; the registers that the
+                         Makefile lists in ``CLOCK_USEFUL_SKEW``, clocked early
+                         on purpose, are reported as a group of their own and
+                         kept out of the skew of all registers, and a name
+                         that matches no register fails the report
 ``buffer-split``         the top's buffers, delay cells and inverters by the      a layout with a cell that the netlist lacks
                          repair step that inserted them (from the instance name)  (``tests/cases/buffer_split``)
                          and by the net group that asked for them (from the

@@ -19,6 +19,11 @@ The block is 258.6 x 288.1 um (route 13 of the top). The workers stand in a
 122.3 x 61.2 um. The block routes signals on M2 to M7 and carries its supply
 mesh on M8 and M9, so your router must not cross it on any layer up to M9.
 
+.. figure:: images/frg_worker_final.png
+
+   Routed worker, its four staging memories along the north edge and its
+   pins on the south edge (``make worker-picture-doc``, route 23)
+
 =================================== ========== ========== ============================================
 Group                               Edge       Layers     Place
 =================================== ========== ========== ============================================
@@ -117,25 +122,34 @@ and board comes on top and is yours to budget.
 Net             Worker, limit   Top, limit      Both levels, limit   Worst point at the top
                 0.4%            2.0%            2.4%
 =============== =============== =============== ==================== =========================
-``VDD``         n/a             1.32%           1.32%                ``port_buffer_12`` at
-                                                                     (133.0, 2.4) um
-``VDD_FRAG``    0.26% (its      0.99%           1.25%                the pin of ``u_worker2``
+``VDD``         n/a             1.31%           1.31%                ``clock_root_south`` at
+                                                                     (133.2, 2.4) um
+``VDD_FRAG``    0.28% (its      0.96%           1.25%                the pin of ``u_worker2``
                 ``VDD``)                                             at (62.3, 31.4) um
-``VSS``         0.27%           1.36%           1.63%                ``eg_data[266]`` at
-                                                                     (163.9, 119.9) um
+``VSS``         0.29%           1.27%           1.56%                ``_070238_`` at
+                                                                     (41.5, 187.4) um
 =============== =============== =============== ==================== =========================
 
-The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on route 22
-(the layouts of release 1.3): the worker's and the top's
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on route 23
+(the layouts of release 1.4): the worker's and the top's
 sign-off ``ir`` checks, and ``make check-top`` for the sum over both levels.
 The worker's worst points are ``memory_clock_2_buffer`` (``VDD``) and
-``memory_clock_1_buffer`` (``VSS``). The top's ``VSS`` point is an egress
-data register. ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
-(``doc/images/drop_VDD.png``, ``doc/images/drop_VSS.png``).
+``memory_clock_1_buffer`` (``VSS``). The top's ``VDD`` point is a clock
+root beside the clock pin, and its ``VSS`` point a logic cell at the west end
+of the spine. ``make pool-drop-maps`` draws the top's ``VDD`` and ``VSS`` maps
+from the cell voltages of the top's sign-off.
 
-The power behind these figures is 14.57 mW for each worker at its own
+.. figure:: images/drop_VDD.png
+
+   Drop of ``VDD`` at the top, 0 to 2% (``make pool-drop-maps``, route 23)
+
+.. figure:: images/drop_VSS.png
+
+   Drop of ``VSS`` at the top, 0 to 2% (``make pool-drop-maps``, route 23)
+
+The power behind these figures is 14.18 mW for each worker at its own
 workload (worker sign-off with the macro power of the specification) and
-117.3 mW for the block with its four workers (top sign-off of route 22). The
+115.5 mW for the block with its four workers (top sign-off of route 23). The
 SRAM and register-file power in them is the specification's fixed figure for
 each macro, so the drop and the power are estimates.
 
@@ -157,13 +171,16 @@ register files with 10%. The uncertainty is the margin for the jitter of the
 clock that you deliver. The two clocks need no phase relation, because every
 crossing inside the block is synchronized.
 
-Inside the block, ``clk`` reaches the top's registers 362 ps after its pin at
-the slow corner, with 46 ps of skew, and the worker's registers 179 ps after
-the worker's clock pin, with 29 ps of skew (``clocks`` checks of the top's and
-the worker's sign-off of route 22). Over both levels the registers arrive
-within 49.0 ps of each other without derate, from 343.1 ps after the pin
-(``make clock-report``). The clock slew at the registers is at most 44.4 ps,
-and the registers on port paths lie within 26.5 ps of their mean arrival.
+Inside the block, ``clk`` reaches the top's registers 367 ps after its pin at
+the slow corner on their mean, and the worker's registers 181 ps after the
+worker's clock pin, with 27 ps of skew (``clocks`` checks of the top's and the
+worker's sign-off of route 23, ``make check-top``). Over both levels the
+registers arrive within 57.9 ps of each other without derate, from 345.0 ps
+after the pin (``make clock-report``). One register, the write port's
+``give_up_bank``, is clocked at 317.7 ps on purpose, because it launches the
+update of every commit entry, and the top's skew of 83 ps in its ``clocks``
+check counts it. The clock slew at the registers is at most 42.8 ps, and the
+registers on port paths lie within 29.7 ps of their mean arrival.
 The tree is built from a designed trunk from the pin to the
 spine's centre (the specification, section Clocks and modes). The Liberty
 views are written with the trees propagated, so their arcs include these
@@ -207,11 +224,10 @@ Ports                               Clock   Input delay      Output delay      M
 The upper figure is the setup budget of your logic, and a lower figure of 0
 means that your logic must meet hold with no help from the block. The resets
 have no budget, because they are asserted asynchronously and released
-through the block's synchronizers. With these budgets the block meets setup by 5.2 ps (``func`` and
-``iso``) and hold by at least 7.2 ps in every mode (top sign-off of route 22, release 1.3). The worst
-setup path lies inside the block, from the write port's ``give_up_bank`` to a commit entry
-register, and the ports keep more than that: the 1.2 ps of release 1.0 at ``in_valid`` came from a
-delay cell for hold before a late leaf of the old tree. The inputs need hold buffers inside the block, because their minimum
+through the block's synchronizers. With these budgets the block meets setup by 34.0 ps (``func``
+and ``iso``) and hold by at least 6.6 ps in every mode (top sign-off of route 23, release 1.4). The
+worst setup path lies inside the block, from the commit's entry flags to its message registers,
+and the ports keep more than that. The inputs need hold buffers inside the block, because their minimum
 budget of 0 ps counts from the mean arrival and the ingress registers sit in the latest region.
 
 Software and board sequences
