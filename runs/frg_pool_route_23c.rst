@@ -8,6 +8,29 @@ update of every commit entry and the bank choice of the slot memories. It sat on
 deepest leaves and launched at 397 ps, while its captures lay between 378 and 387 ps. Its own input
 had 420 ps of setup slack.
 
+The 200 paths split by their launch and capture clocks (the flow's final timing of route 22 at SS,
+without derate; depth counts the cells from the tap to the register's clock pin):
+
+=================================== ==================================== ======= ==================
+Launch                              Capture                              Paths   Capture before
+                                                                                 launch, mean
+=================================== ==================================== ======= ==================
+tap 4, depth 3, leaf buffer         tap 7, depth 2, behind a leaf gate   70      8.4 ps
+tap 4, depth 3, leaf buffer         tap 4, depth 3, behind a leaf gate   57      5.5 ps
+tap 4, depth 3, leaf buffer         tap 1, SRAM address                  24      n/a
+tap 4, depth 3, leaf buffer         tap 4, depth 3, leaf buffer          15      -0.9 ps
+tap 4, depth 3, leaf buffer         tap 5, depth 4, leaf buffer          12      12.1 ps
+tap 4, depth 3, leaf buffer         tap 6, depth 3, leaf buffer          9       7.4 ps
+tap 4, depth 3, leaf buffer         tap 7, depth 3                       7       -1.2 ps
+tap 0 or 4, depth 3, leaf buffer    tap 2, depth 2, leaf buffer          4       3.2 ps
+tap 4, depth 3, leaf buffer         tap 5 or 7, another depth            2       16.8 ps
+=================================== ==================================== ======= ==================
+
+Every path but two launched on a leaf buffer of tap 4 at depth 3. Without derate the captures lay
+only 0 to 12 ps before the launch, so the skew within a tap was not what spent the margin. The 5%
+derate of the sign-off, on 380 ps of insertion that only the trunk shares, and the one launching
+register with 175 paths were (route 23b takes up the leaf gates).
+
 Change
 ------
 
