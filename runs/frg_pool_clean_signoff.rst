@@ -1,6 +1,77 @@
 Clean sign-off runs of both levels
 ==================================
 
+Run at 7cd3a77 (route 23, release 1.4)
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a fresh clone of commit ``7cd3a77``, with an
+empty build folder and four threads to each tool (``TOOL_THREADS``). Both sign-off runs applied the
+release bars and compared their figures with ``runs/signoff.csv``, which route 23's ``--record`` run
+on the development build wrote (``frg_pool_route_23.rst``). The run started at 07:26:33, took 3,499 s
+and ended with exit 0. Its layouts equal those of the development build: top ``6_final.def``
+SHA-256 ``2feca05d4e31eedd...``, worker ``51e37b9ccb667932...``.
+
+::
+
+  SIGNOFF PASS frg_worker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS frg_pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  record   frg_worker 20 of 20 items passed; frg_pool 23 of 23 items passed
+  mutants  frg_pool all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+  mutants  frg_pool control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  mutants  frg_worker all    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+  mutants  frg_worker control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Worker: setup +51.7 ps, hold +12.2 ps, 14.18 mW, cell area 2,704 um2, 13,543 synthesized cells,
+line coverage 100% and branch coverage 99.1%. Top: setup +34.0 ps (``func``, ``iso``), hold +6.6 ps
+(every mode), 115.5 mW with the four workers, cell area 11,854 um2, 48,849 synthesized cells, line
+coverage 99.4% and branch coverage 98.7%. The RTL and the default mutant draws are those of release
+1.3, and the same mutants survive (``frg_verification_1_3.rst``).
+
+Own checks (``make signoff``, three at a time), all passing:
+
+============================== ========================================================= ===========
+Check                          Result                                                    Ended
+============================== ========================================================= ===========
+``check-floorplan``            52 passed, 0 failed                                       08:22:51
+``check-top``                  23 passed, 0 failed; drop ``VDD`` 1.31%, ``VDD_FRAG``     08:23:07
+                               1.25%, ``VSS`` 1.56% over both levels
+``check-scan-worker``          PASS                                                      08:15:02
+``check-fourstate-worker``     PASS                                                      08:15:01
+``check-scan-pool``            PASS                                                      08:15:09
+``check-fourstate-pool``       PASS                                                      08:15:05
+``check-poweroff-pool``        PASS, 1,064 clamp cells, 266 on each worker               08:19:12
+``flat-timing``                setup +34.0 ps (``func``, ``iso``), +7,877.6 ps           08:22:20
+                               (``shift``); hold +6.6 ps (``func``), +6.0 ps (``iso``),
+                               +9.6 ps (``shift``)
+``views``                      worker and top views agree with their netlists            08:23:49
+``pool-instances``             top 79,194 and worker 16,716 instances without fill       08:23:26
+``clock-report``               pass; skew 60.8 ps over all registers, derated            08:23:15
+``buffer-split``               19,884 repair buffers of 28,529 buffers and inverters     08:22:42
+``power-split``                115.479 mW split by class, clock network 8.3 mW           08:22:49
+cases of each own check        every bad case rejected as expected                       08:24:52
+============================== ========================================================= ===========
+
+=========================== ========= ==================================================
+Stage                       Started   Note
+=========================== ========= ==================================================
+Worker synthesis            07:26:33
+Worker floorplan to route   07:26:38  floorplan, placement, tree, route
+Worker hold ECO             07:27:15  extraction and delay cells
+Worker finishing            07:27:18
+Worker sign-off             07:27:20  4 min 35 s
+Top synthesis               07:32:08
+Top floorplan and grid      07:32:20
+Top placement               07:32:23  1 min 4 s
+Top clock tree              07:33:27  1 min 48 s
+Top global, detailed route  07:35:15  1 min 25 s
+Top ECO input and flat runs 07:36:40  3 min 45 s
+Top ECO                     07:40:25  55 hold delay cells, one clamp enable joined
+Top finishing and GDS       07:40:38
+Top sign-off                07:40:59  33 min 57 s
+Own checks                  08:15:00  9 min 52 s, three at a time
+=========================== ========= ==================================================
+
 Run at b264be9 (route 22, release 1.3)
 --------------------------------------
 
