@@ -46,8 +46,7 @@ module frg_commit #(
   input  logic                  give_up,
   input  logic                  give_up_bank,
   output logic                  read_lost,
-  input  logic [1:0]            bank_sure,
-  output logic                  lost_risk,
+  output logic                  read_possible,
 
   // Credits
   input  logic [15:0]           credit_return,
@@ -117,6 +116,9 @@ module frg_commit #(
   logic [15:0]              snoop;
   logic [15:0]              match;
   logic [15:0][2:0]         match_writer;
+  logic [15:0]              next_snoop;
+  logic [15:0]              next_match;
+  logic [15:0][2:0]         next_writer;
   logic [15:0]              credit_ok;
   logic [15:0]              credit_ok_next;
 
@@ -140,8 +142,19 @@ module frg_commit #(
 
       current[p]         = entry_q[p][rd_q[p][1:0]];
       desc_mode[p]       = entry_valid_q[p][rd_q[p][1:0]];
+      // Take the next packet's descriptor also in the cycle that it is loaded
       following[p]       = entry_q[p][rd_q[p][1:0] + 2'd1];
       following_valid[p] = entry_valid_q[p][rd_q[p][1:0] + 2'd1];
+      if (direct_valid && (direct_port == 4'(p)) && (direct_index == rd_q[p][1:0] + 2'd1)) begin
+        following[p]       = direct_desc;
+        following_valid[p] = 1'b1;
+      end
+      for (int par = 0; par < 2; par++) begin
+        if (capture_valid[par] && (capture_port[par] == 4'(p)) && (capture_index[par] == rd_q[p][1:0] + 2'd1)) begin
+          following[p]       = capture_desc[par];
+          following_valid[p] = 1'b1;
+        end
+      end
 
       avail   = desc_mode[p] ? current[p][COUNT +: CB] : st_count[writer_q[p]];
       tail    = avail == rcount_next_q[p];
@@ -161,6 +174,17 @@ module frg_commit #(
           match_writer[p] = 3'(w);
         end
       end
+
+      // Find the writer of the next packet, to follow it from the last beat of this one
+      next_snoop[p]  = w_valid && w_first && (w_port == 4'(p)) && (w_seq == rd_q[p] + 6'd1);
+      next_match[p]  = 1'b0;
+      next_writer[p] = '0;
+      for (int w = 0; w < 5; w++) begin
+        if (st_active[w] && (st_port[w] == 4'(p)) && (st_seq[w] == rd_q[p] + 6'd1)) begin
+          next_match[p]  = 1'b1;
+          next_writer[p] = 3'(w);
+        end
+      end
     end
   end
 
@@ -174,16 +198,13 @@ module frg_commit #(
   // A read counts as lost when every ready port waits on the bank the write needs, or a first beat with priority does
   assign read_lost = give_up && (((|ready_q) && !(|(ready_q & other_bank))) || (|(ready_q & prio_q & ~other_bank)));
 
-  // Predict a lost read for a write that would need the one usable bank
+  // Flag a port that may be ready in the next cycle: it has or may get a credit, and a packet to read
   always_comb begin
-    lost_risk = 1'b0;
-    if (!(bank_sure[0] && bank_sure[1]) && (|ready_q)) begin
-      lost_risk = 1'b1;
-      for (int p = 0; p < 16; p++) begin
-        if (ready_q[p] && (mode_q[p] == SLOT) && (slot_q[p][0] != bank_sure[1])) begin
-          lost_risk = 1'b0;
-        end
-      end
+    read_possible = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      read_possible = read_possible
+                   || (((credit_q[p] != 8'd0) || return_q[p] || load_q)
+                       && ((mode_q[p] != IDLE) || desc_mode[p] || snoop[p] || match[p]));
     end
   end
 
@@ -360,6 +381,18 @@ module frg_commit #(
                   slot_q[p] <= following[p][HEAD +: SB];
                   kind_q[p] <= following[p][KIND];
                   punt_q[p] <= following[p][PUNT];
+                end else if (next_snoop[p]) begin
+                  mode_next = SLOT;
+                  slot_q[p]   <= w_slot;
+                  writer_q[p] <= w_writer;
+                  kind_q[p]   <= w_writer != 3'd0;
+                  punt_q[p]   <= w_punt;
+                end else if (next_match[p]) begin
+                  mode_next = SLOT;
+                  slot_q[p]   <= st_head[next_writer[p]];
+                  writer_q[p] <= next_writer[p];
+                  kind_q[p]   <= next_writer[p] != 3'd0;
+                  punt_q[p]   <= st_punt[next_writer[p]];
                 end else begin
                   mode_next = IDLE;
                 end

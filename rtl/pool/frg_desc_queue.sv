@@ -21,6 +21,11 @@ module frg_desc_queue #(
   input  logic [15:0][5:0]     rd_seq,
   input  logic [15:0]          pop,
 
+  // Open packets of the writers
+  input  logic [4:0]           st_active,
+  input  logic [4:0][3:0]      st_port,
+  input  logic [4:0][5:0]      st_seq,
+
   // Descriptor loads into the port registers
   output logic                 direct_valid,
   output logic [3:0]           direct_port,
@@ -32,7 +37,8 @@ module frg_desc_queue #(
   output logic [1:0][DW-1:0]   capture_desc,
 
   output logic                 room,
-  output logic [15:0][5:0]     fetch_seq
+  output logic                 room_next,
+  output logic [15:0][5:0]     fetch_next
 );
 
   localparam int DEPTH = 4;
@@ -44,6 +50,8 @@ module frg_desc_queue #(
   logic [1:0]                  issue_any;
   logic [1:0][3:0]             issue_port;
   logic [15:0]                 direct;
+  logic [15:0]                 skip;
+  logic [15:0]                 advance;
 
   logic [1:0][DEPTH-1:0][3:0]    buf_port;
   logic [1:0][DEPTH-1:0][4:0]    buf_seq;
@@ -58,16 +66,37 @@ module frg_desc_queue #(
   logic [1:0][7:0]             ram_addr;
   logic [1:0][31:0]            ram_rdata;
 
-  // Load a descriptor straight into its port when it is the next one the port fetches;
+  // Load a descriptor straight into its port when the port's fetch point has reached it;
   // the write port checks this a cycle ahead, when it loads the slot
   assign direct_valid    = d_valid && d_direct;
   assign direct_port     = d_port;
   assign direct_index    = d_seq[1:0];
   assign direct_desc     = d_desc;
 
+  // A direct load moves the fetch point on only where it stands on that packet
   always_comb begin
-    direct = '0;
-    direct[d_port] = direct_valid;
+    for (int p = 0; p < 16; p++) begin
+      direct[p] = direct_valid && (d_port == 4'(p)) && (d_seq == fetch_q[p][4:0]);
+    end
+  end
+
+  // Pass a packet that a writer has open and does not end in this cycle, and that lies in the
+  // window without this cycle's pop; its descriptor then goes straight to the port, so the next
+  // packets of the port can be fetched meanwhile
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic       open;
+      logic [5:0] distance;
+
+      open = 1'b0;
+      for (int w = 0; w < 5; w++) begin
+        open = open || (st_active[w] && (st_port[w] == 4'(p)) && (st_seq[w] == fetch_q[p]));
+      end
+      distance = fetch_q[p] - rd_seq[p];
+      skip[p]  = open
+              && !(d_valid && (d_port == 4'(p)) && (d_seq == fetch_q[p][4:0]))
+              && (distance <= 6'd3);
+    end
   end
 
   // Queue the others for the macro of their sequence parity
@@ -179,15 +208,23 @@ module frg_desc_queue #(
   end
 
   // Hold the write port while either buffer could overflow
+  assign room_next = (buf_count_next[0] <= 3'd2) && (buf_count_next[1] <= 3'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= (buf_count_next[0] <= 3'd2) && (buf_count_next[1] <= 3'd2);
+      room <= room_next;
     end
   end
 
-  assign fetch_seq = fetch_q;
+  // Fetch point of each port after this edge
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      advance[p]    = issue[0][p] || issue[1][p] || direct[p] || skip[p];
+      fetch_next[p] = fetch_q[p] + 6'(advance[p]);
+    end
+  end
 
   // Per-port fetch state
   always_ff @(posedge clk) begin
@@ -197,7 +234,6 @@ module frg_desc_queue #(
       request_q <= '0;
     end else begin
       for (int p = 0; p < 16; p++) begin
-        logic       advance;
         logic [5:0] next_seq;
         logic [5:0] distance;
         logic       done_now;
@@ -206,7 +242,6 @@ module frg_desc_queue #(
         logic       window_next;
         logic       want;
 
-        advance  = issue[0][p] || issue[1][p] || direct[p];
         next_seq = fetch_q[p] + 6'd1;
         distance = fetch_q[p] - rd_seq[p];
         done_now  = done_q[p][fetch_q[p][4:0]];
@@ -216,7 +251,7 @@ module frg_desc_queue #(
         window_now  = pop[p] ? (distance <= 6'd4) : (distance <= 6'd3);
         window_next = pop[p] ? (distance <= 6'd3) : (distance <= 6'd2);
 
-        if (advance) begin
+        if (advance[p]) begin
           fetch_q[p] <= next_seq;
           want = done_next && window_next;
           request_q[p][0] <= want && !next_seq[0];

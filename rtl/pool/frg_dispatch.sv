@@ -260,7 +260,7 @@ module frg_dispatch (
   // Take no beat behind a head that stalls, and a first beat only where it will not wait behind
   // a worker packet, a stalled passthrough slot, a write port that loses read cycles, a buffer
   // close to its reserve or a worker that waited 8 cycles to write, so that its latency starts when
-  // it can move
+  // it can move. in_ready is a register, so each term tells what the next cycle may hold.
   assign first_ok = !((push && in_sop) ? any_31 : any_32)
                   && !(to_worker_q && (fill_next != 2'd0))
                   && !(pass_valid && !pass_take)

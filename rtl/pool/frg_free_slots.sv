@@ -16,7 +16,9 @@ module frg_free_slots #(
   output logic [1:0]         ready_valid,
   output logic [1:0][SB-1:0] ready_slot,
   output logic [1:0]         bank_sure,
-  output logic [SB:0]        free_count
+  output logic [1:0]         bank_sure_next,
+  output logic [SB:0]        free_count,
+  output logic [SB:0]        free_count_next
 );
 
   localparam int DEPTH = SLOTS / 2;
@@ -74,6 +76,18 @@ module frg_free_slots #(
     // Refill from the registered count alone, so that the late bank choice never reaches the vector
     assign load[bank]      = found[bank] && (count_q[bank] != 2'd2);
     assign bank_sure[bank] = (2'(count_q[bank]) + 2'(load[bank])) > 2'(write_pending);
+
+    // Tell whether the bank will surely have a slot for a write in the next cycle, counting this
+    // cycle's write against it whichever bank it takes and no slot that is freed meanwhile
+    logic [1:0] held;
+    logic [1:0] left;
+    logic       more;
+
+    assign held = 2'(count_q[bank]) + 2'(load[bank]);
+    assign left = (take && (held != 2'd0)) ? held - 2'd1 : held;
+    assign more = (|(bank_vec & ~first[bank])) || (found[bank] && !load[bank]);
+
+    assign bank_sure_next[bank] = (left == 2'd2) || ((left == 2'd1) && more);
   end
 
   // Update the vector with the frees and the prefetched slots
@@ -131,11 +145,13 @@ module frg_free_slots #(
   end
 
   // Count every slot that no packet holds
+  assign free_count_next = free_count - (SB+1)'(take) + (SB+1)'(free_q) + (SB+1)'(release_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= (SB+1)'(SLOTS);
     end else begin
-      free_count <= free_count - (SB+1)'(take) + (SB+1)'(free_q) + (SB+1)'(release_q);
+      free_count <= free_count_next;
     end
   end
 

@@ -93,8 +93,9 @@ module frg_rob #(
   logic [4:0]            d_seq;
   logic [DW-1:0]         d_desc;
   logic                  d_direct;
-  logic [15:0][5:0]      fetch_seq;
+  logic [15:0][5:0]      fetch_next;
   logic                  give_up;
+  logic                  give_up_next;
   logic                  give_up_bank;
   logic                  read_lost;
 
@@ -102,10 +103,14 @@ module frg_rob #(
   logic [1:0]            ready_valid;
   logic [1:0][SB-1:0]    ready_slot;
   logic [1:0]            bank_sure;
+  logic [1:0]            bank_sure_next;
   logic [SB:0]           free_count;
+  logic [SB:0]           free_count_next;
+  logic                  read_possible;
 
   // Descriptors
   logic                  desc_room;
+  logic                  desc_room_next;
   logic                  direct_valid;
   logic [3:0]            direct_port;
   logic [1:0]            direct_index;
@@ -133,25 +138,19 @@ module frg_rob #(
   logic                  m_error;
   logic [5:0]            m_bytes;
 
-  // Remember a lost read for one more cycle; writes then come at most every other cycle
-  logic read_lost_q;
+  // Refuse a first beat while the write port may lose cycles in the next cycle, since the ingress
+  // takes it a cycle after the refusal is set: a read lost now or given up for this cycle's write,
+  // a bank that may have no slot for the write while a port may read, or a descriptor buffer that
+  // may be full
+  assign write_throttled = read_lost
+                        || ((give_up_next || !(&bank_sure_next)) && read_possible)
+                        || !desc_room_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_lost_q <= 1'b0;
-    end else begin
-      read_lost_q <= read_lost;
-    end
-  end
-
-  logic lost_risk;
-
-  assign write_throttled = read_lost || read_lost_q || lost_risk;
-
-  // Flag a young passthrough slot that the beats already in the dispatcher could hold at the reserve
+  // Flag a young passthrough slot that the beats already in the dispatcher could hold at the reserve,
+  // counted on the free slots of the next cycle
   logic pass_young;
 
-  assign reserve_close = free_count < (SB+1)'(12);
+  assign reserve_close = free_count_next < (SB+1)'(12);
   assign near_reserve  = pass_young && reserve_close;
 
   frg_write_port #(
@@ -183,16 +182,19 @@ module frg_rob #(
     .work_new      (work_new),
     .work_take     (work_take),
     .rd_seq        (rd_seq),
-    .fetch_seq     (fetch_seq),
+    .fetch_next    (fetch_next),
     .bank_sure     (bank_sure),
     .free_count    (free_count),
+    .free_count_next (free_count_next),
     .desc_room     (desc_room),
+    .desc_room_next (desc_room_next),
     .ready_valid   (ready_valid),
     .ready_slot    (ready_slot),
     .read_en       (read_en),
     .read_bank     (read_slot[0]),
     .hold_set      (hold_set),
     .give_up       (give_up),
+    .give_up_next  (give_up_next),
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
     .pass_young    (pass_young),
@@ -240,7 +242,9 @@ module frg_rob #(
     .ready_valid   (ready_valid),
     .ready_slot    (ready_slot),
     .bank_sure     (bank_sure),
-    .free_count    (free_count)
+    .bank_sure_next(bank_sure_next),
+    .free_count    (free_count),
+    .free_count_next (free_count_next)
   );
 
   frg_link_table #(
@@ -290,8 +294,12 @@ module frg_rob #(
     .capture_port  (capture_port),
     .capture_index (capture_index),
     .capture_desc  (capture_desc),
+    .st_active     (st_active),
+    .st_port       (st_port),
+    .st_seq        (st_seq),
     .room          (desc_room),
-    .fetch_seq     (fetch_seq)
+    .room_next     (desc_room_next),
+    .fetch_next    (fetch_next)
   );
 
   frg_commit #(
@@ -328,8 +336,7 @@ module frg_rob #(
     .give_up       (give_up),
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
-    .bank_sure     (bank_sure),
-    .lost_risk     (lost_risk),
+    .read_possible (read_possible),
     .credit_return (credit_return),
     .credit_init   (credit_init),
     .credit_load   (credit_load),

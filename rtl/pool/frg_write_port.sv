@@ -38,10 +38,12 @@ module frg_write_port #(
 
   // Buffer state
   input  logic [15:0][5:0]      rd_seq,
-  input  logic [15:0][5:0]      fetch_seq,
+  input  logic [15:0][5:0]      fetch_next,
   input  logic [1:0]            bank_sure,
   input  logic [SB:0]           free_count,
+  input  logic [SB:0]           free_count_next,
   input  logic                  desc_room,
+  input  logic                  desc_room_next,
   input  logic [1:0]            ready_valid,
   input  logic [1:0][SB-1:0]    ready_slot,
 
@@ -50,6 +52,7 @@ module frg_write_port #(
   input  logic                  read_bank,
   input  logic [4:0]            hold_set,
   output logic                  give_up,
+  output logic                  give_up_next,
   output logic                  give_up_bank,
   input  logic                  read_lost,
   output logic                  pass_young,
@@ -95,6 +98,7 @@ module frg_write_port #(
   logic [4:0]       cand_valid;
   logic [4:0]       cand_last;
   logic [4:0]       oldest_q;
+  logic [4:0]       oldest_next;
   logic [4:0]       eligible;
   logic             room;
   logic             both_banks;
@@ -150,9 +154,8 @@ module frg_write_port #(
   end
 
   // After a starved grant, and while a first beat is on its way from the ingress, the passthrough
-  // takes the write if it can; the ingress takes no first beat while a worker starves
-  assign use_starve      = (|starving) && !((starve_q || pass_urgent) && eligible[0]);
-  assign worker_starving = |starving;
+  // takes the write if it can
+  assign use_starve     = (|starving) && !((starve_q || pass_urgent) && eligible[0]);
   assign worker_request = use_starve ? starving : eligible[4:1];
 
   frg_rr_arbiter #(
@@ -178,12 +181,14 @@ module frg_write_port #(
     end
   end
 
+  assign give_up_next = load && !both_banks;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       give_up_q <= 1'b0;
       starve_q  <= 1'b0;
     end else begin
-      give_up_q <= load && !both_banks;
+      give_up_q <= give_up_next;
       if (load) begin
         starve_q <= use_starve;
       end
@@ -195,6 +200,18 @@ module frg_write_port #(
   end
 
   assign give_up = give_up_q;
+
+  // Flag a worker that may have waited 8 cycles and be eligible in the next cycle, so that the
+  // ingress refuses a first beat in time
+  always_comb begin
+    worker_starving = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      worker_starving = worker_starving
+                     || (work_valid[i] && !grant_work[i] && (wait_q[i] >= 4'd7)
+                         && (oldest_next[i+1] || (free_count_next >= (SB+1)'(7)))
+                         && (!work_last[i] || desc_room_next));
+    end
+  end
 
   // Count the cycles each full worker slot waits
   always_ff @(posedge clk) begin
@@ -209,30 +226,39 @@ module frg_write_port #(
 
   // Note whether each writer's packet is the oldest of its port; a new worker packet starts as not oldest,
   // and a new passthrough packet brings its own flag from the dispatcher
+  always_comb begin
+    oldest_next[0] = !pass_new && (pass_seq == rd_seq[pass_port]);
+    for (int i = 0; i < 4; i++) begin
+      oldest_next[i+1] = !work_new[i] && (work_seq[i] == rd_seq[work_port[i]]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_q <= '0;
     end else begin
-      oldest_q[0] <= !pass_new && (pass_seq == rd_seq[pass_port]);
-      for (int i = 0; i < 4; i++) begin
-        oldest_q[i+1] <= !work_new[i] && (work_seq[i] == rd_seq[work_port[i]]);
-      end
+      oldest_q <= oldest_next;
     end
   end
 
   // A passthrough slot of a packet that is not the oldest of its port can stall at the reserve
   assign pass_young = pass_valid && !(oldest_q[0] || pass_oldest);
 
-  // Check a cycle ahead whether each offered packet end can go straight to its port; the port's
-  // fetch point can not pass an unfinished packet and its read point only moves on, so the check holds
+  // Check a cycle ahead whether each offered packet end can go straight to its port: the port's
+  // fetch point after this edge has reached the packet, and the packet lies in the port's window.
+  // The fetch point passes an unfinished packet only while its writer has it open, and the read
+  // point only moves on, so the check holds at the load.
   always_comb begin
     logic [5:0] distance;
+    logic [5:0] reach;
 
     distance     = pass_seq - rd_seq[pass_port];
-    direct_ok[0] = (fetch_seq[pass_port] == pass_seq) && (distance < 6'd4);
+    reach        = fetch_next[pass_port] - rd_seq[pass_port];
+    direct_ok[0] = (distance < 6'd4) && (distance <= reach);
     for (int i = 0; i < 4; i++) begin
       distance       = work_seq[i] - rd_seq[work_port[i]];
-      direct_ok[i+1] = (fetch_seq[work_port[i]] == work_seq[i]) && (distance < 6'd4);
+      reach          = fetch_next[work_port[i]] - rd_seq[work_port[i]];
+      direct_ok[i+1] = (distance < 6'd4) && (distance <= reach);
     end
   end
 
