@@ -46,7 +46,10 @@ module frg_commit #(
   input  logic                  give_up,
   input  logic                  give_up_bank,
   output logic                  read_lost,
-  output logic                  read_possible,
+  input  logic                  give_up_next,
+  input  logic [1:0]            bank_sure,
+  input  logic [1:0]            bank_sure_next,
+  output logic                  lost_next,
 
   // Credits
   input  logic [15:0]           credit_return,
@@ -198,14 +201,25 @@ module frg_commit #(
   // A read counts as lost when every ready port waits on the bank the write needs, or a first beat with priority does
   assign read_lost = give_up && (((|ready_q) && !(|(ready_q & other_bank))) || (|(ready_q & prio_q & ~other_bank)));
 
-  // Flag a port that may be ready in the next cycle: it has or may get a credit, and a packet to read
+  // Predict a lost read in the next cycle, for a write that gives up the read now or that will have
+  // one usable bank: a port may be ready then, and no ready port reads the other bank now
   always_comb begin
-    read_possible = 1'b0;
+    logic          possible;
+    logic [1:0]    escape;
+
+    possible = 1'b0;
+    escape   = '0;
     for (int p = 0; p < 16; p++) begin
-      read_possible = read_possible
-                   || (((credit_q[p] != 8'd0) || return_q[p] || load_q)
-                       && ((mode_q[p] != IDLE) || desc_mode[p] || snoop[p] || match[p]));
+      possible = possible
+              || (((credit_q[p] != 8'd0) || return_q[p] || load_q)
+                  && ((mode_q[p] != IDLE) || desc_mode[p] || snoop[p] || match[p]));
+      for (int b = 0; b < 2; b++) begin
+        escape[b] = escape[b] || (ready_q[p] && (mode_q[p] == SLOT) && (slot_q[p][0] != 1'(b)));
+      end
     end
+    lost_next = possible
+             && ((!(&bank_sure_next) && !escape[bank_sure_next[1]])
+                 || (give_up_next && !escape[bank_sure[1]]));
   end
 
   // Pick one port, a first beat with priority ahead of the round robin

@@ -106,7 +106,7 @@ module frg_rob #(
   logic [1:0]            bank_sure_next;
   logic [SB:0]           free_count;
   logic [SB:0]           free_count_next;
-  logic                  read_possible;
+  logic                  lost_next;
 
   // Descriptors
   logic                  desc_room;
@@ -139,12 +139,9 @@ module frg_rob #(
   logic [5:0]            m_bytes;
 
   // Refuse a first beat while the write port may lose cycles in the next cycle, since the ingress
-  // takes it a cycle after the refusal is set: a read lost now or given up for this cycle's write,
-  // a bank that may have no slot for the write while a port may read, or a descriptor buffer that
-  // may be full
-  assign write_throttled = read_lost
-                        || ((give_up_next || !(&bank_sure_next)) && read_possible)
-                        || !desc_room_next;
+  // takes it a cycle after the refusal is set: a read lost now, a read that may be lost in the next
+  // cycle, or a descriptor buffer that may be full
+  assign write_throttled = read_lost || lost_next || !desc_room_next;
 
   // Flag a young passthrough slot that the beats already in the dispatcher could hold at the reserve,
   // counted on the free slots of the next cycle
@@ -336,7 +333,10 @@ module frg_rob #(
     .give_up       (give_up),
     .give_up_bank  (give_up_bank),
     .read_lost     (read_lost),
-    .read_possible (read_possible),
+    .give_up_next  (give_up_next),
+    .bank_sure     (bank_sure),
+    .bank_sure_next(bank_sure_next),
+    .lost_next     (lost_next),
     .credit_return (credit_return),
     .credit_init   (credit_init),
     .credit_load   (credit_load),

@@ -208,7 +208,7 @@ module frg_write_port #(
     for (int i = 0; i < 4; i++) begin
       worker_starving = worker_starving
                      || (work_valid[i] && !grant_work[i] && (wait_q[i] >= 4'd7)
-                         && (oldest_next[i+1] || (free_count_next >= (SB+1)'(7)))
+                         && (oldest_next[i+1] || (free_count_next >= ((SB+1)'(7) + (SB+1)'(load))))
                          && (!work_last[i] || desc_room_next));
     end
   end
