@@ -199,6 +199,11 @@ package frg_pool_env_pkg;
         end
       end
 
+      // First edge at which a first beat is offered, whether or not it is taken
+      if (in_active && in_beat == 0 && vif.in_valid === 1'b1 && in_packet.offer_cycle < 0) begin
+        note_arrival(in_packet);
+      end
+
       // Ingress transfer
       if (vif.in_valid && vif.in_ready === 1'b1) begin
         in_beats_total += 1;
@@ -306,6 +311,16 @@ package frg_pool_env_pkg;
       vif.in_port <= 4'(packet.port);
     endfunction
 
+    // Note the port's state when a first beat arrives, from which its latency counts
+    function void note_arrival(frg_packet packet);
+      packet.offer_cycle = cycle;
+      packet.idle_at_offer = inflight[packet.port] == 0;
+      packet.credits_at_offer = credit_avail[packet.port];
+      packet.hold_since = held_since(packet.port);
+      packet.idle_since = port_done_cycle[packet.port];
+      packet.beats_at_offer = eg_beats_total;
+    endfunction
+
     // Predict a packet when its first beat is taken
     function void accept_first_beat(frg_packet packet);
       frg_expect items[$];
@@ -313,11 +328,12 @@ package frg_pool_env_pkg;
       bit        error;
       packet.accept_cycle = cycle;
       path = model.classify(packet, error);
-      packet.measure_latency = path != PATH_WORKER && inflight[packet.port] == 0 && credit_avail[packet.port] >= 9;
-      packet.hold_since = held_since(packet.port);
-      packet.idle_since = port_done_cycle[packet.port];
-      packet.credits_at_accept = credit_avail[packet.port];
-      packet.beats_at_accept = eg_beats_total;
+      packet.measure_latency = path != PATH_WORKER && packet.idle_at_offer && packet.credits_at_offer >= 1;
+
+      // A hold that starts while the beat waits at the ingress excuses it as one that was there at arrival
+      if (packet.hold_since < 0) begin
+        packet.hold_since = held_since(packet.port);
+      end
       model.predict(packet, items);
       foreach (items[i]) begin
         expected[packet.port].push_back(items[i]);
@@ -380,15 +396,15 @@ package frg_pool_env_pkg;
           // Ports held without credits that fill the buffer to its reserve may delay other ports, as
           // the specification allows, so a first beat that waited through such a stall is not timed.
           if (item.first_item && item.source.measure_latency && !(item.source.hold_since >= 0 && last_stall_cycle >= item.source.hold_since)) begin
-            latency = int'(cycle - item.source.accept_cycle);
+            latency = int'(cycle - item.source.offer_cycle);
             latency_samples += 1;
             if (latency > latency_worst) begin
               latency_worst = latency;
             end
             if (latency > LATENCY_LIMIT) begin
-              fail($sformatf("port %0d packet %0d first beat latency %0d (%0d bytes, punt %b, accepted %0d cycles after the port's last packet left, %0d credits, %0d beats of other ports meanwhile)",
-                port, item.source.id, latency, item.source.data.size(), item.punt, item.source.accept_cycle - item.source.idle_since, item.source.credits_at_accept,
-                eg_beats_total - 1 - item.source.beats_at_accept));
+              fail($sformatf("port %0d packet %0d first beat latency %0d from arrival, taken %0d cycles after arrival (%0d bytes, punt %b, offered %0d cycles after the port's last packet left, %0d credits, %0d beats of other ports meanwhile)",
+                port, item.source.id, latency, item.source.accept_cycle - item.source.offer_cycle, item.source.data.size(), item.punt,
+                item.source.offer_cycle - item.source.idle_since, item.source.credits_at_offer, eg_beats_total - 1 - item.source.beats_at_offer));
             end
           end
         end
@@ -451,6 +467,7 @@ package frg_pool_env_pkg;
       end
       item.source.items_left -= 1;
       if (item.last_item) begin
+        item.source.last_beat_cycle = cycle;
         inflight[port] -= 1;
         port_packets_done[port] += 1;
         port_done_cycle[port] = cycle;

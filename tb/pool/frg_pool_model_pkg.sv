@@ -54,14 +54,17 @@ package frg_pool_model_pkg;
     byte_queue_t data;
     int unsigned gap_percent;
     bit          measure_latency;
+    longint      offer_cycle = -1;
     longint      accept_cycle = -1;
     longint      first_beat_cycle = -1;
+    longint      last_beat_cycle = -1;
     longint      last_accept_cycle = -1;
     int unsigned items_left;
+    bit          idle_at_offer;
     longint      idle_since;
-    int          credits_at_accept;
-    longint      beats_at_accept;
-    longint      hold_since;
+    int          credits_at_offer;
+    longint      beats_at_offer;
+    longint      hold_since = -1;
   endclass
 
   // One packet or fragment expected on egress

@@ -262,12 +262,12 @@
           packet = plain(0, 64 * rng.range(1, 3));
           send(packet);
           wait_packet_done(packet, 2000, "held fill");
-          latency = int'(packet.first_beat_cycle - packet.accept_cycle);
+          latency = int'(packet.first_beat_cycle - packet.offer_cycle);
           if (latency > held_fill_worst) begin
             held_fill_worst = latency;
           end
           if (latency > LATENCY_LIMIT) begin
-            fail($sformatf("held fill: first beat latency %0d of port 0 with %0d beats of held ports in the buffer", latency, buffered_beats()));
+            fail($sformatf("held fill: first beat latency %0d from arrival of port 0 with %0d beats of held ports in the buffer", latency, buffered_beats()));
           end
         end
         $display("[%0.1f ns] latency: worst %0d so far beside %0d beats of held ports", $realtime, held_fill_worst, buffered_beats());
@@ -1874,7 +1874,7 @@
       $display("[%0.1f ns] throttle: fill of %0d slots%s, ports 2, 3, 9 and 0 taken %0d, %0d, %0d and %0d cycles after it, port 0 latency %0d with %0d fragments of the worker packet still to leave",
         $realtime, fill, young_first ? " with port 9 ahead of port 2" : "", oldest_one.accept_cycle - last_fill.last_accept_cycle, oldest_two.accept_cycle - last_fill.last_accept_cycle,
         young.accept_cycle - last_fill.last_accept_cycle, idle.accept_cycle - last_fill.last_accept_cycle,
-        idle.first_beat_cycle - idle.accept_cycle, worker.items_left);
+        idle.first_beat_cycle - idle.offer_cycle, worker.items_left);
     endtask
 
     // Idle-port first beats while ports with credits keep the buffer at its reserve behind their own
@@ -1926,6 +1926,273 @@
       finish_run("throttle");
     endtask
 
+    // Check that packets of one port leave on consecutive cycles, within each packet and at each boundary.
+    // A boundary is skipped where the next packet was not wholly taken margin cycles before it was due,
+    // since its beats were then not written well before.
+    function int unsigned check_back_to_back(frg_packet packets[$], bit worker_first, int unsigned margin, string step);
+      longint due;
+      int unsigned beats;
+      int unsigned skipped;
+      int unsigned gaps;
+      skipped = 0;
+      gaps = 0;
+      foreach (packets[i]) begin
+        beats = beat_count(packets[i]);
+        if (packets[i].first_beat_cycle < 0 || packets[i].last_beat_cycle < 0) begin
+          fail($sformatf("%s: packet %0d of port %0d never left", step, packets[i].id, packets[i].port));
+          continue;
+        end
+        if (i > 0) begin
+          due = packets[i - 1].last_beat_cycle + 1;
+          if (!written_in_time(packets[i], due, margin)) begin
+            skipped += 1;
+          end else if (packets[i].first_beat_cycle != due) begin
+            gaps += 1;
+            fail($sformatf("%s: port %0d idles %0d cycles between packet %0d and packet %0d (%0d beats), whose first beat was taken %0d cycles before it was due",
+              step, packets[i].port, packets[i].first_beat_cycle - due, packets[i - 1].id, packets[i].id, beats, due - packets[i].accept_cycle));
+          end
+        end
+        if (i > 0 || !worker_first) begin
+          if (packets[i].last_beat_cycle - packets[i].first_beat_cycle != beats - 1) begin
+            fail($sformatf("%s: packet %0d of port %0d sends %0d beats over %0d cycles", step, packets[i].id, packets[i].port,
+              beats, packets[i].last_beat_cycle - packets[i].first_beat_cycle + 1));
+          end
+        end
+      end
+      if (gaps > 0) begin
+        $display("[%0.1f ns] %s: %0d of %0d boundaries with an idle egress cycle", $realtime, step, gaps, packets.size() - 1);
+      end
+      return skipped;
+    endfunction
+
+    // Every beat of a packet taken at least margin cycles before it is due, counted at the full rate from the first
+    function bit written_in_time(frg_packet packet, longint due, int unsigned margin);
+      if (packet.last_accept_cycle - packet.accept_cycle == beat_count(packet) - 1) begin
+        return packet.accept_cycle + margin <= due;
+      end
+      return packet.last_accept_cycle + margin <= due;
+    endfunction
+
+    // Print when each packet was taken and sent, counted from the first packet's first beat
+    function void print_timeline(frg_packet packets[$], string step);
+      longint origin;
+      origin = packets[0].accept_cycle;
+      foreach (packets[i]) begin
+        $display("[%0.1f ns] %s: port %0d packet %0d, %0d beats, taken at edges %0d to %0d, on egress at edges %0d to %0d",
+          $realtime, step, packets[i].port, packets[i].id, beat_count(packets[i]), packets[i].accept_cycle - origin,
+          packets[i].last_accept_cycle - origin, packets[i].first_beat_cycle - origin, packets[i].last_beat_cycle - origin);
+      end
+    endfunction
+
+    // Send packets of one port back to back into an empty pool and check that they leave without a gap
+    task stream_back_to_back(input frg_packet packets[$], input string step);
+      wait_drained(20000, step);
+      foreach (packets[i]) begin
+        send(packets[i]);
+      end
+      wait_packet_done(packets[packets.size() - 1], 5000, step);
+      print_timeline(packets, step);
+      for (int i = 1; i < packets.size(); i++) begin
+        if (packets[i].accept_cycle != packets[i - 1].last_accept_cycle + 1) begin
+          $display("[%0.1f ns] %s: note, packet %0d taken %0d cycles after the one before", $realtime, step,
+            packets[i].id, packets[i].accept_cycle - packets[i - 1].last_accept_cycle);
+        end
+      end
+      void'(check_back_to_back(packets, 1'b0, 7, step));
+    endtask
+
+    // A worker packet followed by four passthrough packets of its port, which must follow the last
+    // fragment without a gap
+    task worker_then_stream(input int unsigned port, input int unsigned size, input int unsigned beats[4], input string step,
+                            output int unsigned skipped);
+      frg_packet packets[$];
+      packets = {};
+      wait_drained(20000, step);
+      packets.push_back(datagram(port, size, 5));
+      foreach (beats[i]) begin
+        packets.push_back(plain(port, 64 * beats[i] - rng.below(64)));
+      end
+      foreach (packets[i]) begin
+        send(packets[i]);
+      end
+      wait_packet_done(packets[packets.size() - 1], 10000, step);
+      print_timeline(packets, step);
+      skipped = check_back_to_back(packets, 1'b1, 8, step);
+    endtask
+
+    // Packets of one port that follow each other on the ingress leave without a gap
+    task test_egress_gap();
+      frg_packet   packets[$];
+      int unsigned beats[4];
+      int unsigned port;
+      int unsigned count;
+      int unsigned skipped;
+      int unsigned checked;
+      software_start(255, 4'h0);
+
+      // Three packets of port 8: 11 beats, one beat, 5 beats
+      packets = {plain(8, 696), plain(8, 59), plain(8, 312)};
+      stream_back_to_back(packets, "back-to-back ends");
+
+      // Six one-beat packets and a 5-beat packet of one port
+      packets = {};
+      for (int i = 0; i < 6; i++) begin
+        packets.push_back(plain(3, rng.range(1, 64)));
+      end
+      packets.push_back(plain(3, 257 + rng.below(64)));
+      stream_back_to_back(packets, "one-beat stream");
+
+      // Random sizes and ports
+      for (int round = 0; round < 12; round++) begin
+        port = rng.below(PORTS);
+        count = rng.range(3, 6);
+        packets = {};
+        for (int i = 0; i < count; i++) begin
+          packets.push_back(plain(port, rng.chance(40) ? rng.range(1, 64) : rng.range(65, 1024)));
+        end
+        stream_back_to_back(packets, $sformatf("back-to-back round %0d", round));
+      end
+
+      // A 3,000-byte worker packet at MTU 576 and four passthrough packets of its port
+      wait_drained(20000, "after a worker packet");
+      worker_power_up(0, 1'b1);
+      set_mtu(5, 576);
+      beats = '{2, 5, 1, 3};
+      worker_then_stream(5, 3000, beats, "after a worker packet", skipped);
+      if (skipped > 0) begin
+        fail($sformatf("after a worker packet: %0d passthrough packets not taken 8 cycles before they were due", skipped));
+      end
+
+      // Random workers, ports, MTUs and sizes
+      checked = 0;
+      for (int round = 0; round < 10; round++) begin
+        wait_drained(20000, "after a worker packet");
+        enable_only(4'(1 << (round % WORKERS)));
+        if (!worker_is_on[round % WORKERS]) begin
+          worker_power_up(round % WORKERS, 1'b1);
+        end
+        port = rng.below(PORTS);
+        set_mtu(port, rng.chance(50) ? 576 : 1500);
+        foreach (beats[i]) begin
+          beats[i] = rng.range(1, 5);
+        end
+        worker_then_stream(port, rng.range(model.mtu[port] + 1 > 1000 ? model.mtu[port] + 1 : 1000, 3000), beats,
+          $sformatf("after a worker packet round %0d", round), skipped);
+        checked += 4 - skipped;
+      end
+      $display("[%0.1f ns] egress gap: %0d boundaries after worker packets checked", $realtime, checked);
+      if (checked < 30) begin
+        fail($sformatf("egress gap: only %0d of 40 boundaries after worker packets had their beats written in time", checked));
+      end
+      finish_run("egress gap");
+    endtask
+
+    // First beats of idle ports while port 0 keeps the buffer close to its reserve, often with one bank
+    // free, and workers wait on full-rate passthrough writes. Port 0 gets its credits back at 40 percent,
+    // which fills the buffer, and port 1's punted packet follows port 2's long one on the ingress.
+    task test_bank_wait();
+      frg_packet filler;
+      frg_packet longer;
+      frg_packet probe;
+      int        worst;
+      int        rounds_done;
+      for (int p = 3; p < 8; p++) begin
+        model.mtu[p] = 576;
+      end
+      model.mtu[1] = 128;
+      software_start(5, 4'b0111);
+      set_return_percent(16'h0001, 40);
+      worst = -1;
+      rounds_done = 0;
+      fork
+        begin
+          while (rounds_done < 300) begin
+            while (ingress_queue.size() < 4) begin
+              if (rng.chance(5)) begin
+                filler = datagram(3 + rng.below(5), rng.range(600, 1200), 5);
+              end else begin
+                filler = plain(0, 64 * rng.range(1, 16));
+              end
+              send(filler);
+            end
+            @(posedge vif.clk);
+          end
+        end
+        begin
+          wait_cycles(600);
+          for (int round = 0; round < 300; round++) begin
+            wait_cycles(rng.range(20, 120));
+
+            // Put the two packets next on the ingress
+            longer = plain(2, rng.range(640, 1280));
+            probe = factory.ipv4(1, 4, 5, 205, 205, 1'b1, OPTIONS_RANDOM);
+            probe.gap_percent = 0;
+            ingress_queue.push_front(probe);
+            ingress_queue.push_front(longer);
+            wait_packet_done(probe, 20000, "bank wait");
+            if (int'(probe.first_beat_cycle - probe.offer_cycle) > worst) begin
+              worst = int'(probe.first_beat_cycle - probe.offer_cycle);
+            end
+            if (round % 20 == 0 || probe.first_beat_cycle - probe.offer_cycle > LATENCY_LIMIT) begin
+              $display("[%0.1f ns] bank wait: round %0d, port 2 latency %0d, port 1 offered %0d and taken %0d cycles after port 2's last beat, latency %0d",
+                $realtime, round, longer.first_beat_cycle - longer.offer_cycle, probe.offer_cycle - longer.last_accept_cycle,
+                probe.accept_cycle - longer.last_accept_cycle, probe.first_beat_cycle - probe.offer_cycle);
+            end
+            rounds_done += 1;
+          end
+        end
+      join
+      $display("[%0.1f ns] bank wait: worst latency of port 1 %0d, of every timed packet %0d", $realtime, worst, latency_worst);
+      finish_run("bank wait");
+    endtask
+
+    // The peak workload: all four workers cut 9,000-byte packets while 11 ports take full-rate
+    // passthrough traffic, with one packet of an idle port in each round
+    task test_peak();
+      frg_packet   packet;
+      frg_packet   idle[$];
+      int unsigned slot;
+      int unsigned ports[11] = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 13, 14};
+      int          worst;
+      software_start(255, 4'hF);
+      worst = -1;
+      idle = {};
+      for (int round = 0; round < 40; round++) begin
+        if (round % 4 == 0) begin
+          for (int p = 8; p < 12; p++) begin
+            send(datagram(p, 9000, 5));
+          end
+        end
+        slot = rng.below(60);
+        for (int i = 0; i < 60; i++) begin
+          if (i == slot) begin
+            packet = plain(15, 64);
+            idle.push_back(packet);
+            send(packet);
+          end
+          send(rng.chance(50) ? plain(ports[rng.below(11)], rng.range(1, 700)) : datagram(ports[rng.below(11)], rng.range(64, 700), 5));
+        end
+        while (ingress_queue.size() > 8) begin
+          @(posedge vif.clk);
+        end
+        wait_packet_done(idle[idle.size() - 1], 20000, "peak");
+        packet = idle[idle.size() - 1];
+        $display("[%0.1f ns] peak: round %0d, port 15 offered at cycle %0d, taken %0d cycles later, on egress %0d cycles after arrival, %0d credits",
+          $realtime, round, packet.offer_cycle, packet.accept_cycle - packet.offer_cycle, packet.first_beat_cycle - packet.offer_cycle, packet.credits_at_offer);
+        if (!packet.idle_at_offer) begin
+          fail($sformatf("peak: round %0d, port 15 still had a packet in the pool", round));
+        end
+        if (int'(packet.first_beat_cycle - packet.offer_cycle) > worst) begin
+          worst = int'(packet.first_beat_cycle - packet.offer_cycle);
+        end
+      end
+      $display("FIGURE peak_first_beat_latency %0d", worst);
+      if (worst > LATENCY_LIMIT) begin
+        fail($sformatf("peak: port 15 first beat latency %0d from arrival, expected at most %0d", worst, LATENCY_LIMIT));
+      end
+      finish_run("peak");
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -1941,6 +2208,9 @@
         "review": test_review();
         "throttle": test_throttle();
         "worker_reset": test_worker_reset();
+        "egress_gap": test_egress_gap();
+        "bank_wait": test_bank_wait();
+        "peak": test_peak();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
