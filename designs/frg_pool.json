@@ -94,10 +94,7 @@
       "+test=registers +seed=9",
       "+test=starve +seed=10",
       "+test=review +seed=11",
-      "+test=throttle +seed=12",
-      "+test=egress_gap +seed=13",
-      "+test=bank_wait +seed=16",
-      "+test=peak +seed=15"
+      "+test=throttle +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -241,7 +241,6 @@
         ingress_queue.insert(rng.below(4), plain(0, 64));
         wait_drained(100000, "latency with older");
       end
-      $display("FIGURE first_beat_latency %0d", latency_worst);
       if (latency_samples < 30) begin
         fail($sformatf("latency: only %0d packets met the latency conditions", latency_samples));
       end
@@ -2193,10 +2192,24 @@
       finish_run("peak");
     endtask
 
+    // Reset the pool between two sequences of one run
+    task reset_between_sequences(input string step);
+      ingress_enable = 1'b0;
+      pulse_rst_n(20);
+      wait_cycles(8);
+      ingress_enable = 1'b1;
+      $display("[%0.1f ns] %s: pool reset", $realtime, step);
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
-        "latency": test_latency();
+        "latency": begin
+          test_latency();
+          reset_between_sequences("latency");
+          test_peak();
+          $display("FIGURE first_beat_latency %0d", latency_worst);
+        end
         "random": test_random();
         "options": test_options();
         "order": test_order();
@@ -2205,12 +2218,20 @@
         "resets": test_resets();
         "registers": test_registers();
         "starve": test_starve();
-        "review": test_review();
-        "throttle": test_throttle();
+        "review": begin
+          test_review();
+          reset_between_sequences("review");
+          test_egress_gap();
+        end
+        "throttle": begin
+          test_throttle();
+          reset_between_sequences("throttle");
+          test_bank_wait();
+        end
         "worker_reset": test_worker_reset();
+        "peak": test_peak();
         "egress_gap": test_egress_gap();
         "bank_wait": test_bank_wait();
-        "peak": test_peak();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
