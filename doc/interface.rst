@@ -33,6 +33,9 @@ hclk       in    AHB-Lite clock, 250 MHz, asynchronous to ``clk``
 hresetn    in    Reset of the ``hclk`` domain, active low, asserted asynchronously
 ========== ===== ==================================================================
 
+Apart from scan shift, the block is specified only at these frequencies. The
+reset lengths and wait states hold for them.
+
 Ingress (west edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -49,9 +52,12 @@ in_port[3:0]    in    Egress port of the packet, valid with ``in_sop`` and held 
 =============== ===== ==============================================================
 
 ``in_ready`` is a registered output and does not depend on ``in_valid`` in the
-same cycle. The sender may leave gaps (``in_valid`` low) anywhere inside a
-packet. A packet of one beat has ``in_sop`` and ``in_eop`` together. The sender
-must not start a packet before the previous one has ended.
+same cycle. A beat that has not been taken may be withdrawn or changed, and a
+first beat may give way to the first beat of another packet. The sender may
+leave gaps (``in_valid`` low) anywhere inside a packet. A packet of one beat
+has ``in_sop`` and ``in_eop`` together. A packet is at most 65,536 bytes
+(1,024 beats) long. The sender must not start a packet before the previous one
+has ended.
 
 Egress (east edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,7 +82,8 @@ ports are interleaved. On one port, packets leave in the order they arrived,
 and the beats of one packet or fragment leave in order and contiguously on
 that port. Fragments of one packet leave in offset order, back to back on that
 port. Every registered output is 0 while ``eg_valid`` is low, except
-``eg_data``, whose value is then free.
+``eg_data``, whose value is then free. On the last beat of a packet or
+fragment, the bytes past ``eg_bytes`` are free.
 
 AHB-Lite slave (south edge, ``hclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,9 +109,9 @@ The slave follows AMBA 3 AHB-Lite. Only 32-bit accesses (``hsize`` = 2) at
 word-aligned addresses are legal. Any other size or alignment ends with an
 ERROR response and has no effect. BUSY transfers are ignored and SEQ is taken
 as NONSEQ. Every transfer inserts wait states (``ahb_hreadyout`` low) while it
-crosses to ``clk`` and back. At the nominal clocks an isolated read takes 4
-wait states and a write 5, and a transfer that follows at once waits until
-the previous handshake is at rest.
+crosses to ``clk`` and back. An isolated read takes 4 wait states and a
+write 5, and a transfer that follows at once waits until the previous
+handshake is at rest.
 
 An ERROR response takes the usual two cycles: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. Reads of an address with no register
@@ -215,12 +222,13 @@ Ordering and sequence numbers
 
 Each packet takes the next sequence number of its port when its first beat is
 decoded. Sequence numbers are 6 bits and wrap. At most 32 packets of one port
-may be in the pool, counted from acceptance of the first beat to the last
-beat on egress; a 33rd first beat for that port waits with ``in_ready`` low,
-which holds the ingress for every port. Because ``in_ready`` is registered,
-the pool cannot see the port of a first beat before it is offered, so while
-any port has 32 packets in the pool every first beat waits, whatever its
-port. Egress of a port follows its sequence numbers exactly.
+may be in the pool, counted from acceptance of the first beat to the edge at
+which its last beat is on egress. A 33rd first beat for that port waits with
+``in_ready`` low, which holds the ingress for every port. A 33rd first beat
+that waits for this count can be taken at the next edge. Because ``in_ready``
+is registered, the pool cannot see the port of a first beat before it is
+offered, so while any port has 32 packets in the pool every first beat waits,
+whatever its port. Egress of a port follows its sequence numbers exactly.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -229,9 +237,11 @@ The latency of a packet is the number of ``clk`` edges from the edge that
 accepts its first beat to the first edge at which that beat is on egress
 (``eg_valid`` and ``eg_sop`` high for it). A passthrough packet whose port has
 no older packet in the pool, and whose port holds a credit, has a latency of at
-most 10, whatever the other 15 ports are doing, as long as no port without
-credits keeps the buffer down to its reserve (section Slot reserve): a
-buffer filled by held ports cannot take the beat until their credits return.
+most 10, whatever the other 15 ports are doing, as long as no port that waits
+for credits keeps the buffer down to its reserve, including a port whose
+credits return more slowly than its beats could leave (section Slot
+reserve). A buffer filled by such ports cannot take the beat until their
+credits return.
 The pool holds ``in_ready`` low before a first beat that it could not move on
 at once, for example behind a worker packet's beats, behind a write port that
 is losing read cycles, or, with fewer than 12 slots free, behind a packet
@@ -305,10 +315,10 @@ Address     Name                Access Reset            Fields
 
 ``w`` is 0 to 3 and ``p`` 0 to 15. RW0C counters are 32 bits and wrap; a write
 of any value clears one. A count in the same cycle as the clearing write is
-kept, so the counter then reads 1. ``RX_PKTS`` and ``FRAG_PKTS`` count when a
-packet's first beat is accepted and dispatched, ``TX_PKTS`` and
-``PUNT_PKTS`` when the last beat of a packet or fragment leaves, and
-``ERROR_PKTS`` when a last beat with ``eg_error`` leaves.
+kept, so the counter then reads 1. ``RX_PKTS`` counts when a packet's first
+beat is accepted, ``FRAG_PKTS`` when the packet is handed to a worker,
+``TX_PKTS`` and ``PUNT_PKTS`` when the last beat of a packet or fragment
+leaves, and ``ERROR_PKTS`` when a last beat with ``eg_error`` leaves.
 
 Worker control
 ~~~~~~~~~~~~~~
@@ -387,7 +397,8 @@ rst_n    20 ``clk`` cycles   every ``clk`` register, the reorder buffer and the 
 hresetn  4 ``hclk`` cycles   the AHB slave returns to idle, with ``ahb_hreadyout`` high and
                              ``ahb_hresp`` low from the first ``hclk`` edge of the reset; a
                              transfer in flight may or may not take effect; the registers keep
-                             their values
+                             their values; a transfer may start at the first ``hclk`` edge after
+                             the release
 worker   8 ``clk`` cycles    through ``WORKER_CTRL.RESET`` or power-up, as above
 ======== =================== ======================================================================
 
