@@ -627,26 +627,27 @@ Latency and throughput
 ----------------------
 
 ============== ========================================================================
-Cycle          Step for a packet whose port has no older packet and a credit
+Edge           Step for a packet whose port has no older packet and a credit
 ============== ========================================================================
-0              ingress beat registered at the west end
+0              ingress beat accepted and registered at the west end
 1              header decoded, MTU compared, sequence number taken
 2              beat in the passthrough writer
 3              slot written, port flag set with first-beat priority
 4              port picked, read address driven
 5              read data registered in the lane channel
-6              egress register loaded, beat on ``eg_data``
+6              egress register loaded
+7              beat on egress (``eg_valid`` and ``eg_sop`` high), end of the latency
 ============== ========================================================================
 
-The limit is 10 cycles, whatever the other ports are doing. The write in
-cycle 3 can wait up to three cycles: one for a worker that waited 8 cycles, one
-on the bank being read and one more when that read is a priority first beat.
-A worker that waited 8 cycles does not take the write while a first beat is on
-its way from the ingress (see Write port).
-The priority first beat itself is read in the cycle after its write. The
-remaining cycle is kept for one register that the floorplan may need on the
-read data between the lane channels and the east end. A second such register
-would break the limit.
+The table counts edges as the interface specification does (section Latency
+and throughput), so a first beat that meets no wait has a latency of 7. The
+limit is 10, whatever the other ports are doing. The write at edge 3 can wait
+up to three cycles: one for a worker that waited 8 cycles, one on the bank
+being read and one more when that read is a priority first beat. A worker
+that waited 8 cycles does not take the write while a first beat is on its way
+from the ingress (see Write port). The priority first beat itself is read in
+the cycle after its write. Three cycles of write waits therefore use the
+whole limit of 10, and the path has no cycle to spare for a further register.
 
 The commit sustains one beat per cycle while it holds readable beats of ports
 with credits. The pick uses registered flags and takes one cycle, a port
