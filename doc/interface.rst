@@ -168,6 +168,13 @@ otherwise                                                  a worker, fragmented 
 A header is malformed when ``ihl`` is below 5, when ``total_length`` is below
 4 x ``ihl``, or when the first beat ends before byte 4 x ``ihl``.
 
+A packet is decoded when its first beat leaves the dispatcher's ingress
+register for the passthrough writer or the queue to the workers. ``mtu`` and
+the worker state are read then, and the packet keeps that ``mtu`` for its
+fragments. A packet that needs a worker while every enabled worker is busy
+waits there, and takes the punt path if no worker is enabled and on when it
+leaves.
+
 A passthrough packet leaves exactly as it arrived: the same bytes, the same
 beat boundaries and the same last-beat byte count. A packet of version 4 that
 is not malformed and whose received length is below ``total_length`` leaves
@@ -233,20 +240,27 @@ whatever its port. Egress of a port follows its sequence numbers exactly.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The latency of a packet is the number of ``clk`` edges from the edge that
-accepts its first beat to the first edge at which that beat is on egress
-(``eg_valid`` and ``eg_sop`` high for it). A passthrough packet whose port has
-no older packet in the pool, and whose port holds a credit, has a latency of at
-most 10, whatever the other 15 ports are doing, as long as no port that waits
-for credits keeps the buffer down to its reserve, including a port whose
-credits return more slowly than its beats could leave (section Slot
-reserve). A buffer filled by such ports cannot take the beat until their
-credits return.
+The latency of a packet is the number of ``clk`` edges from the first edge at
+which its first beat is offered (``in_valid`` high with that beat) to the
+first edge at which that beat is on egress (``eg_valid`` and ``eg_sop`` high
+for it). The limit is 10 for a passthrough packet whose port, when the first
+beat is offered, has no older packet in the pool and holds a credit, as long
+as no port that waits for credits keeps the buffer down to its reserve,
+including a port whose credits return more slowly than its beats could leave
+(section Slot reserve). A buffer filled by such ports cannot take the beat
+until their credits return.
 The pool holds ``in_ready`` low before a first beat that it could not move on
 at once, for example behind a worker packet's beats, behind a write port that
-is losing read cycles, or, with fewer than 12 slots free, behind a packet
-that is not the oldest of its port. A sender can therefore see ``in_ready``
-low although the buffer has room.
+may lose read cycles, behind a worker that has waited 8 cycles to write, or,
+with fewer than 12 slots free, behind a packet that is not the oldest of its
+port. A sender can therefore see ``in_ready`` low although the buffer has
+room. These cycles count toward the latency, so with such traffic on other
+ports the pool misses the limit. The pool testbench measures up to 24 cycles
+in its random run, and up to 349 in its throttle run, where ports with
+credits keep the buffer near its reserve behind slow worker packets. Under
+the peak workload of the
+requirements (all four workers cutting 9,000-byte packets while passthrough
+traffic enters at the full rate) the pool meets it.
 The commit sends one beat per
 cycle while it holds readable beats of ports with credits, except in a cycle
 that it gives to a waiting write because the bank of the buffer that is not
@@ -377,8 +391,7 @@ ends. ``ENABLE`` and STATE reach the dispatcher one cycle after they change,
 and ``IDLE`` and ``OPEN`` reach the sequencer and ``WORKER_STATUS`` one cycle
 after they change.
 
-After ``rst_n`` every worker is OFF. While no worker is ON and enabled, packets
-that need fragmentation take the punt path.
+After ``rst_n`` every worker is OFF.
 
 In ``scan_mode`` the clamps are open, the workers' resets are held released
 and their clocks run, whatever the sequencers say. Scan is run with the rail

@@ -94,6 +94,9 @@ kept for one cycle in the link-write record, with its port and both slot
 numbers, and a following port takes its next slot from that record. A port
 that caught up with its writer therefore reads the next beat two cycles
 after its write, one cycle later than a port reading a slot written earlier.
+A port that reads a packet's last beat moves on in the same cycle to the next
+packet's descriptor, also one that is loaded in that cycle, or else to the
+writer of the next packet once that packet has started.
 
 Descriptors
 ~~~~~~~~~~~
@@ -101,9 +104,13 @@ Descriptors
 A stream of one-beat packets needs a descriptor write and a read in every
 cycle, but the descriptor macros are single-port. Each port's queue
 alternates between the two macros by sequence number, so a draining port
-reads them in turn. Each port holds the descriptors of its next two packets
-in registers, and moves from one packet to the next without a gap. A
-descriptor of one of those two packets goes straight into its register. A
+reads them in turn. Each port holds the descriptors of its next packets in
+registers, and moves from one packet to the next without a gap. Its fetch
+point walks the port's sequence numbers. A descriptor whose packet the fetch
+point has reached by the edge of its load goes straight into its register.
+The fetch point passes a packet that a writer still has open, so that the
+packets behind a long passthrough or worker packet are fetched while it is
+written, and that packet's descriptor then goes straight to the port. A
 descriptor of a packet further behind waits in a write buffer until its
 macro has a cycle without a read, since reads have priority. The prefetch
 also searches the buffer. The ingress is held while the buffer is full, and
@@ -127,16 +134,22 @@ takes no first beat while a worker has waited 8 cycles. A worker's wait counts
 every cycle in which its beat waits, but for these rules and for its own write
 cycle the worker counts as having waited 8 cycles only while its beat may take
 a slot. The passthrough writer can write when it holds a beat that may take a
-slot. Because ``in_ready`` is registered, the ingress can still take a first
-beat in the cycle in which a worker reaches 8. The worker then waits at most
-for the three beats that were already inside. No write takes the bank being
+slot. Because ``in_ready`` is registered, each refusal of a first beat is
+set from what the next cycle may hold: a worker that will have waited 8
+cycles with a beat that may take a slot, a read that may be lost (given up
+for this cycle's write, or a bank that may have no slot while no ready port
+reads the other bank), a descriptor buffer that may be full, and the free
+slots after the edge. A first beat is therefore not taken into a wait that
+these refusals exist to avoid, and the wait comes before its acceptance. No
+write takes the bank being
 read in the cycle after a first beat is written, which is the cycle of that
 beat's read. Both rules came after the first RTL freeze, from a testbench run
 that gave a first-beat latency of 11 (runs, record of route 16).
 
 A packet that is not the oldest of its port can wait at the reserve in the
 passthrough writer until its older packet has been read, and a first beat
-behind it in the ingress waits with it. With fewer than 12 slots free the
+behind it in the ingress waits with it. With fewer than 12 slots free after
+the edge the
 ingress therefore takes no first beat while such a packet may lie between
 the ingress and the write port: in the passthrough writer, in the head or
 the skid entry, or as the packet still entering. The first beat taken in the
@@ -182,7 +195,8 @@ priority first beat waits there.
 The next slot of the picked port is the link of the slot just read. When the
 same port is picked again in the next cycle, the read address is taken from
 the link table output of the previous read address. This, the link-write
-record and the direct load of a descriptor are the only bypasses.
+record, the direct load of a descriptor and the next packet's descriptor or
+writer taken at a packet's last beat are the only bypasses.
 
 The egress register sends the beat with its port, start, end, byte count and
 punt and error flags. The commit takes each fragment's end from the total
@@ -641,13 +655,20 @@ Edge           Step for a packet whose port has no older packet and a credit
 
 The table counts edges as the interface specification does (section Latency
 and throughput), so a first beat that meets no wait has a latency of 7. The
-limit is 10, whatever the other ports are doing. The write at edge 3 can wait
+limit is 10. The write at edge 3 can wait
 up to three cycles: one for a worker that waited 8 cycles, one on the bank
 being read and one more when that read is a priority first beat. A worker
 that waited 8 cycles does not take the write while a first beat is on its way
 from the ingress (see Write port). The priority first beat itself is read in
 the cycle after its write. Three cycles of write waits therefore use the
 whole limit of 10, and the path has no cycle to spare for a further register.
+The latency counts from the first edge at which the first beat is offered,
+and the cycles in which the ingress refuses it come before edge 0. A refusal
+behind a worker packet's beats, a worker that waited 8 cycles, a write port
+that may lose reads or a buffer near its reserve therefore adds to the
+latency, and with such traffic on other ports the limit is missed (interface
+specification, section Latency and throughput). Under the peak workload it
+is met.
 
 The commit sustains one beat per cycle while it holds readable beats of ports
 with credits. The pick uses registered flags and takes one cycle, a port
@@ -724,8 +745,16 @@ refusal at every fill level. Each rule above was also removed in turn, and
 the runs must then fail. Every counterexample is kept as a trace in
 ``tests/cases/model/`` for a directed test.
 
+The commit pipeline model steps the refusals of a first beat from the state
+of the current cycle, and its descriptor fetch neither passes an open packet
+nor hands a port on to the next packet at a last beat. The model therefore
+does not hold the next-cycle refusals, the fetch past an open packet or the
+hand-over at a last beat. The pool testbench checks them (egress gap
+sequence and every run's scoreboard).
+
 The top-level testbench is self-checking against a reference model written
 from the interface specification. It prints ``FIGURE egress_beats_per_cycle``
-from its peak window and ``FIGURE first_beat_latency`` from a run in which
-the other 15 ports are backlogged. The worker has a testbench of its own,
+from its peak window and ``FIGURE first_beat_latency``, counted from
+arrival, from a run in which the other 15 ports are backlogged followed by
+the peak workload. The worker has a testbench of its own,
 whose workload cuts 9,000-byte packets to a 1,500-byte MTU without pause.
