@@ -119,9 +119,6 @@ module frg_commit #(
   logic [15:0]              snoop;
   logic [15:0]              match;
   logic [15:0][2:0]         match_writer;
-  logic [15:0]              next_snoop;
-  logic [15:0]              next_match;
-  logic [15:0][2:0]         next_writer;
   logic [15:0]              credit_ok;
   logic [15:0]              credit_ok_next;
 
@@ -135,6 +132,22 @@ module frg_commit #(
   logic [SB-1:0]            pick_slot;
   logic [3:0]               pick_port;
 
+  // Compare each writer's tag and the ingress write with the packet that their port looks for: its
+  // current one while idle, else the next one, which it takes at the current one's last beat
+  logic [15:0][5:0] wanted;
+  logic [4:0]       writer_hit;
+  logic             snoop_hit;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      wanted[p] = rd_q[p] + 6'((mode_q[p] != IDLE));
+    end
+    for (int w = 0; w < 5; w++) begin
+      writer_hit[w] = st_active[w] && (st_seq[w] == wanted[st_port[w]]);
+    end
+    snoop_hit = w_seq == wanted[w_port];
+  end
+
   // Look at each port's current packet; one equality test against the registered count plus one
   // tells whether the slot about to be read is the last one written
   always_comb begin
@@ -145,18 +158,13 @@ module frg_commit #(
 
       current[p]         = entry_q[p][rd_q[p][1:0]];
       desc_mode[p]       = entry_valid_q[p][rd_q[p][1:0]];
+
       // Take the next packet's descriptor also in the cycle that it is loaded
       following[p]       = entry_q[p][rd_q[p][1:0] + 2'd1];
       following_valid[p] = entry_valid_q[p][rd_q[p][1:0] + 2'd1];
       if (direct_valid && (direct_port == 4'(p)) && (direct_index == rd_q[p][1:0] + 2'd1)) begin
         following[p]       = direct_desc;
         following_valid[p] = 1'b1;
-      end
-      for (int par = 0; par < 2; par++) begin
-        if (capture_valid[par] && (capture_port[par] == 4'(p)) && (capture_index[par] == rd_q[p][1:0] + 2'd1)) begin
-          following[p]       = capture_desc[par];
-          following_valid[p] = 1'b1;
-        end
       end
 
       avail   = desc_mode[p] ? current[p][COUNT +: CB] : st_count[writer_q[p]];
@@ -167,25 +175,14 @@ module frg_commit #(
       more[p]    = !tail || (!desc_mode[p] && writing);
       hold[p]    = !desc_mode[p] && tail && !writing;
 
-      snoop[p] = w_valid && w_first && (w_port == 4'(p)) && (w_seq == rd_q[p]);
+      snoop[p] = w_valid && w_first && (w_port == 4'(p)) && snoop_hit;
 
       match[p]        = 1'b0;
       match_writer[p] = '0;
       for (int w = 0; w < 5; w++) begin
-        if (st_active[w] && (st_port[w] == 4'(p)) && (st_seq[w] == rd_q[p])) begin
+        if (writer_hit[w] && (st_port[w] == 4'(p))) begin
           match[p]        = 1'b1;
           match_writer[p] = 3'(w);
-        end
-      end
-
-      // Find the writer of the next packet, to follow it from the last beat of this one
-      next_snoop[p]  = w_valid && w_first && (w_port == 4'(p)) && (w_seq == rd_q[p] + 6'd1);
-      next_match[p]  = 1'b0;
-      next_writer[p] = '0;
-      for (int w = 0; w < 5; w++) begin
-        if (st_active[w] && (st_port[w] == 4'(p)) && (st_seq[w] == rd_q[p] + 6'd1)) begin
-          next_match[p]  = 1'b1;
-          next_writer[p] = 3'(w);
         end
       end
     end
@@ -395,18 +392,18 @@ module frg_commit #(
                   slot_q[p] <= following[p][HEAD +: SB];
                   kind_q[p] <= following[p][KIND];
                   punt_q[p] <= following[p][PUNT];
-                end else if (next_snoop[p]) begin
+                end else if (snoop[p]) begin
                   mode_next = SLOT;
                   slot_q[p]   <= w_slot;
                   writer_q[p] <= w_writer;
                   kind_q[p]   <= w_writer != 3'd0;
                   punt_q[p]   <= w_punt;
-                end else if (next_match[p]) begin
+                end else if (match[p]) begin
                   mode_next = SLOT;
-                  slot_q[p]   <= st_head[next_writer[p]];
-                  writer_q[p] <= next_writer[p];
-                  kind_q[p]   <= next_writer[p] != 3'd0;
-                  punt_q[p]   <= st_punt[next_writer[p]];
+                  slot_q[p]   <= st_head[match_writer[p]];
+                  writer_q[p] <= match_writer[p];
+                  kind_q[p]   <= match_writer[p] != 3'd0;
+                  punt_q[p]   <= st_punt[match_writer[p]];
                 end else begin
                   mode_next = IDLE;
                 end

@@ -74,9 +74,14 @@ module frg_desc_queue #(
   assign direct_desc     = d_desc;
 
   // A direct load moves the fetch point on only where it stands on that packet
+  logic       direct_here;
+  logic [4:0] writer_open;
+
+  assign direct_here = d_seq == fetch_q[d_port][4:0];
+
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      direct[p] = direct_valid && (d_port == 4'(p)) && (d_seq == fetch_q[p][4:0]);
+      direct[p] = direct_valid && (d_port == 4'(p)) && direct_here;
     end
   end
 
@@ -84,17 +89,23 @@ module frg_desc_queue #(
   // window without this cycle's pop; its descriptor then goes straight to the port, so the next
   // packets of the port can be fetched meanwhile
   always_comb begin
+    for (int w = 0; w < 5; w++) begin
+      writer_open[w] = st_active[w] && (st_seq[w] == fetch_q[st_port[w]]);
+    end
+  end
+
+  always_comb begin
     for (int p = 0; p < 16; p++) begin
       logic       open;
       logic [5:0] distance;
 
       open = 1'b0;
       for (int w = 0; w < 5; w++) begin
-        open = open || (st_active[w] && (st_port[w] == 4'(p)) && (st_seq[w] == fetch_q[p]));
+        open = open || (writer_open[w] && (st_port[w] == 4'(p)));
       end
       distance = fetch_q[p] - rd_seq[p];
       skip[p]  = open
-              && !(d_valid && (d_port == 4'(p)) && (d_seq == fetch_q[p][4:0]))
+              && !(d_valid && (d_port == 4'(p)) && direct_here)
               && (distance <= 6'd3);
     end
   end

@@ -41,6 +41,7 @@ module frg_dispatch (
   output logic             pass_new,
   output logic             pass_oldest,
   input  logic             pass_take,
+  input  logic             pass_next,
 
   // Workers
   output logic [3:0]       rx_valid,
@@ -263,7 +264,7 @@ module frg_dispatch (
   // it can move. in_ready is a register, so each term tells what the next cycle may hold.
   assign first_ok = !((push && in_sop) ? any_31 : any_32)
                   && !(to_worker_q && (fill_next != 2'd0))
-                  && !(pass_valid && !pass_take)
+                  && !(pass_valid && !pass_take && !pass_next)
                   && !write_throttled
                   && !near_reserve
                   && !(reserve_close && ingress_young)

@@ -93,6 +93,7 @@ module frg_pool #(
   logic                  near_reserve;
   logic                  reserve_close;
   logic                  pass_take;
+  logic                  pass_next;
   logic [3:0]            rx_valid;
   logic [255:0]          rx_data;
   logic                  rx_sop;
@@ -227,6 +228,7 @@ module frg_pool #(
     .first_pending    (first_pending),
     .pass_oldest      (pass_oldest),
     .pass_take        (pass_take),
+    .pass_next        (pass_next),
     .rx_valid         (rx_valid),
     .rx_ready         (rx_ready),
     .rx_data          (rx_data),
@@ -445,6 +447,7 @@ module frg_pool #(
     .pass_oldest      (pass_oldest),
     .pass_urgent      (first_pending),
     .pass_take        (pass_take),
+    .pass_next        (pass_next),
     .work_valid       (work_valid),
     .work_data        (work_data),
     .work_port        (work_port),

@@ -21,6 +21,7 @@ module frg_rob #(
   input  logic              pass_oldest,
   input  logic              pass_urgent,
   output logic              pass_take,
+  output logic              pass_next,
 
   // Worker writers
   input  logic [3:0]        work_valid,
@@ -169,6 +170,7 @@ module frg_rob #(
     .pass_oldest   (pass_oldest),
     .pass_urgent   (pass_urgent),
     .pass_take     (pass_take),
+    .pass_next     (pass_next),
     .work_valid    (work_valid),
     .work_data     (work_data),
     .work_port     (work_port),

@@ -24,6 +24,7 @@ module frg_write_port #(
   input  logic                  pass_oldest,
   input  logic                  pass_urgent,
   output logic                  pass_take,
+  output logic                  pass_next,
 
   // Worker writers
   input  logic [3:0]            work_valid,
@@ -172,6 +173,9 @@ module frg_write_port #(
   assign grant_work = (can_write && !grant_pass) ? worker_grant : 4'b0;
   assign load       = grant_pass || (|grant_work);
   assign pass_take  = grant_pass;
+
+  // A starved grant gives a waiting passthrough beat the next write
+  assign pass_next  = load && use_starve;
   assign work_take  = grant_work;
 
   always_comb begin
