@@ -255,8 +255,9 @@ may lose read cycles, behind a worker that has waited 8 cycles to write, or,
 with fewer than 12 slots free, behind a packet that is not the oldest of its
 port. A sender can therefore see ``in_ready`` low although the buffer has
 room. These cycles count toward the latency, so with such traffic on other
-ports the pool misses the limit. The pool testbench measures up to 24 cycles
-in its random run, and up to 349 in its throttle run, where ports with
+ports the pool misses the limit. The pool testbench measures up to 43 cycles
+in its order run, where a worker that takes no beat holds a worker packet's
+beats in the ingress, and up to 349 in its throttle run, where ports with
 credits keep the buffer near its reserve behind slow worker packets. Under
 the peak workload of the
 requirements (all four workers cutting 9,000-byte packets while passthrough

@@ -95,8 +95,9 @@ numbers, and a following port takes its next slot from that record. A port
 that caught up with its writer therefore reads the next beat two cycles
 after its write, one cycle later than a port reading a slot written earlier.
 A port that reads a packet's last beat moves on in the same cycle to the next
-packet's descriptor, also one that is loaded in that cycle, or else to the
-writer of the next packet once that packet has started.
+packet's descriptor, also one that is loaded straight in that cycle, or else
+to the writer of the next packet once that packet has started. A descriptor
+that arrives from the macro in that cycle is taken one cycle later.
 
 Descriptors
 ~~~~~~~~~~~
@@ -140,8 +141,9 @@ cycles with a beat that may take a slot, a read that may be lost (given up
 for this cycle's write, or a bank that may have no slot while no ready port
 reads the other bank), a descriptor buffer that may be full, and the free
 slots after the edge. A first beat is therefore not taken into a wait that
-these refusals exist to avoid, and the wait comes before its acceptance. No
-write takes the bank being
+these refusals exist to avoid, and the wait comes before its acceptance. A
+passthrough beat that waits in the cycle of a starved grant has the next
+write, so it holds no first beat back. No write takes the bank being
 read in the cycle after a first beat is written, which is the cycle of that
 beat's read. Both rules came after the first RTL freeze, from a testbench run
 that gave a first-beat latency of 11 (runs, record of route 16).
@@ -195,8 +197,8 @@ priority first beat waits there.
 The next slot of the picked port is the link of the slot just read. When the
 same port is picked again in the next cycle, the read address is taken from
 the link table output of the previous read address. This, the link-write
-record, the direct load of a descriptor and the next packet's descriptor or
-writer taken at a packet's last beat are the only bypasses.
+record, the direct load of a descriptor and the next packet's direct-loaded
+descriptor or writer taken at a packet's last beat are the only bypasses.
 
 The egress register sends the beat with its port, start, end, byte count and
 punt and error flags. The commit takes each fragment's end from the total
