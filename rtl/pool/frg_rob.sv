@@ -94,7 +94,8 @@ module frg_rob #(
   logic [4:0]            d_seq;
   logic [DW-1:0]         d_desc;
   logic                  d_direct;
-  logic [15:0][5:0]      fetch_next;
+  logic [15:0][5:0]      fetch_seq;
+  logic [15:0]           fetch_advance;
   logic                  give_up;
   logic                  give_up_next;
   logic                  give_up_bank;
@@ -181,7 +182,8 @@ module frg_rob #(
     .work_new      (work_new),
     .work_take     (work_take),
     .rd_seq        (rd_seq),
-    .fetch_next    (fetch_next),
+    .fetch_seq     (fetch_seq),
+    .fetch_advance (fetch_advance),
     .bank_sure     (bank_sure),
     .free_count    (free_count),
     .free_count_next (free_count_next),
@@ -298,7 +300,8 @@ module frg_rob #(
     .st_seq        (st_seq),
     .room          (desc_room),
     .room_next     (desc_room_next),
-    .fetch_next    (fetch_next)
+    .fetch_seq     (fetch_seq),
+    .fetch_advance (fetch_advance)
   );
 
   frg_commit #(
