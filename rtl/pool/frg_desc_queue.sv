@@ -38,8 +38,7 @@ module frg_desc_queue #(
 
   output logic                 room,
   output logic                 room_next,
-  output logic [15:0][5:0]     fetch_seq,
-  output logic [15:0]          fetch_advance
+  output logic [15:0][5:0]     fetch_next
 );
 
   localparam int DEPTH = 4;
@@ -230,15 +229,13 @@ module frg_desc_queue #(
     end
   end
 
-  // Fetch point of each port, and whether it moves on at this edge
+  // Fetch point of each port after this edge
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      advance[p] = issue[0][p] || issue[1][p] || direct[p] || skip[p];
+      advance[p]    = issue[0][p] || issue[1][p] || direct[p] || skip[p];
+      fetch_next[p] = fetch_q[p] + 6'(advance[p]);
     end
   end
-
-  assign fetch_seq     = fetch_q;
-  assign fetch_advance = advance;
 
   // Per-port fetch state
   always_ff @(posedge clk) begin

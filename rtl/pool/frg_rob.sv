@@ -94,8 +94,7 @@ module frg_rob #(
   logic [4:0]            d_seq;
   logic [DW-1:0]         d_desc;
   logic                  d_direct;
-  logic [15:0][5:0]      fetch_seq;
-  logic [15:0]           fetch_advance;
+  logic [15:0][5:0]      fetch_next;
   logic                  give_up;
   logic                  give_up_next;
   logic                  give_up_bank;
@@ -182,8 +181,7 @@ module frg_rob #(
     .work_new      (work_new),
     .work_take     (work_take),
     .rd_seq        (rd_seq),
-    .fetch_seq     (fetch_seq),
-    .fetch_advance (fetch_advance),
+    .fetch_next    (fetch_next),
     .bank_sure     (bank_sure),
     .free_count    (free_count),
     .free_count_next (free_count_next),
@@ -300,8 +298,7 @@ module frg_rob #(
     .st_seq        (st_seq),
     .room          (desc_room),
     .room_next     (desc_room_next),
-    .fetch_seq     (fetch_seq),
-    .fetch_advance (fetch_advance)
+    .fetch_next    (fetch_next)
   );
 
   frg_commit #(
