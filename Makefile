@@ -297,8 +297,9 @@ flat-timing-case-run:
 
 # Clock tree of clk across both levels, func at the slow corner, with the sign-off parasitics
 # The registers that the top's clock tree stage clocks early on purpose (clock_early_registers in
-# flow/frg_pool/cts.tcl) are reported as a group of their own
-CLOCK_USEFUL_SKEW := u_rob.u_write_port.give_up_bank$$_DFF_P_
+# flow/frg_pool/cts.tcl) and that its ECO clocks late (late_registers in flow/frg_pool/eco.tcl) are
+# reported as a group of their own
+CLOCK_USEFUL_SKEW := u_rob.u_write_port.give_up_bank$$_DFF_P_ u_rob.u_write_port.w_direct$$_DFFE_PP_
 define clock_report
 @mkdir -p $(FLAT)
 FLAT_MODE=func FLAT_CORNER=slow FLAT_WORKER_NETLIST=$(1) FLAT_TOP_NETLIST=$(POOL_BACKEND)/6_final.v \

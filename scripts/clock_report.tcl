@@ -104,7 +104,7 @@ foreach worker $workers {
 foreach group $group_names {
   set members($group) {}
 }
-# Registers clocked early on purpose form a group of their own, outside the skew of all registers
+# Registers clocked early or late on purpose form a group of their own, outside the skew of all registers
 set useful_skew {}
 if {[info exists ::env(CLOCK_USEFUL_SKEW)]} {
   set useful_skew $::env(CLOCK_USEFUL_SKEW)

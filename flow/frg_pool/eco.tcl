@@ -207,6 +207,31 @@ dict for {pin_name slack} $hold_pins {
 }
 puts "eco: $index hold delay cells inserted"
 
+# Clock the write port's direct-load flag one buffer later than its leaf
+# w_direct decides from the descriptor queue's fetch point, through the pass over an open packet,
+# and sits on a leaf clocked about 120 ps ahead of the writers' tag registers that launch it. Its
+# input missed setup by 9 ps in flat timing of route 25, while its output reached the commit's
+# hand-over with 36 ps to spare and its input had over 100 ps of hold slack.
+set late_registers {u_rob.u_write_port.w_direct$_DFFE_PP_}
+set index 0
+foreach name $late_registers {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    error "eco: no register $name to clock late"
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_late_clock_$index -net_name eco_late_clock_net_$index
+  set net [[$register findITerm CLK] getNet]
+  $net setSigType CLOCK
+  set buffer [[$net getFirstOutput] getInst]
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  puts "eco: $name clocked through [$buffer getName]"
+  incr index
+}
+
 # Give each such worker pin a buffer of its own beside it
 set index 0
 foreach pin_name $shared_pins {
