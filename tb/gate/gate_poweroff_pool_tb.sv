@@ -403,9 +403,10 @@ module gate_poweroff_pool_tb;
     send_traffic(KIND_FRAGMENT, 64, "warm-up fragments");
     send_traffic(KIND_FITS, 32, "warm-up passthrough");
 
-    // Queue descriptors behind the commit entries with many short packets of one port held
+    // Queue descriptors behind the commit entries with short packets of one port held past its
+    // 64 credits, since a descriptor inside the port's window goes straight to the port
     env.hold_credits(16'h0001, 1'b1);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 64 + 24; i++) begin
       env.send(env.factory.other(0, 64));
     end
     env.wait_cycles(1000);

@@ -334,7 +334,7 @@ class Design:
                     reached.append(("flop", index, inversions, gates, path))
                     continue
                 transparent = BUFFER_CELL.match(master) or INVERTER_CELL.match(master) or CLAMP_CELL.match(master)
-                if not transparent or len(path) > 8:
+                if not transparent or len(path) > 24:
                     continue
                 output = self.cells[index][2].get("Y", [None])[0]
                 if output is None or output in seen:
