@@ -68,6 +68,10 @@ pool   route 23c, early bank     routed    +47.7    0        +7.0      0        
 pool   route 23d, SRAMs up       routed    +27.9    0        +7.2      0        0      n/a        ``frg_pool_route_23d.rst``
 pool   route 23f, taps resized   routed    +11.9    0        +6.7      0        0      n/a        ``frg_pool_route_23f.rst``
 pool   route 23, SRAM buffers    routed    +34.0    0        +6.6      0        0      23792      ``frg_pool_route_23.rst``
+pool   route 24, arrival fixes   routed    +32.4    0        +6.4      0        n/a    n/a        ``frg_pool_route_27.rst``
+pool   route 25, tag compares    routed    -5.6     -5.6     +6.3      0        n/a    n/a        ``frg_pool_route_27.rst``
+pool   route 26, check reordered global    n/a      n/a      n/a       9% over  n/a    n/a        ``frg_pool_route_27.rst``
+pool   route 27, late w_direct   routed    +9.1     0        +6.3      0        0      24189      ``frg_pool_route_27.rst``
 ====== ========================= ========= ======== ======== ========= ======== ====== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -108,6 +112,12 @@ sources are:
 - route 23, both levels: ``runs/signoff.csv`` as route 23's ``--record`` run wrote it (11,854 and
   2,704 um2 of cells); routes 23a to 23f were not recorded and have no area
 
+Routes 24 and 25 give the sign-off command's timing: route 24 from its ``--record`` run, which was
+stopped in ``drc`` after ``size`` had failed, and route 25 from a run of its ``parasitics``,
+``corners``, ``slack`` and ``electrical`` checks. Neither was recorded, and they have no area. Route
+26 stopped at global routing with 9% of the die over capacity. Route 27's row and area are from its
+``--record`` run (12,251.1 um2 of cells).
+
 The worker row of route 23 and the rows of routes 23c and 23 are the sign-off command's: route 23c
 from a run of its ``parasitics``, ``corners``, ``slack``, ``clocks`` and ``electrical`` checks, the
 others from the ``--record`` runs. Routes 23a, 23d and 23f give the flow's own timing of their final
@@ -146,6 +156,13 @@ Changes after the freeze:
 - ``frg_worker_header``. Failing test: the gate-level four-state run of the top gave an unknown
   checksum byte in every fragment, because the options and sums gates had an enable that an unknown
   value kept unknown. Both gates now also open in reset.
+- ``frg_commit``, ``frg_desc_queue``, ``frg_write_port``, ``frg_free_slots``, ``frg_rob``,
+  ``frg_dispatch`` (top only). Failing tests: the egress gap sequence of ``test=review`` gave idle
+  egress cycles of up to 5 between a port's packets whose beats were written in time, and a first
+  beat taken as the write port started losing read cycles waited past the limit. The write port's
+  direct-load check uses the fetch point after the edge, the fetch point passes a packet that a
+  writer has open, a port takes the next packet's descriptor or writer at a last beat, and every
+  refusal of a first beat is set from the next cycle (``frg_pool_route_27.rst``).
 
 Release 1.0
 -----------
@@ -489,3 +506,18 @@ README. The records of the layouts that decided it, failed ones too, are ``frg_w
 and ``frg_pool_route_23b.rst`` to ``frg_pool_route_23f.rst``. The commits after ``7cd3a77`` change
 documents only. To rebuild release 1.4, check out ``7cd3a77`` in a fresh clone and run ``make signoff``
 on an empty build folder (add ``SIGNOFF_FLAGS=--release`` for the release bars).
+
+Release 1.4 kept the RTL of release 1.3 and renewed the layouts of both levels, with these aims,
+which are not limits of the specification:
+
+==================================================================== ================================================ ================================================
+Aim of release 1.4                                                   Release 1.3 (route 22)                           Release 1.4 (route 23)
+==================================================================== ================================================ ================================================
+Setup at least +30 ps in ``func`` and ``iso``, top and flat          +5.2 ps, flat +5.2 ps                            +34.0 ps, flat +34.0 ps
+Setup at least +30 ps at the worker's sign-off                       +54.6 ps                                         +51.7 ps
+Hold at least +5 ps in every mode, both levels and flat              +7.2 ps, worker +11.4 ps, flat +5.2 ps (``iso``) +6.6 ps, worker +12.2 ps, flat +6.0 ps (``iso``)
+At most 1,000 hold buffers in each worker                            2,231                                            490
+At most 147,000 placed instances with the workers                    152,373                                          146,058
+Skew at most 40 ps over all registers of both levels (flat, derated) 51.5 ps                                          60.8 ps (missed)
+Power at the sign-off workload at most 117.3 mW                      117.3 mW                                         115.5 mW
+==================================================================== ================================================ ================================================
