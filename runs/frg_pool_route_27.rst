@@ -191,7 +191,10 @@ same make. Two failed on route 27 and were mended:
   descriptors now go straight to the port. 288 flops of the write buffer stayed unknown. The warm-up
   now sends 88 packets, so that 24 wait past the port's credits.
 
-Both passed again on route 27's netlists (``make check-scan-pool check-poweroff-pool``). A ``make
+On route 27's netlists (``make check-scan-pool check-poweroff-pool``) the scan run passes. The
+power-off run keeps every top flop and control output known with the rails off and resumes ordered
+traffic, but its scoreboard counts one first beat at 17 cycles from arrival, the latency miss of the
+bench rows, and it stands in the pending list as ``check-poweroff-pool``. A ``make
 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``f30ee30``, on an empty build folder, rebuilt
 both layouts with the same ``6_final.def`` files as the development build (MD5 ``6dc04aa6`` for the
 top and ``7ea930d6`` for the worker) and gave ``SIGNOFF PASS frg_worker``. Its top sign-off was

@@ -10,20 +10,22 @@ ten spine macros, the commit and egress, an AHB-Lite register slave on its own
 clock, and the isolation clamps and sequencers of the workers, whose rail
 `VDD_FRAG` can be turned off.
 
-![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 23)](doc/images/frg_pool_final.png)
+![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 27)](doc/images/frg_pool_final.png)
 
 ## Targets and results
 
-The figures are those of release 1.4. Routed figures are the sign-off
+The figures are those of release 1.5. Routed figures are the sign-off
 command's, on extracted wires. Paths through the SRAMs and register files, the
 drop and the power rest on typical-only macro views and the specification's
-macro powers, so they are estimates.
+macro powers, so they are estimates. Release 1.5 is not signed off: the top's
+sign-off ends `SIGNOFF OPEN`, because the first-beat latency counted from
+arrival misses its limit (see the latency row and Known weaknesses).
 
-| Target (specification) | Limit | Release 1.4 | Run |
+| Target (specification) | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +34.0 ps (`func`, `iso`) | sign-off |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +6.6 ps (every mode) | sign-off |
-| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +34.0 ps, hold +6.6 ps (`func`), +6.0 ps (`iso`), +9.6 ps (`shift`) | `make flat-timing` |
+| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +9.1 ps (`func`, `iso`) | sign-off |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +6.3 ps (every mode) | sign-off |
+| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +9.1 ps, hold +6.3 ps (`func`, `iso`), +7.2 ps (`shift`) | `make flat-timing` |
 | `hclk`, asynchronous to `clk` | 250 MHz | crossings bounded | sign-off `crossings` |
 | Timing modes | `func`, `iso` and `shift` (100 MHz) | worker `func` and `shift`, top all three at SS, TT and FF | sign-off |
 | I/O budgets of `in_*`, `eg_*`, `ahb_*` | 425 / 470 / 1,600 ps | `sdc`, `constrained` pass | sign-off `sdc`, `constrained` |
@@ -31,51 +33,91 @@ macro powers, so they are estimates.
 | Worker outline and pins | 2:1 at 53%, pins on one long edge | 122.3 x 61.2 um (7,479 um²), pins on the south edge, placed at 53.5% | `make check-floorplan`, sign-off `goals` |
 | Worker's M6 tracks left to the top | a third | 92% of the reserved tracks free | `make check-floorplan` |
 | Top floorplan, workers in 2x2 around the spine | channels at most 12 um | channels 11.78 um | `make check-top` |
-| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.31% `VDD`, 0.96% `VDD_FRAG`, 1.27% `VSS` | sign-off `ir` |
-| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.31%, `VDD_FRAG` 1.25%, `VSS` 1.56% | `make check-top` |
-| First-beat latency | at most 10 cycles | 8 in the sign-off runs | `test=latency`, `test=throttle` |
+| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.49% `VDD`, 0.96% `VDD_FRAG`, 1.45% `VSS` | sign-off `ir` |
+| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.49%, `VDD_FRAG` 1.25%, `VSS` 1.74% | `make check-top` |
+| First-beat latency from arrival | at most 10 cycles | 10 in the latency run and its peak workload; missed in four of the twelve runs of the sign-off (`order` 43, `resets` 14, `starve` 14, `throttle` 349) | `test=latency` and every run, sign-off `bench`, `goals` |
 | Egress rate | at least 0.99 beats per cycle | worker output 0.990, top 1.000 | `test=workload`, sign-off `goals` |
-| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 48,849 | sign-off `size` |
-| Placed instances | about 113,000 | 146,058 with the workers' cells (top 79,194 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
-| Power at the sign-off workload | n/a | 115.5 mW with the four workers, worker 14.18 mW | sign-off `power` |
+| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 50,743 | sign-off `size` |
+| Placed instances | about 113,000 | 149,187 with the workers' cells (top 82,323 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
+| Power at the sign-off workload | n/a | 115.2 mW with the four workers, worker 14.18 mW | sign-off `power` |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 keeps the RTL of release 1.3 and renews the layouts of both
-levels. Its aims are not limits of the specification.
+Release 1.5 changes the top's RTL for three faults seen at its ports, and
+lays out the top again on the worker of release 1.4 (`runs/frg_pool_route_27.rst`):
 
-| Aim of release 1.4 | Release 1.3 (route 22) | Release 1.4 (route 23) | Run |
-|---|---|---|---|
-| Setup at least +30 ps in `func` and `iso`, top and flat | +5.2 ps, flat +5.2 ps | +34.0 ps, flat +34.0 ps | sign-off, `make flat-timing` |
-| Setup at least +30 ps at the worker's sign-off | +54.6 ps | +51.7 ps | worker sign-off |
-| Hold at least +5 ps in every mode, both levels and flat | +7.2 ps, worker +11.4 ps, flat +5.2 ps (`iso`) | +6.6 ps, worker +12.2 ps, flat +6.6 ps (`func`), +6.0 ps (`iso`), +9.6 ps (`shift`) | sign-off, `make flat-timing` |
-| At most 1,000 hold buffers in each worker | 2,231 | 490 | `make worker-hold-report`, `make pool-instances` |
-| At most 147,000 placed instances with the workers | 152,373 | 146,058 | `make pool-instances` |
-| Skew at most 40 ps over all registers of both levels (flat, derated) | 51.5 ps | 60.8 ps (missed) | `make clock-report` |
-| Power at the sign-off workload at most 117.3 mW | 117.3 mW | 115.5 mW | sign-off `power`, `make power-split` |
+- A port's next packet now follows the last beat of the previous one without
+  an idle egress cycle where its beats were written in time (back-to-back
+  packet ends, streams of one-beat packets, passthrough packets after a
+  worker packet). Before, such gaps were up to 5 cycles.
+- Each refusal of a first beat at the ingress is set from what the next
+  cycle may hold, since `in_ready` is a register, so a first beat is not
+  taken into a wait that the refusal exists to avoid.
+- The first-beat latency counts from the first edge at which the beat is
+  offered, as the requirements count it, in the interface specification,
+  in every testbench run and in the goal `bench_first_beat_latency`. The
+  latency run and the requirements' peak workload meet the limit of 10.
+  Other traffic misses it, and four bench runs, and the `coverage`,
+  `mutants` and `gatesim` checks that need those runs to pass, stand in
+  `signoff/pending`.
+- The top's comparisons of writer tags were rebuilt, so that its synthesis
+  stays under the sign-off's ceiling of 51,000 cells.
 
-Release 1.4 is commit `7cd3a77`. One `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone of it, on an empty build folder with four threads to each
-tool, rebuilt every stage from the RTL in 3,499 s and gave `SIGNOFF PASS
-frg_worker` (29 checks) and `SIGNOFF PASS frg_pool` (30 checks, `record`,
-`drc` and `lvs` included), with every own check passing and the same
-layouts as the development build (`runs/frg_pool_clean_signoff.rst`). The
-commits after it change documents only. To rebuild release 1.4, check out
-`7cd3a77` in a fresh clone and run `make signoff` on an empty build folder
-(add `SIGNOFF_FLAGS=--release` for the release bars). Earlier releases,
-their figures and their aims are in `runs/README.rst`.
+Release 1.5 is commit `b0de999`, with route 27 as the top's layout
+(`runs/frg_pool_route_27.rst`). Its
+`make signoff SIGNOFF_FLAGS=--record` on the development build gave `SIGNOFF
+PASS frg_worker` (28 checks) and `SIGNOFF OPEN frg_pool` (25 checks passed;
+`bench`, `coverage`, `mutants` and `gatesim` open, as listed in
+`signoff/pending`), and renewed `runs/signoff.csv`. Setup at sign-off is
++9.1 ps (+34.0 ps in release 1.4): the new direct-load check lies on the
+write port's `w_direct` path, which the top's ECO meets by clocking that
+register one buffer late. Two own checks were mended on route 27 and pass their own criteria; the
+power-off run still counts one first beat over the latency limit, which is
+listed in `signoff/pending` (`runs/frg_pool_route_27.rst`, section Route 27). A `make signoff` in a
+fresh clone of the same sources on an empty build folder rebuilt both
+layouts with the same DEF files as the development build and gave `SIGNOFF
+PASS frg_worker`. Its top sign-off was stopped, so that the development
+run had the machine's memory, and no whole clean run of release 1.5 was
+made. Release 1.4 is commit `7cd3a77`. Earlier releases, their figures and
+their aims are in `runs/README.rst`.
 
 ## Known weaknesses
 
+- The first-beat latency counted from arrival misses the requirements'
+  limit of 10 in four of the twelve bench runs: a first beat waits at the
+  ingress behind a worker packet's beats while that worker takes no beat,
+  behind workers that waited 8 cycles to write, and while the write port
+  may lose reads near the reserve. The top's sign-off is therefore open,
+  and coverage, mutants and the netlist runs of the bench cannot be judged
+  while those runs fail (`signoff/pending`, `runs/frg_pool_route_27.rst`).
+- The commit pipeline model keeps the rules of release 1.4, so the fetch
+  past an open packet, the hand-over at a last beat and the next-cycle
+  refusals are checked by the testbench only (Protocol models guide).
+- A port at a packet's last beat takes the next packet's descriptor in the
+  same cycle only when it is loaded straight; one that arrives from the
+  descriptor macro in that cycle is taken a cycle later, which leaves one
+  idle egress cycle (design specification, section Following a writer).
+- Two faulty designs of the pool testbench (`desc_window_late_fetch`,
+  `desc_window_one_port`) no longer fail, since every descriptor of a
+  one-beat stream now goes straight to its port (Pool testbench, section
+  Faulty designs).
+- Release 1.5 was signed off on the development build only. The clean
+  run from a fresh clone stopped after the worker's sign-off.
+- The top's setup slack is +9.1 ps, and its worst path, into the write
+  port's `w_direct`, is met only by clocking that register one buffer late
+  in the ECO. A change of the RTL that shortens it moved the placement
+  enough to overflow global routing between two slot macros
+  (`runs/frg_pool_route_27.rst`).
 - The placed instances lie far above the estimate of 113,000
   (`runs/frg_pool_route_19.rst`, `runs/frg_pool_route_23.rst`).
-- The clock skew over all registers of both levels is 60.8 ps (flat,
-  derated), against the aim of 40 ps. The top's region taps, balanced within
+- The clock skew over all registers of both levels is 65.6 ps (flat,
+  derated, route 27; 60.8 ps at route 23), against release 1.4's aim of
+  40 ps. The top's region taps, balanced within
   13 ps on estimated wires, come out about 30 ps apart once routed, and three
   attempts at it are recorded (`runs/frg_pool_route_23b.rst`,
   `runs/frg_pool_route_23.rst`, `runs/frg_pool_route_23f.rst`). The write
-  port's `give_up_bank` is clocked about 70 ps early on purpose and is
-  reported apart (`runs/frg_pool_route_23c.rst`).
+  port's `give_up_bank` is clocked about 70 ps early and its `w_direct`
+  one buffer late on purpose, and both are reported apart (`runs/frg_pool_route_23c.rst`).
 - A few surviving mutants change no output that a rule of the specification
   fixes, and are argued rather than tested (`runs/frg_verification_1_3.rst`).
 - The commit pipeline model runs at three ports, four slots and one worker,
