@@ -94,7 +94,7 @@ module frg_commit #(
   mode_t [15:0]             mode_q;
   logic [15:0][5:0]         rd_q;
   logic [15:0][SB-1:0]      slot_q;
-  logic [15:0][CB-1:0]      rcount_q;
+  logic [15:0]              first_q;
   logic [15:0][CB-1:0]      rcount_next_q;
   logic [15:0][2:0]         writer_q;
   logic [15:0]              kind_q;
@@ -110,9 +110,9 @@ module frg_commit #(
   logic                     loaded_q;
 
   logic [15:0][DW-1:0]      current;
-  logic [15:0][DW-1:0]      following;
+  logic [15:0][DW-1:0]      lookup;
   logic [15:0]              desc_mode;
-  logic [15:0]              following_valid;
+  logic [15:0]              lookup_valid;
   logic [15:0]              is_last;
   logic [15:0]              more;
   logic [15:0]              hold;
@@ -156,15 +156,22 @@ module frg_commit #(
       logic          tail;
       logic          writing;
 
-      current[p]         = entry_q[p][rd_q[p][1:0]];
-      desc_mode[p]       = entry_valid_q[p][rd_q[p][1:0]];
+      current[p]   = entry_q[p][rd_q[p][1:0]];
+      desc_mode[p] = entry_valid_q[p][rd_q[p][1:0]];
 
-      // Take the next packet's descriptor also in the cycle that it is loaded
-      following[p]       = entry_q[p][rd_q[p][1:0] + 2'd1];
-      following_valid[p] = entry_valid_q[p][rd_q[p][1:0] + 2'd1];
-      if (direct_valid && (direct_port == 4'(p)) && (direct_index == rd_q[p][1:0] + 2'd1)) begin
-        following[p]       = direct_desc;
-        following_valid[p] = 1'b1;
+      // Look up the descriptor of the packet that the port looks for, also in the cycle that it is
+      // loaded, straight or from a macro
+      lookup[p]       = entry_q[p][wanted[p][1:0]];
+      lookup_valid[p] = entry_valid_q[p][wanted[p][1:0]];
+      if (direct_valid && (direct_port == 4'(p)) && (direct_index == wanted[p][1:0])) begin
+        lookup[p]       = direct_desc;
+        lookup_valid[p] = 1'b1;
+      end
+      for (int par = 0; par < 2; par++) begin
+        if (capture_valid[par] && (capture_port[par] == 4'(p)) && (capture_index[par] == wanted[p][1:0])) begin
+          lookup[p]       = capture_desc[par];
+          lookup_valid[p] = 1'b1;
+        end
       end
 
       avail   = desc_mode[p] ? current[p][COUNT +: CB] : st_count[writer_q[p]];
@@ -209,7 +216,7 @@ module frg_commit #(
     for (int p = 0; p < 16; p++) begin
       possible = possible
               || (((credit_q[p] != 8'd0) || return_q[p] || load_q)
-                  && ((mode_q[p] != IDLE) || desc_mode[p] || snoop[p] || match[p]));
+                  && ((mode_q[p] != IDLE) || lookup_valid[p] || snoop[p] || match[p]));
       for (int b = 0; b < 2; b++) begin
         escape[b] = escape[b] || (ready_q[p] && (mode_q[p] == SLOT) && (slot_q[p][0] != 1'(b)));
       end
@@ -277,7 +284,7 @@ module frg_commit #(
   always_ff @(posedge clk) begin
     if (read_en) begin
       m_port  <= pick_port;
-      m_first <= rcount_q[pick_port] == '0;
+      m_first <= first_q[pick_port];
       m_last  <= is_last[pick_port];
       m_kind  <= kind_q[pick_port];
       m_punt  <= punt_q[pick_port];
@@ -342,7 +349,7 @@ module frg_commit #(
     if (!rst_n) begin
       mode_q        <= {16{IDLE}};
       rd_q          <= '0;
-      rcount_q      <= '0;
+      first_q       <= '1;
       rcount_next_q <= {16{CB'(1)}};
       ready_q       <= '0;
       prio_q        <= '0;
@@ -359,11 +366,14 @@ module frg_commit #(
 
         case (mode_q[p])
           IDLE: begin
-            if (desc_mode[p]) begin
+            if (lookup_valid[p]) begin
               mode_next = SLOT;
-              slot_q[p] <= current[p][HEAD +: SB];
-              kind_q[p] <= current[p][KIND];
-              punt_q[p] <= current[p][PUNT];
+              slot_q[p] <= lookup[p][HEAD +: SB];
+              kind_q[p] <= lookup[p][KIND];
+              punt_q[p] <= lookup[p][PUNT];
+              if (snoop[p]) begin
+                prio_q[p] <= credit_ok[p];
+              end
             end else if (snoop[p]) begin
               mode_next = SLOT;
               slot_q[p]   <= w_slot;
@@ -384,14 +394,14 @@ module frg_commit #(
             if (pick[p]) begin
               if (is_last[p]) begin
                 rd_q[p]          <= rd_q[p] + 6'd1;
-                rcount_q[p]      <= '0;
+                first_q[p]       <= 1'b1;
                 rcount_next_q[p] <= CB'(1);
                 entry_valid_q[p][rd_q[p][1:0]] <= 1'b0;
-                if (following_valid[p]) begin
+                if (lookup_valid[p]) begin
                   mode_next = SLOT;
-                  slot_q[p] <= following[p][HEAD +: SB];
-                  kind_q[p] <= following[p][KIND];
-                  punt_q[p] <= following[p][PUNT];
+                  slot_q[p] <= lookup[p][HEAD +: SB];
+                  kind_q[p] <= lookup[p][KIND];
+                  punt_q[p] <= lookup[p][PUNT];
                 end else if (snoop[p]) begin
                   mode_next = SLOT;
                   slot_q[p]   <= w_slot;
@@ -408,7 +418,7 @@ module frg_commit #(
                   mode_next = IDLE;
                 end
               end else begin
-                rcount_q[p]      <= rcount_next_q[p];
+                first_q[p]       <= 1'b0;
                 rcount_next_q[p] <= rcount_next_q[p] + CB'(1);
                 mode_next = more[p] ? LINK : WAIT;
               end

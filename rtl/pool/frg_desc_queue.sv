@@ -61,6 +61,12 @@ module frg_desc_queue #(
   logic [1:0][2:0]             buf_count;
   logic [1:0]                  buf_push;
   logic [1:0]                  buf_write;
+  logic [1:0]                  ram_write;
+  logic [1:0][3:0]             write_port;
+  logic [1:0][4:0]             write_seq;
+  logic [1:0][DW-1:0]          write_desc;
+  logic [1:0]                  write_fetched;
+  logic [15:0]                 written;
   logic [1:0][2:0]             buf_count_next;
 
   logic [1:0][7:0]             ram_addr;
@@ -110,10 +116,11 @@ module frg_desc_queue #(
     end
   end
 
-  // Queue the others for the macro of their sequence parity
+  // Write the others into the macro of their sequence parity, through the write buffer while that
+  // macro reads or the buffer holds older ones
   always_comb begin
     buf_push = '0;
-    buf_push[d_seq[0]] = d_valid && !direct_valid;
+    buf_push[d_seq[0]] = d_valid && !direct_valid && (issue_any[d_seq[0]] || (buf_count[d_seq[0]] != 3'd0));
   end
 
   // Pick one port per macro to fetch from, reads first
@@ -146,15 +153,20 @@ module frg_desc_queue #(
     end
 
     assign buf_write[par] = !issue_any[par] && (buf_count[par] != 3'd0);
-    assign ram_addr[par]  = issue_any[par] ? {issue_port[par], fetch_q[issue_port[par]][4:1]}
-                                           : {buf_port[par][buf_head[par]], buf_seq[par][buf_head[par]][4:1]};
+    assign ram_write[par] = !issue_any[par]
+                         && ((buf_count[par] != 3'd0) || (d_valid && !direct_valid && (d_seq[0] == 1'(par))));
+    assign write_port[par] = (buf_count[par] != 3'd0) ? buf_port[par][buf_head[par]] : d_port;
+    assign write_seq[par]  = (buf_count[par] != 3'd0) ? buf_seq[par][buf_head[par]] : d_seq;
+    assign write_desc[par] = (buf_count[par] != 3'd0) ? buf_desc[par][buf_head[par]] : d_desc;
+    assign ram_addr[par]   = issue_any[par] ? {issue_port[par], fetch_q[issue_port[par]][4:1]}
+                                            : {write_port[par], write_seq[par][4:1]};
 
     frg_ram_256x32 u_ram (
       .clk   (clk),
-      .ce    (issue_any[par] || buf_write[par]),
-      .we    (buf_write[par]),
+      .ce    (issue_any[par] || ram_write[par]),
+      .we    (ram_write[par]),
       .addr  (ram_addr[par]),
-      .wdata (32'(buf_desc[par][buf_head[par]])),
+      .wdata (32'(write_desc[par])),
       .rdata (ram_rdata[par])
     );
 
@@ -212,7 +224,7 @@ module frg_desc_queue #(
 
     always_ff @(posedge clk) begin
       capture_port[par]  <= issue_port[par];
-      capture_index[par] <= fetch_q[issue_port[par]][1:0];
+      capture_index[par] <= {fetch_q[issue_port[par]][1], 1'(par)};
     end
 
     assign capture_desc[par] = ram_rdata[par][DW-1:0];
@@ -234,6 +246,18 @@ module frg_desc_queue #(
     for (int p = 0; p < 16; p++) begin
       advance[p]    = issue[0][p] || issue[1][p] || direct[p] || skip[p];
       fetch_next[p] = fetch_q[p] + 6'(advance[p]);
+    end
+  end
+
+  // Let a port ask for a descriptor in the cycle that it is written into its macro, where the
+  // port's fetch point stands on it after this edge
+  for (genvar par = 0; par < 2; par++) begin : g_written
+    assign write_fetched[par] = ram_write[par] && (fetch_next[write_port[par]][4:0] == write_seq[par]);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      written[p] = (write_fetched[0] && (write_port[0] == 4'(p))) || (write_fetched[1] && (write_port[1] == 4'(p)));
     end
   end
 
@@ -264,11 +288,11 @@ module frg_desc_queue #(
 
         if (advance[p]) begin
           fetch_q[p] <= next_seq;
-          want = done_next && window_next;
+          want = (done_next || written[p]) && window_next;
           request_q[p][0] <= want && !next_seq[0];
           request_q[p][1] <= want && next_seq[0];
         end else begin
-          want = done_now && window_now;
+          want = (done_now || written[p]) && window_now;
           request_q[p][0] <= want && !fetch_q[p][0];
           request_q[p][1] <= want && fetch_q[p][0];
         end
@@ -279,8 +303,8 @@ module frg_desc_queue #(
       end
 
       for (int par = 0; par < 2; par++) begin
-        if (buf_write[par]) begin
-          done_q[buf_port[par][buf_head[par]]][buf_seq[par][buf_head[par]]] <= 1'b1;
+        if (ram_write[par]) begin
+          done_q[write_port[par]][write_seq[par]] <= 1'b1;
         end
       end
     end

@@ -181,6 +181,7 @@ module frg_rob #(
     .work_new      (work_new),
     .work_take     (work_take),
     .rd_seq        (rd_seq),
+    .pop           (pop),
     .fetch_next    (fetch_next),
     .bank_sure     (bank_sure),
     .free_count    (free_count),

@@ -39,6 +39,7 @@ module frg_write_port #(
 
   // Buffer state
   input  logic [15:0][5:0]      rd_seq,
+  input  logic [15:0]           pop,
   input  logic [15:0][5:0]      fetch_next,
   input  logic [1:0]            bank_sure,
   input  logic [SB:0]           free_count,
@@ -249,20 +250,21 @@ module frg_write_port #(
   assign pass_young = pass_valid && !(oldest_q[0] || pass_oldest);
 
   // Check a cycle ahead whether each offered packet end can go straight to its port: the port's
-  // fetch point after this edge has reached the packet, and the packet lies in the port's window.
-  // The fetch point passes an unfinished packet only while its writer has it open, and the read
-  // point only moves on, so the check holds at the load.
+  // fetch point after this edge has reached the packet, and the packet lies in the port's window
+  // after this edge, which moves on by the port's pop of this cycle. The fetch point passes an
+  // unfinished packet only while its writer has it open, and the read point only moves on, so the
+  // check holds at the load.
   always_comb begin
     logic [5:0] distance;
     logic [5:0] reach;
 
     distance     = pass_seq - rd_seq[pass_port];
     reach        = fetch_next[pass_port] - rd_seq[pass_port];
-    direct_ok[0] = (distance < 6'd4) && (distance <= reach);
+    direct_ok[0] = ((distance < 6'd4) || ((distance == 6'd4) && pop[pass_port])) && (distance <= reach);
     for (int i = 0; i < 4; i++) begin
       distance       = work_seq[i] - rd_seq[work_port[i]];
       reach          = fetch_next[work_port[i]] - rd_seq[work_port[i]];
-      direct_ok[i+1] = (distance < 6'd4) && (distance <= reach);
+      direct_ok[i+1] = ((distance < 6'd4) || ((distance == 6'd4) && pop[work_port[i]])) && (distance <= reach);
     end
   end
 
