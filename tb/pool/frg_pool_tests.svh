@@ -1928,11 +1928,17 @@
     // Check that packets of one port leave on consecutive cycles, within each packet and at each boundary.
     // A boundary is skipped where the next packet was not wholly taken margin cycles before it was due,
     // since its beats were then not written well before.
-    function int unsigned check_back_to_back(frg_packet packets[$], bit worker_first, int unsigned margin, string step);
+    // With shared set, other ports share the egress, and their beats may fill a port's gap (interface
+    // specification, section Egress: beats of different ports are interleaved), so a gap fails only where
+    // the egress log shows an idle egress cycle in it, and a gap filled by other ports is counted in
+    // shared_gaps.
+    function int unsigned check_back_to_back(frg_packet packets[$], bit worker_first, int unsigned margin, string step,
+                                             bit shared = 1'b0);
       longint due;
       int unsigned beats;
       int unsigned skipped;
       int unsigned gaps;
+      string       idle;
       skipped = 0;
       gaps = 0;
       foreach (packets[i]) begin
@@ -1945,6 +1951,15 @@
           due = packets[i - 1].last_beat_cycle + 1;
           if (!written_in_time(packets[i], due, margin)) begin
             skipped += 1;
+          end else if (packets[i].first_beat_cycle != due && shared) begin
+            idle = idle_edges(due, packets[i].first_beat_cycle - 1, -1);
+            if (idle == "") begin
+              shared_gaps += 1;
+            end else begin
+              gaps += 1;
+              fail($sformatf("%s: port %0d idles %0d cycles between packet %0d and packet %0d (%0d beats), whose first beat was taken %0d cycles before it was due, with the egress idle at edges %s",
+                step, packets[i].port, packets[i].first_beat_cycle - due, packets[i - 1].id, packets[i].id, beats, due - packets[i].accept_cycle, idle));
+            end
           end else if (packets[i].first_beat_cycle != due) begin
             gaps += 1;
             fail($sformatf("%s: port %0d idles %0d cycles between packet %0d and packet %0d (%0d beats), whose first beat was taken %0d cycles before it was due",
@@ -1952,7 +1967,15 @@
           end
         end
         if (i > 0 || !worker_first) begin
-          if (packets[i].last_beat_cycle - packets[i].first_beat_cycle != beats - 1) begin
+          if (packets[i].last_beat_cycle - packets[i].first_beat_cycle != beats - 1 && shared) begin
+            idle = idle_edges(packets[i].first_beat_cycle + 1, packets[i].last_beat_cycle - 1, packets[i].last_accept_cycle + margin);
+            if (idle == "") begin
+              shared_gaps += 1;
+            end else begin
+              fail($sformatf("%s: packet %0d of port %0d sends %0d beats over %0d cycles, with the egress idle at edges %s, each %0d or more cycles after its last beat was taken",
+                step, packets[i].id, packets[i].port, beats, packets[i].last_beat_cycle - packets[i].first_beat_cycle + 1, idle, margin));
+            end
+          end else if (packets[i].last_beat_cycle - packets[i].first_beat_cycle != beats - 1) begin
             fail($sformatf("%s: packet %0d of port %0d sends %0d beats over %0d cycles", step, packets[i].id, packets[i].port,
               beats, packets[i].last_beat_cycle - packets[i].first_beat_cycle + 1));
           end
@@ -2083,7 +2106,505 @@
       if (checked < 30) begin
         fail($sformatf("egress gap: only %0d of 40 boundaries after worker packets had their beats written in time", checked));
       end
+
+      // Drains behind a worker packet while more packets of the port arrive
+      stream_after_worker();
+      drain_while_arriving();
       finish_run("egress gap");
+    endtask
+
+    // Drain checks of the egress gap run. The commit sends one beat per cycle while it holds readable beats
+    // of ports with credits, except in a cycle that it gives to a waiting write because the bank that is not
+    // being read has no free slot (interface specification, section Latency and throughput), and a port
+    // moves from one packet to the next without a gap (design specification, section Descriptors).
+
+    // Egress log: whether a beat is on egress at each edge, kept from the negative edge before it
+    bit          egress_log_on = 1'b0;
+    bit          egress_monitor_started = 1'b0;
+    bit          egress_busy[longint];
+
+    // Packets that the drain sequences send to a worker
+    bit          worker_ids[int unsigned];
+
+    // Idle egress cycles while a port with credits holds a packet taken at least idle_margin cycles before
+    bit          idle_check_on = 1'b0;
+    int unsigned idle_margin = 12;
+    string       idle_step = "";
+    int unsigned idle_found = 0;
+    int unsigned idle_reported = 0;
+    int unsigned idle_excused = 0;
+    longint      idle_last_excused = -2;
+    longint      slots_worst = 0;
+    longint      slots_now = 0;
+    int unsigned shared_gaps = 0;
+
+    task start_egress_monitor();
+      if (!egress_monitor_started) begin
+        egress_monitor_started = 1'b1;
+        fork
+          egress_monitor();
+        join_none
+      end
+    endtask
+
+    // At the negative edge before edge cycle, the registered egress outputs show what that edge samples
+    task egress_monitor();
+      forever begin
+        @(negedge vif.clk);
+        if (egress_log_on && vif.rst_n) begin
+          egress_busy[cycle] = vif.eg_valid === 1'b1;
+          if (idle_check_on) begin
+            slots_now = slots_bound();
+            if (slots_now > slots_worst) begin
+              slots_worst = slots_now;
+            end
+            if (vif.eg_valid !== 1'b1) begin
+              check_idle_egress(cycle);
+            end
+          end
+        end
+      end
+    endtask
+
+    // Edges from first to last at which the egress log shows no beat, from edge since on
+    function string idle_edges(longint first, longint last, longint since);
+      string       text;
+      int unsigned count;
+      text = "";
+      count = 0;
+      for (longint e = first; e <= last; e++) begin
+        if (e >= since && egress_busy.exists(e) && !egress_busy[e]) begin
+          count += 1;
+          if (count <= 12) begin
+            text = text == "" ? $sformatf("%0d", e) : $sformatf("%s, %0d", text, e);
+          end
+        end
+      end
+      if (count > 12) begin
+        text = $sformatf("%s and %0d more", text, count - 12);
+      end
+      return text;
+    endfunction
+
+    // Upper bound of the slots in use: every beat still to leave, and a tail for each of the five writers
+    function longint slots_bound();
+      longint bound;
+      bound = WORKERS + 1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < expected[p].size(); i++) begin
+          bound += expected[p][i].data.size() == 0 ? 1 : (expected[p][i].data.size() + 63) / 64;
+        end
+        if (open_packet[p]) begin
+          bound -= capture[p].size() / 64;
+        end
+      end
+      return bound;
+    endfunction
+
+    // An idle egress edge fails when a port with credits has, as its next packet, a passthrough packet whose
+    // beats were all taken idle_margin cycles before. The commit may give such a cycle to a waiting write only
+    // while the bank not being read has no free slot, which needs 128 slots in use, and never in two cycles in
+    // a row; only then is the cycle counted in idle_excused instead.
+    function void check_idle_egress(longint edge_now);
+      frg_expect   item;
+      int          oldest_port;
+      frg_expect   oldest;
+      longint      bound;
+      oldest_port = -1;
+      oldest = null;
+      for (int p = 0; p < PORTS; p++) begin
+        if (credit_avail[p] > 0 && expected[p].size() > 0) begin
+          item = expected[p][0];
+          if (!worker_ids.exists(item.source.id) && item.source.last_accept_cycle >= 0
+              && edge_now - item.source.last_accept_cycle >= idle_margin
+              && (oldest == null || item.source.accept_cycle < oldest.source.accept_cycle)) begin
+            oldest = item;
+            oldest_port = p;
+          end
+        end
+      end
+      if (oldest == null) begin
+        return;
+      end
+      bound = slots_now;
+      if (bound >= SLOTS / 2 && idle_last_excused != edge_now - 1) begin
+        idle_excused += 1;
+        idle_last_excused = edge_now;
+        return;
+      end
+      idle_found += 1;
+      if (idle_reported < 4) begin
+        idle_reported += 1;
+        fail($sformatf("%s: egress idle at edge %0d while port %0d (%0d credits) holds packet %0d of %0d beats as its next, taken %0d cycles before (last beat %0d), %0d beats of it already sent, at most %0d slots in use",
+          idle_step, edge_now, oldest_port, credit_avail[oldest_port], oldest.source.id, beat_count(oldest.source),
+          edge_now - oldest.source.accept_cycle, edge_now - oldest.source.last_accept_cycle,
+          open_packet[oldest_port] ? capture[oldest_port].size() / 64 : 0, bound));
+      end
+    endfunction
+
+    task idle_check_start(input string step);
+      idle_step = step;
+      idle_found = 0;
+      idle_reported = 0;
+      idle_excused = 0;
+      idle_last_excused = -2;
+      slots_worst = 0;
+      idle_check_on = 1'b1;
+    endtask
+
+    // Stop the idle check and report the round
+    task idle_check_end();
+      idle_check_on = 1'b0;
+      if (idle_found > idle_reported) begin
+        fail($sformatf("%s: %0d idle egress cycles in all while a port with credits held a packet taken %0d cycles before, %0d shown above",
+          idle_step, idle_found, idle_margin, idle_reported));
+      end
+      $display("[%0.1f ns] %s: %0d idle egress cycles with an old packet waiting, %0d left to a possible bank-full write, at most %0d slots in use",
+        $realtime, idle_step, idle_found, idle_excused, slots_worst);
+    endtask
+
+    // Worker 0 alone on and enabled, the others off
+    task worker_zero_only();
+      for (int w = 1; w < WORKERS; w++) begin
+        if (worker_is_on[w]) begin
+          worker_power_down(w, 1'b0);
+        end
+      end
+      if (!worker_is_on[0]) begin
+        worker_power_up(0, 1'b1);
+      end
+      enable_only(4'b0001);
+    endtask
+
+    // A worker packet of port 0 with one-beat packets queued behind it, then one-beat packets S1 to S20 taken
+    // one per edge from the edge after the one at which the worker packet's last beat is on egress (edge 0).
+    // With q packets queued, they must leave at edges 1 to q and S1 to S20 at edges q + 1 to q + 20, with no
+    // idle egress cycle. Each round takes one worker packet size with q = 8 and with q = 9 + round; S1, taken
+    // at edge 1, is then due 8 to 12 cycles after it was taken, at least one more than the 7 of a first beat
+    // that meets no wait. Needs 255 credits loaded.
+    task stream_after_worker();
+      int unsigned size;
+      int unsigned checked;
+      int unsigned cases;
+      wait_drained(20000, "stream after a worker packet");
+      set_return_percent(16'hFFFF, 100);
+      worker_zero_only();
+      set_mtu(0, 576);
+      start_egress_monitor();
+      checked = 0;
+      cases = 0;
+      for (int round = 0; round < 4; round++) begin
+        size = rng.range(1500, 3000);
+        for (int queued = 8; queued <= 9 + round; queued += 1 + round) begin
+          stream_after_worker_case($sformatf("stream after a worker packet round %0d, %0d queued", round, queued), size, queued, checked);
+          cases += 1;
+        end
+      end
+      $display("[%0.1f ns] stream after a worker packet: %0d of %0d cases with S1 to S20 taken one per edge from edge 1 checked", $realtime, checked, cases);
+      if (checked < cases - 2) begin
+        fail($sformatf("stream after a worker packet: only %0d of %0d cases took S1 to S20 one per edge from edge 1", checked, cases));
+      end
+    endtask
+
+    task stream_after_worker_case(input string step, input int unsigned size, input int unsigned count, inout int unsigned checked);
+      frg_packet   worker;
+      frg_packet   queued[$];
+      frg_packet   stream[$];
+      longint      edge0;
+      longint      earliest;
+      int unsigned waited;
+      string       taken;
+      string       sent;
+      string       late;
+      string       idle;
+      int unsigned misses;
+      bit          on_time;
+      wait_drained(20000, step);
+      worker = datagram(0, size, 5);
+      worker_ids[worker.id] = 1'b1;
+      queued = {};
+      stream = {};
+      for (int i = 0; i < count; i++) begin
+        queued.push_back(plain(0, rng.range(1, 64)));
+      end
+      for (int i = 0; i < 20; i++) begin
+        stream.push_back(plain(0, rng.range(1, 64)));
+      end
+      egress_busy.delete();
+      egress_log_on = 1'b1;
+      send(worker);
+      foreach (queued[i]) begin
+        send(queued[i]);
+      end
+
+      // Between edge -1 and edge 0 the registered egress shows the last beat of the last fragment. S1 queued
+      // now is driven at edge 0 and offered at edge 1, and S2 to S20 follow it on the ingress without a gap.
+      waited = 0;
+      while (!(vif.eg_valid === 1'b1 && vif.eg_eop === 1'b1 && vif.eg_port == 4'd0 && expected[0].size() > 0
+               && expected[0][0].source == worker && expected[0][0].last_item) && waited < 20000) begin
+        @(negedge vif.clk);
+        waited += 1;
+      end
+      if (waited >= 20000) begin
+        fail($sformatf("%s: the last fragment of worker packet %0d never leaves", step, worker.id));
+        egress_log_on = 1'b0;
+        return;
+      end
+      edge0 = cycle;
+      if (in_active || ingress_queue.size() > 0) begin
+        fail($sformatf("%s: the queued packets are still on the ingress at edge 0", step));
+      end
+      foreach (stream[i]) begin
+        send(stream[i]);
+      end
+      wait_packet_done(stream[19], 5000, step);
+      egress_log_on = 1'b0;
+
+      // Where the packets were taken and sent, counted from edge 0
+      earliest = edge0;
+      foreach (queued[i]) begin
+        if (queued[i].accept_cycle >= 0 && edge0 - queued[i].accept_cycle < earliest) begin
+          earliest = edge0 - queued[i].accept_cycle;
+        end
+      end
+      taken = "";
+      sent = "";
+      on_time = 1'b1;
+      foreach (stream[i]) begin
+        taken = {taken, $sformatf(" %0d", stream[i].accept_cycle - edge0)};
+        sent = {sent, $sformatf(" %0d", stream[i].first_beat_cycle - edge0)};
+        on_time &= stream[i].accept_cycle == edge0 + 1 + i;
+      end
+      $display("[%0.1f ns] %s: worker packet %0d of %0d bytes, its last beat at edge 0 (cycle %0d); the %0d queued packets taken %0d or more cycles before edge 0, on egress at edges %0d to %0d",
+        $realtime, step, worker.id, worker.data.size(), edge0, count, earliest, queued[0].first_beat_cycle - edge0, queued[count - 1].first_beat_cycle - edge0);
+      $display("[%0.1f ns] %s: S1 taken at edge %0d; S1 to S20 taken at edges%s, on egress at edges%s", $realtime, step,
+        stream[0].accept_cycle - edge0, taken, sent);
+      if (worker.last_beat_cycle != edge0) begin
+        fail($sformatf("%s: edge 0 taken at cycle %0d, but the worker packet's last beat left at cycle %0d", step, edge0, worker.last_beat_cycle));
+      end
+      if (earliest < 20) begin
+        fail($sformatf("%s: a queued packet was taken only %0d cycles before edge 0, not long before", step, earliest));
+      end
+
+      // The queued packets at edges 1 to count, S1 to S20 after them, and no idle egress edge in between
+      late = "";
+      misses = 0;
+      foreach (queued[i]) begin
+        if (queued[i].first_beat_cycle != edge0 + 1 + i) begin
+          misses += 1;
+          if (misses <= 4) begin
+            late = {late, $sformatf(" Q%0d at %0d (expected %0d)", i + 1, queued[i].first_beat_cycle - edge0, i + 1)};
+          end
+        end
+      end
+      if (!on_time) begin
+        $display("[%0.1f ns] %s: note, S1 to S20 not taken one per edge from edge 1; only the queued packets are checked", $realtime, step);
+        idle = idle_edges(edge0 + 1, queued[count - 1].last_beat_cycle, -1);
+      end else begin
+        checked += 1;
+        foreach (stream[i]) begin
+          if (stream[i].first_beat_cycle != edge0 + count + 1 + i) begin
+            misses += 1;
+            if (misses <= 4) begin
+              late = {late, $sformatf(" S%0d at %0d (expected %0d)", i + 1, stream[i].first_beat_cycle - edge0, count + 1 + i)};
+            end
+          end
+        end
+        idle = idle_edges(edge0 + 1, stream[19].last_beat_cycle, -1);
+      end
+      if (misses > 4) begin
+        late = $sformatf("%s and %0d more", late, misses - 4);
+      end
+      if (idle != "") begin
+        fail($sformatf("%s: egress idle at edges%s after edge 0 (cycles %s), while port 0 with 255 credits drains %0d queued packets and S1 to S20, taken one per edge from edge 1; on egress at edges%s",
+          step, relative_idle(edge0 + 1, on_time ? stream[19].last_beat_cycle : queued[count - 1].last_beat_cycle, edge0), idle, count, late));
+      end else if (late != "") begin
+        fail($sformatf("%s: on egress, counted from edge 0, at edges%s", step, late));
+      end
+    endtask
+
+    // Idle edges of the egress log, counted from an origin
+    function string relative_idle(longint first, longint last, longint origin);
+      string text;
+      text = "";
+      for (longint e = first; e <= last; e++) begin
+        if (egress_busy.exists(e) && !egress_busy[e]) begin
+          text = {text, $sformatf(" %0d", e - origin)};
+        end
+      end
+      return text;
+    endfunction
+
+    // Short packets of all 16 ports at the full ingress rate, around a worker packet of a busy port with a few
+    // of its packets queued behind it. In round r port r is the busy port. Packets of the other ports come
+    // first, then the busy port's worker packet and its queue. In the cycle before the worker packet's last
+    // beat is on egress a stream of the busy port's short packets goes on the ingress, so that the port
+    // drains its queue while more of its packets arrive, followed by packets of all ports with a worker packet
+    // of another port and its queue among them. The queue's length moves the stream across the end of the
+    // queue from round to round. Every port's packets leave back to back where the egress has a free cycle,
+    // and the egress is never idle while a port with credits holds a packet whose beats were all taken 12
+    // cycles before. Needs 255 credits loaded.
+    task drain_while_arriving();
+      frg_packet   packets[$];
+      frg_packet   per_port[PORTS][$];
+      frg_packet   segment[$];
+      frg_packet   stream[$];
+      frg_packet   worker;
+      frg_packet   last_queued;
+      frg_packet   packet;
+      int unsigned busy;
+      int unsigned queued;
+      int unsigned port;
+      int unsigned place;
+      int unsigned skipped;
+      int unsigned boundaries;
+      int unsigned waited;
+      int unsigned rounds_idle;
+      longint      edge0;
+      string       step;
+      wait_drained(20000, "drain while arriving");
+      set_return_percent(16'hFFFF, 100);
+      for (int w = 0; w < WORKERS; w++) begin
+        if (!worker_is_on[w]) begin
+          worker_power_up(w, 1'b1);
+        end
+      end
+      enable_only(4'hF);
+      for (int p = 0; p < PORTS; p++) begin
+        set_mtu(p, 576);
+      end
+      start_egress_monitor();
+      rounds_idle = 0;
+      for (int round = 0; round < PORTS; round++) begin
+        step = $sformatf("drain while arriving round %0d", round);
+        wait_drained(20000, step);
+        busy = round;
+        packets = {};
+        stream = {};
+        egress_busy.delete();
+        egress_log_on = 1'b1;
+        idle_check_start(step);
+        shared_gaps = 0;
+
+        // Packets of the other ports, the busy port's worker packet and the packets queued behind it
+        repeat (rng.range(6, 16)) begin
+          packets.push_back(short_packet(other_port(busy), 25));
+        end
+        worker = datagram(busy, rng.range(1500, 3000), 5);
+        worker_ids[worker.id] = 1'b1;
+        packets.push_back(worker);
+        queued = rng.range(3, 12);
+        repeat (queued) begin
+          packets.push_back(short_packet(busy, 90));
+        end
+        last_queued = packets[packets.size() - 1];
+        foreach (packets[i]) begin
+          send(packets[i]);
+        end
+
+        // At the negative edge before edge 0 the registered egress shows the worker packet's last beat
+        waited = 0;
+        while (!(vif.eg_valid === 1'b1 && vif.eg_eop === 1'b1 && vif.eg_port == 4'(busy) && expected[busy].size() > 0
+                 && expected[busy][0].source == worker && expected[busy][0].last_item) && waited < 20000) begin
+          @(negedge vif.clk);
+          waited += 1;
+        end
+        if (waited >= 20000) begin
+          fail($sformatf("%s: the last fragment of worker packet %0d never leaves", step, worker.id));
+        end
+        edge0 = cycle;
+        if (last_queued.last_accept_cycle < 0) begin
+          fail($sformatf("%s: the packets queued behind worker packet %0d are still on the ingress at its last beat", step, worker.id));
+        end
+
+        // The busy port's stream, then all ports with a worker packet of another port and its queue
+        for (int i = 0; i < 20; i++) begin
+          stream.push_back(short_packet(busy, 90));
+          packets.push_back(stream[i]);
+          send(stream[i]);
+        end
+        place = rng.range(5, 30);
+        for (int i = 0; i < 40; i++) begin
+          if (i == place) begin
+            port = other_port(busy);
+            packet = datagram(port, rng.range(700, 2000), 5);
+            worker_ids[packet.id] = 1'b1;
+            packets.push_back(packet);
+            send(packet);
+            repeat (rng.range(2, 5)) begin
+              packet = short_packet(port, 50);
+              packets.push_back(packet);
+              send(packet);
+            end
+          end
+          packet = short_packet(rng.below(PORTS), 40);
+          packets.push_back(packet);
+          send(packet);
+        end
+        wait_drained(50000, step);
+        egress_log_on = 1'b0;
+        idle_check_end();
+        if (idle_found > 0) begin
+          rounds_idle += 1;
+        end
+
+        // Each port's packets in order, cut at its worker packets, whose fragments are not checked
+        skipped = 0;
+        boundaries = 0;
+        foreach (per_port[p]) begin
+          per_port[p] = {};
+        end
+        foreach (packets[i]) begin
+          per_port[packets[i].port].push_back(packets[i]);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          segment = {};
+          for (int i = 0; i <= per_port[p].size(); i++) begin
+            if (i == per_port[p].size() || (worker_ids.exists(per_port[p][i].id) && segment.size() > 0)) begin
+              if (segment.size() > 1) begin
+                skipped += check_back_to_back(segment, worker_ids.exists(segment[0].id), idle_margin, step, 1'b1);
+                boundaries += segment.size() - 1;
+              end
+              segment = {};
+            end
+            if (i < per_port[p].size()) begin
+              segment.push_back(per_port[p][i]);
+            end
+          end
+        end
+        $display("[%0.1f ns] %s: busy port %0d, worker packet %0d of %0d bytes, its last beat at edge 0 (cycle %0d); %0d packets queued behind it, on egress at edges %0d to %0d; the stream taken from edge %0d, on egress from edge %0d; %0d packets, %0d port boundaries of which %0d checked, %0d port gaps filled by other ports",
+          $realtime, step, busy, worker.id, worker.data.size(), edge0, queued, per_port[busy][1].first_beat_cycle - edge0,
+          last_queued.last_beat_cycle - edge0, stream[0].accept_cycle - edge0, stream[0].first_beat_cycle - edge0, packets.size(),
+          boundaries, boundaries - skipped, shared_gaps);
+      end
+      $display("[%0.1f ns] drain while arriving: %0d of %0d rounds with an idle egress cycle while a port held an old packet", $realtime, rounds_idle, PORTS);
+    endtask
+
+    function int unsigned other_port(input int unsigned port);
+      return (port + rng.range(1, PORTS - 1)) % PORTS;
+    endfunction
+
+    // A passthrough packet of 1 to 4 beats, of one beat with the given chance: another protocol, or IPv4
+    // within the MTU of 576
+    function frg_packet short_packet(input int unsigned port, input int unsigned one_beat_percent);
+      int unsigned beats;
+      beats = rng.chance(one_beat_percent) ? 1 : rng.range(2, 4);
+      if (rng.chance(50)) begin
+        return plain(port, 64 * (beats - 1) + rng.range(1, 64));
+      end
+      return datagram(port, 64 * (beats - 1) + rng.range(beats == 1 ? 20 : 1, 64), 5);
+    endfunction
+
+    task test_stream_after_worker();
+      software_start(255, 4'h1);
+      stream_after_worker();
+      finish_run("stream after a worker packet");
+    endtask
+
+    task test_drain_while_arriving();
+      software_start(255, 4'hF);
+      drain_while_arriving();
+      finish_run("drain while arriving");
     endtask
 
     // First beats of idle ports while port 0 keeps the buffer close to its reserve, often with one bank
@@ -2232,6 +2753,8 @@
         "peak": test_peak();
         "egress_gap": test_egress_gap();
         "bank_wait": test_bank_wait();
+        "stream_after_worker": test_stream_after_worker();
+        "drain_while_arriving": test_drain_while_arriving();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
