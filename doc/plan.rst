@@ -95,9 +95,10 @@ numbers, and a following port takes its next slot from that record. A port
 that caught up with its writer therefore reads the next beat two cycles
 after its write, one cycle later than a port reading a slot written earlier.
 A port that reads a packet's last beat moves on in the same cycle to the next
-packet's descriptor, also one that is loaded straight in that cycle, or else
-to the writer of the next packet once that packet has started. A descriptor
-that arrives from the macro in that cycle is taken one cycle later.
+packet's descriptor, also one that is loaded in that cycle, straight or from
+a macro, or else to the writer of the next packet once that packet has
+started. An idle port takes a descriptor in the cycle that it is loaded in
+the same way.
 
 Descriptors
 ~~~~~~~~~~~
@@ -105,17 +106,26 @@ Descriptors
 A stream of one-beat packets needs a descriptor write and a read in every
 cycle, but the descriptor macros are single-port. Each port's queue
 alternates between the two macros by sequence number, so a draining port
-reads them in turn. Each port holds the descriptors of its next packets in
-registers, and moves from one packet to the next without a gap. Its fetch
-point walks the port's sequence numbers. A descriptor whose packet the fetch
-point has reached by the edge of its load goes straight into its register.
-The fetch point passes a packet that a writer still has open, so that the
-packets behind a long passthrough or worker packet are fetched while it is
-written, and that packet's descriptor then goes straight to the port. A
-descriptor of a packet further behind waits in a write buffer until its
-macro has a cycle without a read, since reads have priority. The prefetch
-also searches the buffer. The ingress is held while the buffer is full, and
-the write logic does not write a packet's last beat while the buffer is full.
+reads them in turn. Each port holds the descriptors of its packet and of the
+three after it in registers, and moves from one packet to the next without a
+gap. Its fetch point walks the port's sequence numbers. A descriptor goes
+straight into its register when the fetch point has reached its packet by
+the edge of its load and the packet lies among those four after that edge.
+The write logic decides this a cycle ahead, and counts the packet whose last
+beat the port reads in that cycle as gone. The fetch point passes a packet
+that a writer still has open, so that the packets behind a long passthrough
+or worker packet are fetched while it is written, and that packet's
+descriptor then goes straight to the port.
+
+A descriptor of a packet further behind is written into its macro in the
+cycle in which the packet's last beat is written. While that macro reads, or
+holds older descriptors in its write buffer, it waits there, since reads
+have priority. The fetch point asks for a descriptor in the cycle that it is
+written into the macro, and the port can take it two cycles later. A
+descriptor that does not go straight is not needed sooner, so the port moves
+on without a gap unless the macro's write or read of it waits on other
+ports. The ingress is held while the buffer is full, and the write logic does
+not write a packet's last beat while the buffer is full.
 
 Write port
 ~~~~~~~~~~
@@ -197,8 +207,9 @@ priority first beat waits there.
 The next slot of the picked port is the link of the slot just read. When the
 same port is picked again in the next cycle, the read address is taken from
 the link table output of the previous read address. This, the link-write
-record, the direct load of a descriptor and the next packet's direct-loaded
-descriptor or writer taken at a packet's last beat are the only bypasses.
+record, the direct load of a descriptor, the descriptor or writer that a
+port takes in the cycle that it is loaded or starts, and the fetch of a
+descriptor in the cycle of its macro write are the only bypasses.
 
 The egress register sends the beat with its port, start, end, byte count and
 punt and error flags. The commit takes each fragment's end from the total
@@ -675,7 +686,7 @@ is met.
 The commit sustains one beat per cycle while it holds readable beats of ports
 with credits. The pick uses registered flags and takes one cycle, a port
 picked twice in a row reads through the link table bypass, and a port moves
-to its next packet without a gap through its two prefetched descriptors. A
+to its next packet without a gap through its prefetched descriptors. A
 draining port reads the two descriptor macros in turn and reads have
 priority, so one-beat packets drain at one per cycle. A cycle is lost only
 when the commit has caught up with a writer, which then limits the rate
@@ -748,11 +759,12 @@ the runs must then fail. Every counterexample is kept as a trace in
 ``tests/cases/model/`` for a directed test.
 
 The commit pipeline model steps the refusals of a first beat from the state
-of the current cycle, and its descriptor fetch neither passes an open packet
-nor hands a port on to the next packet at a last beat. The model therefore
-does not hold the next-cycle refusals, the fetch past an open packet or the
-hand-over at a last beat. The pool testbench checks them (egress gap
-sequence and every run's scoreboard).
+of the current cycle. Its descriptor fetch neither passes an open packet nor
+hands a port on to the next packet at a last beat, and it neither writes a
+descriptor into its macro in the cycle of the last beat nor fetches it in
+the cycle of that write. The model therefore does not hold these rules. The
+pool testbench checks them (egress gap and drain sequences, and every run's
+scoreboard).
 
 The top-level testbench is self-checking against a reference model written
 from the interface specification. It prints ``FIGURE egress_beats_per_cycle``
