@@ -12,6 +12,7 @@ module frg_commit #(
 
   // Descriptor loads
   input  logic                  direct_valid,
+  input  logic                  direct_sure,
   input  logic [3:0]            direct_port,
   input  logic [1:0]            direct_index,
   input  logic [DW-1:0]         direct_desc,
@@ -163,15 +164,15 @@ module frg_commit #(
       // loaded, straight or from a macro
       lookup[p]       = entry_q[p][wanted[p][1:0]];
       lookup_valid[p] = entry_valid_q[p][wanted[p][1:0]];
-      if (direct_valid && (direct_port == 4'(p)) && (direct_index == wanted[p][1:0])) begin
-        lookup[p]       = direct_desc;
-        lookup_valid[p] = 1'b1;
-      end
       for (int par = 0; par < 2; par++) begin
         if (capture_valid[par] && (capture_port[par] == 4'(p)) && (capture_index[par] == wanted[p][1:0])) begin
           lookup[p]       = capture_desc[par];
           lookup_valid[p] = 1'b1;
         end
+      end
+      if (direct_sure && (direct_port == 4'(p)) && (direct_index == wanted[p][1:0])) begin
+        lookup[p]       = direct_desc;
+        lookup_valid[p] = 1'b1;
       end
 
       avail   = desc_mode[p] ? current[p][COUNT +: CB] : st_count[writer_q[p]];
@@ -206,7 +207,22 @@ module frg_commit #(
   assign read_lost = give_up && (((|ready_q) && !(|(ready_q & other_bank))) || (|(ready_q & prio_q & ~other_bank)));
 
   // Predict a lost read in the next cycle, for a write that gives up the read now or that will have
-  // one usable bank: a port may be ready then, and no ready port reads the other bank now
+  // one usable bank: a port may be ready then, and no ready port reads the other bank now. An idle
+  // port may start on a descriptor loaded now or on a writer of its port, both counted from
+  // registers alone, since the read point's compares come too late for the ingress.
+  logic [15:0] starting;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      starting[p] = (w_valid && (w_port == 4'(p)))
+                 || (capture_valid[0] && (capture_port[0] == 4'(p)))
+                 || (capture_valid[1] && (capture_port[1] == 4'(p)));
+      for (int w = 0; w < 5; w++) begin
+        starting[p] = starting[p] || (st_active[w] && (st_port[w] == 4'(p)));
+      end
+    end
+  end
+
   always_comb begin
     logic          possible;
     logic [1:0]    escape;
@@ -216,7 +232,7 @@ module frg_commit #(
     for (int p = 0; p < 16; p++) begin
       possible = possible
               || (((credit_q[p] != 8'd0) || return_q[p] || load_q)
-                  && ((mode_q[p] != IDLE) || lookup_valid[p] || snoop[p] || match[p]));
+                  && ((mode_q[p] != IDLE) || desc_mode[p] || starting[p]));
       for (int b = 0; b < 2; b++) begin
         escape[b] = escape[b] || (ready_q[p] && (mode_q[p] == SLOT) && (slot_q[p][0] != 1'(b)));
       end

@@ -38,7 +38,8 @@ module frg_desc_queue #(
 
   output logic                 room,
   output logic                 room_next,
-  output logic [15:0][5:0]     fetch_next
+  output logic [15:0][5:0]     fetch_point,
+  output logic [15:0]          fetch_advance
 );
 
   localparam int DEPTH = 4;
@@ -241,18 +242,24 @@ module frg_desc_queue #(
     end
   end
 
-  // Fetch point of each port after this edge
+  // Move of each port's fetch point at this edge
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      advance[p]    = issue[0][p] || issue[1][p] || direct[p] || skip[p];
-      fetch_next[p] = fetch_q[p] + 6'(advance[p]);
+      advance[p] = issue[0][p] || issue[1][p] || direct[p] || skip[p];
     end
   end
+
+  assign fetch_point   = fetch_q;
+  assign fetch_advance = advance;
 
   // Let a port ask for a descriptor in the cycle that it is written into its macro, where the
   // port's fetch point stands on it after this edge
   for (genvar par = 0; par < 2; par++) begin : g_written
-    assign write_fetched[par] = ram_write[par] && (fetch_next[write_port[par]][4:0] == write_seq[par]);
+    logic [4:0] point;
+
+    assign point              = fetch_q[write_port[par]][4:0];
+    assign write_fetched[par] = ram_write[par]
+                             && (advance[write_port[par]] ? (point + 5'd1 == write_seq[par]) : (point == write_seq[par]));
   end
 
   always_comb begin

@@ -94,7 +94,10 @@ module frg_rob #(
   logic [4:0]            d_seq;
   logic [DW-1:0]         d_desc;
   logic                  d_direct;
-  logic [15:0][5:0]      fetch_next;
+  logic                  d_sure;
+  logic                  direct_sure;
+  logic [15:0][5:0]      fetch_point;
+  logic [15:0]           fetch_advance;
   logic                  give_up;
   logic                  give_up_next;
   logic                  give_up_bank;
@@ -182,7 +185,8 @@ module frg_rob #(
     .work_take     (work_take),
     .rd_seq        (rd_seq),
     .pop           (pop),
-    .fetch_next    (fetch_next),
+    .fetch_point   (fetch_point),
+    .fetch_advance (fetch_advance),
     .bank_sure     (bank_sure),
     .free_count    (free_count),
     .free_count_next (free_count_next),
@@ -224,8 +228,11 @@ module frg_rob #(
     .d_port        (d_port),
     .d_seq         (d_seq),
     .d_desc        (d_desc),
-    .d_direct      (d_direct)
+    .d_direct      (d_direct),
+    .d_sure        (d_sure)
   );
+
+  assign direct_sure = d_valid && d_sure;
 
   frg_free_slots #(
     .SLOTS (SLOTS)
@@ -299,7 +306,8 @@ module frg_rob #(
     .st_seq        (st_seq),
     .room          (desc_room),
     .room_next     (desc_room_next),
-    .fetch_next    (fetch_next)
+    .fetch_point   (fetch_point),
+    .fetch_advance (fetch_advance)
   );
 
   frg_commit #(
@@ -309,6 +317,7 @@ module frg_rob #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .direct_valid  (direct_valid),
+    .direct_sure   (direct_sure),
     .direct_port   (direct_port),
     .direct_index  (direct_index),
     .direct_desc   (direct_desc),

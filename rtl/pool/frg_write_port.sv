@@ -40,7 +40,8 @@ module frg_write_port #(
   // Buffer state
   input  logic [15:0][5:0]      rd_seq,
   input  logic [15:0]           pop,
-  input  logic [15:0][5:0]      fetch_next,
+  input  logic [15:0][5:0]      fetch_point,
+  input  logic [15:0]           fetch_advance,
   input  logic [1:0]            bank_sure,
   input  logic [SB:0]           free_count,
   input  logic [SB:0]           free_count_next,
@@ -94,7 +95,8 @@ module frg_write_port #(
   output logic [3:0]            d_port,
   output logic [4:0]            d_seq,
   output logic [DW-1:0]         d_desc,
-  output logic                  d_direct
+  output logic                  d_direct,
+  output logic                  d_sure
 );
 
   logic [4:0]       cand_valid;
@@ -125,7 +127,9 @@ module frg_write_port #(
   logic             last_bank_q;
   logic [4:0]       held_q;
   logic [4:0]       direct_ok;
+  logic [4:0]       direct_sure;
   logic             w_direct;
+  logic             w_sure;
   logic [4:0][SB-1:0] tail_q;
 
   // Offer every full writer slot
@@ -253,18 +257,24 @@ module frg_write_port #(
   // fetch point after this edge has reached the packet, and the packet lies in the port's window
   // after this edge, which moves on by the port's pop of this cycle. The fetch point passes an
   // unfinished packet only while its writer has it open, and the read point only moves on, so the
-  // check holds at the load.
+  // check holds at the load. The fetch point's move and the pop come late, so they only pick
+  // between comparisons made on registers. A port may take the descriptor in the cycle of its load
+  // only where the check holds without them, since that flag has to reach the ports early.
   always_comb begin
     logic [5:0] distance;
-    logic [5:0] reach;
+    logic [5:0] lead;
 
     distance     = pass_seq - rd_seq[pass_port];
-    reach        = fetch_next[pass_port] - rd_seq[pass_port];
-    direct_ok[0] = ((distance < 6'd4) || ((distance == 6'd4) && pop[pass_port])) && (distance <= reach);
+    lead         = fetch_point[pass_port] - rd_seq[pass_port];
+    direct_ok[0] = ((distance < 6'd4) || ((distance == 6'd4) && pop[pass_port]))
+                && ((distance <= lead) || ((distance == lead + 6'd1) && fetch_advance[pass_port]));
+    direct_sure[0] = (distance < 6'd4) && (distance <= lead);
     for (int i = 0; i < 4; i++) begin
       distance       = work_seq[i] - rd_seq[work_port[i]];
-      reach          = fetch_next[work_port[i]] - rd_seq[work_port[i]];
-      direct_ok[i+1] = ((distance < 6'd4) || ((distance == 6'd4) && pop[work_port[i]])) && (distance <= reach);
+      lead           = fetch_point[work_port[i]] - rd_seq[work_port[i]];
+      direct_ok[i+1] = ((distance < 6'd4) || ((distance == 6'd4) && pop[work_port[i]]))
+                    && ((distance <= lead) || ((distance == lead + 6'd1) && fetch_advance[work_port[i]]));
+      direct_sure[i+1] = (distance < 6'd4) && (distance <= lead);
     end
   end
 
@@ -294,6 +304,7 @@ module frg_write_port #(
     if (load) begin
       if (grant_pass) begin
         w_direct <= direct_ok[0];
+        w_sure   <= direct_sure[0];
         w_writer <= 3'd0;
         w_port   <= pass_port;
         w_seq    <= pass_seq;
@@ -306,6 +317,7 @@ module frg_write_port #(
         for (int i = 0; i < 4; i++) begin
           if (grant_work[i]) begin
             w_direct <= direct_ok[i+1];
+            w_sure   <= direct_sure[i+1];
             w_writer <= 3'(i + 1);
             w_port   <= work_port[i];
             w_seq    <= work_seq[i];
@@ -396,6 +408,7 @@ module frg_write_port #(
   assign d_port  = w_port;
   assign d_seq   = w_seq[4:0];
   assign d_direct = w_direct;
+  assign d_sure   = w_sure;
   assign d_desc  = {w_error,
                     w_punt,
                     (w_writer != 3'd0),
