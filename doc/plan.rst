@@ -501,7 +501,7 @@ Spine
 The data macros stand in one row in the middle of the spine. A
 ``fakeram_256x128`` has all its pins on one long side, so the bank 0 macro
 (mirrored about y) and the bank 1 macro of each 128-bit lane face each other
-across a 12.1 um logic channel that holds the lane's write data register and
+across a 13.4 um logic channel that holds the lane's write data register and
 read multiplexer. The descriptor macros are stacked at the east end of the
 row with their pins toward the commit logic, 4.32 um apart, with a soft
 blockage between them, because abutted their edge shapes broke the M4

@@ -27,7 +27,10 @@ set channel 11.8
 set spine_min_height 140.4
 set spine_utilization 0.45
 set min_zone 12.0
-set lane_channel 12.096
+# Lane channels three macro steps wider than the 12.1 um of release 1.5
+# The channel holds the hold and repair buffers of both banks' inputs, and at 12.1 um the global
+# route overflowed across its edges in two RTL versions of the write logic.
+set lane_channel 13.392
 
 # Pins
 set pin_layers_horizontal {M4 M6}
