@@ -232,6 +232,31 @@ foreach name $late_registers {
   incr index
 }
 
+# Drive the early-clocked bank choice from a buffer beside it
+# The clock tree stage hangs give_up_bank two levels up its tap's tree, and on route 33 the wire
+# from that net reached its clock pin with 66.6 ps of slew at the typical corner, over sign-off's
+# 60 ps. Its paths out had 212 ps of setup slack and its input 59 ps of hold, so the buffer's delay
+# is free.
+set early_registers {u_rob.u_write_port.give_up_bank$_DFF_P_}
+set index 0
+foreach name $early_registers {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    error "eco: no register $name to buffer"
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_early_clock_$index -net_name eco_early_clock_net_$index
+  set net [[$register findITerm CLK] getNet]
+  $net setSigType CLOCK
+  set buffer [[$net getFirstOutput] getInst]
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  puts "eco: $name clocked through [$buffer getName]"
+  incr index
+}
+
 # Give each such worker pin a buffer of its own beside it
 set index 0
 foreach pin_name $shared_pins {
