@@ -220,6 +220,10 @@ Check                        Netlists                                        Res
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 22)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 22)        fail
 ``check-poweroff-pool``      route 22, clamp query through inverters         pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 33)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 33)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 33)        fail
+``check-poweroff-pool``      route 33, warm-up through the write buffer      pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
@@ -244,7 +248,14 @@ worker 3's clamp enable partly through a pair of inverters and the query followe
   netlist query: FAIL, the clamps of u_worker3 take their enable from 2 roots
 
 The query now follows inverters too and requires one root and one parity for all clamps of a
-worker; with it, route 22 passes every check. The earlier
+worker; with it, route 22 passes every check. On route 33 the power-off run stopped after its
+warm-up with the 288 flops of the descriptor write buffer unknown, since a descriptor that does not
+go straight to its port now waits there only while its macro reads::
+
+  warm-up: 288 of 14275 top flops unknown
+
+The warm-up now lets one port drain from the descriptor macros while another takes packets whose
+descriptors go to them, and the run passes with every top flop and output known. The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one

@@ -411,6 +411,25 @@ module gate_poweroff_pool_tb;
     end
     env.wait_cycles(1000);
     env.wait_drained(400000, "warm-up descriptor queue");
+
+    // Fill the descriptor write buffer. A descriptor goes there only when its macro reads in the same
+    // cycle, so port 1 drains 30 packets from the macros while port 0, held with a full window, takes
+    // one- and two-beat packets whose descriptors go to the macros.
+    env.hold_credits(16'h0003, 1'b1);
+    for (int i = 0; i < 64 + 30; i++) begin
+      env.send(env.factory.other(1, 64));
+    end
+    for (int i = 0; i < 64 + 4; i++) begin
+      env.send(env.factory.other(0, 64));
+    end
+    env.wait_cycles(1000);
+    for (int i = 0; i < 40; i++) begin
+      env.send(env.factory.other(0, (i % 3 == 2) ? 128 : 64));
+    end
+    env.wait_cycles(8);
+    env.hold_credits(16'h0002, 1'b0);
+    env.wait_cycles(1000);
+    env.wait_drained(400000, "warm-up descriptor write buffer");
     $display("[%0.3f ns] beats sent by the workers: %0d %0d %0d %0d", $realtime, worker_beats[0], worker_beats[1],
       worker_beats[2], worker_beats[3]);
   endtask
