@@ -72,6 +72,13 @@ pool   route 24, arrival fixes   routed    +32.4    0        +6.4      0        
 pool   route 25, tag compares    routed    -5.6     -5.6     +6.3      0        n/a    n/a        ``frg_pool_route_27.rst``
 pool   route 26, check reordered global    n/a      n/a      n/a       9% over  n/a    n/a        ``frg_pool_route_27.rst``
 pool   route 27, late w_direct   routed    +9.1     0        +6.3      0        0      24189      ``frg_pool_route_27.rst``
+pool   route 28, descriptor path routed    -14.0    -25.5    +7.2      0        n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 29, check on regs   routed    -9.9     -26.5    +3.2      0        n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 30, idle start      routed    -5.7     -6.7     +2.2      0        n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 31, second flag     global    n/a      n/a      n/a       11% over n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 32, lane blockages  global    -121.1   -20296   -0.1      0        n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 34, 13.0 um lanes   global    n/a      n/a      n/a       10% over n/a    n/a        ``frg_pool_route_33.rst``
+pool   route 33, 13.4 um lanes   routed    +30.6    0        +7.4      0        0      24062      ``frg_pool_route_33.rst``
 ====== ========================= ========= ======== ======== ========= ======== ====== ========== ============================
 
 The fourth sign-off run passed 25 checks. It failed ``equiv`` and ``rtl`` only because the RTL changed
@@ -117,6 +124,13 @@ stopped in ``drc`` after ``size`` had failed, and route 25 from a run of its ``p
 ``corners``, ``slack`` and ``electrical`` checks. Neither was recorded, and they have no area. Route
 26 stopped at global routing with 9% of the die over capacity. Route 27's row and area are from its
 ``--record`` run (12,251.1 um2 of cells).
+
+Routes 28 and 30 give the sign-off command's timing from runs of its ``parasitics``, ``corners``,
+``slack`` and ``electrical`` checks, and route 29 the flow's own timing of its final layout. Routes 31
+and 34 overflowed at global routing, and route 32's row is the flow's timing after the repair at
+global routing, where it was stopped. None of them was recorded, and they have no area. Route 33's
+row and area are from its ``--record`` run (12,124.3 um2 of cells), after the ECO's clock buffer
+for ``give_up_bank``.
 
 The worker row of route 23 and the rows of routes 23c and 23 are the sign-off command's: route 23c
 from a run of its ``parasitics``, ``corners``, ``slack``, ``clocks`` and ``electrical`` checks, the
@@ -521,3 +535,46 @@ At most 147,000 placed instances with the workers                    152,373    
 Skew at most 40 ps over all registers of both levels (flat, derated) 51.5 ps                                          60.8 ps (missed)
 Power at the sign-off workload at most 117.3 mW                      117.3 mW                                         115.5 mW
 ==================================================================== ================================================ ================================================
+
+
+Release 1.5
+-----------
+
+Release 1.5 changes the top's RTL for three faults seen at its ports, and
+lays out the top again on the worker of release 1.4 (``runs/frg_pool_route_27.rst``):
+
+- A port's next packet now follows the last beat of the previous one without
+  an idle egress cycle where its beats were written in time (back-to-back
+  packet ends, streams of one-beat packets, passthrough packets after a
+  worker packet). Before, such gaps were up to 5 cycles.
+- Each refusal of a first beat at the ingress is set from what the next
+  cycle may hold, since ``in_ready`` is a register, so a first beat is not
+  taken into a wait that the refusal exists to avoid.
+- The first-beat latency counts from the first edge at which the beat is
+  offered, as the requirements count it, in the interface specification,
+  in every testbench run and in the goal ``bench_first_beat_latency``. The
+  latency run and the requirements' peak workload meet the limit of 10.
+  Other traffic misses it, and four bench runs, and the ``coverage``,
+  ``mutants`` and ``gatesim`` checks that need those runs to pass, stand in
+  ``signoff/pending``.
+- The top's comparisons of writer tags were rebuilt, so that its synthesis
+  stays under the sign-off's ceiling of 51,000 cells.
+
+Release 1.5 is commit ``b0de999``, with route 27 as the top's layout
+(``runs/frg_pool_route_27.rst``). Its
+``make signoff SIGNOFF_FLAGS=--record`` on the development build gave ``SIGNOFF
+PASS frg_worker`` (28 checks) and ``SIGNOFF OPEN frg_pool`` (25 checks passed;
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` open, as listed in
+``signoff/pending``), and renewed ``runs/signoff.csv``. Setup at sign-off is
++9.1 ps (+34.0 ps in release 1.4): the new direct-load check lies on the
+write port's ``w_direct`` path, which the top's ECO meets by clocking that
+register one buffer late. Two own checks were mended on route 27 and pass their own criteria; the
+power-off run still counts one first beat over the latency limit, which is
+listed in ``signoff/pending`` (``runs/frg_pool_route_27.rst``, section Route 27). A ``make signoff`` in a
+fresh clone of the same sources on an empty build folder rebuilt both
+layouts with the same DEF files as the development build and gave ``SIGNOFF
+PASS frg_worker``. Its top sign-off was stopped, so that the development
+run had the machine's memory, and no whole clean run of release 1.5 was
+made.
+The targets and figures of release 1.5 stand in the README of ``b0de999`` and its following
+commit ``e529bc9``.

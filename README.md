@@ -10,22 +10,22 @@ ten spine macros, the commit and egress, an AHB-Lite register slave on its own
 clock, and the isolation clamps and sequencers of the workers, whose rail
 `VDD_FRAG` can be turned off.
 
-![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 27)](doc/images/frg_pool_final.png)
+![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 33)](doc/images/frg_pool_final.png)
 
 ## Targets and results
 
-The figures are those of release 1.5. Routed figures are the sign-off
+The figures are those of release 1.6. Routed figures are the sign-off
 command's, on extracted wires. Paths through the SRAMs and register files, the
 drop and the power rest on typical-only macro views and the specification's
-macro powers, so they are estimates. Release 1.5 is not signed off: the top's
+macro powers, so they are estimates. Release 1.6 is not signed off: the top's
 sign-off ends `SIGNOFF OPEN`, because the first-beat latency counted from
 arrival misses its limit (see the latency row and Known weaknesses).
 
-| Target (specification) | Limit | Release 1.5 | Run |
+| Target (specification) | Limit | Release 1.6 | Run |
 |---|---|---|---|
-| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +9.1 ps (`func`, `iso`) | sign-off |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +6.3 ps (every mode) | sign-off |
-| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +9.1 ps, hold +6.3 ps (`func`, `iso`), +7.2 ps (`shift`) | `make flat-timing` |
+| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +30.6 ps (`func`, `iso`) | sign-off |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +7.4 ps (every mode) | sign-off |
+| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +30.6 ps, hold +6.9 ps (`func`), +6.5 ps (`iso`), +7.7 ps (`shift`) | `make flat-timing` |
 | `hclk`, asynchronous to `clk` | 250 MHz | crossings bounded | sign-off `crossings` |
 | Timing modes | `func`, `iso` and `shift` (100 MHz) | worker `func` and `shift`, top all three at SS, TT and FF | sign-off |
 | I/O budgets of `in_*`, `eg_*`, `ahb_*` | 425 / 470 / 1,600 ps | `sdc`, `constrained` pass | sign-off `sdc`, `constrained` |
@@ -33,53 +33,53 @@ arrival misses its limit (see the latency row and Known weaknesses).
 | Worker outline and pins | 2:1 at 53%, pins on one long edge | 122.3 x 61.2 um (7,479 um²), pins on the south edge, placed at 53.5% | `make check-floorplan`, sign-off `goals` |
 | Worker's M6 tracks left to the top | a third | 92% of the reserved tracks free | `make check-floorplan` |
 | Top floorplan, workers in 2x2 around the spine | channels at most 12 um | channels 11.78 um | `make check-top` |
-| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.49% `VDD`, 0.96% `VDD_FRAG`, 1.45% `VSS` | sign-off `ir` |
-| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.49%, `VDD_FRAG` 1.25%, `VSS` 1.74% | `make check-top` |
+| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.18% `VDD`, 0.96% `VDD_FRAG`, 1.09% `VSS` | sign-off `ir` |
+| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.18%, `VDD_FRAG` 1.25%, `VSS` 1.38% | `make check-top` |
 | First-beat latency from arrival | at most 10 cycles | 10 in the latency run and its peak workload; missed in four of the twelve runs of the sign-off (`order` 43, `resets` 14, `starve` 14, `throttle` 349) | `test=latency` and every run, sign-off `bench`, `goals` |
 | Egress rate | at least 0.99 beats per cycle | worker output 0.990, top 1.000 | `test=workload`, sign-off `goals` |
-| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 50,743 | sign-off `size` |
-| Placed instances | about 113,000 | 149,187 with the workers' cells (top 82,323 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
-| Power at the sign-off workload | n/a | 115.2 mW with the four workers, worker 14.18 mW | sign-off `power` |
+| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 50,709 | sign-off `size` |
+| Placed instances | about 113,000 | 148,804 with the workers' cells (top 81,940 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
+| Power at the sign-off workload | n/a | 114.2 mW with the four workers, worker 14.18 mW | sign-off `power` |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 changes the top's RTL for three faults seen at its ports, and
-lays out the top again on the worker of release 1.4 (`runs/frg_pool_route_27.rst`):
+Release 1.6 changes the top's RTL so that a port that drains its packets
+while more of its packets are written moves from one packet to the next
+without an idle egress cycle, and lays the top out again on the worker of
+release 1.5 (`runs/frg_pool_route_33.rst`):
 
-- A port's next packet now follows the last beat of the previous one without
-  an idle egress cycle where its beats were written in time (back-to-back
-  packet ends, streams of one-beat packets, passthrough packets after a
-  worker packet). Before, such gaps were up to 5 cycles.
-- Each refusal of a first beat at the ingress is set from what the next
-  cycle may hold, since `in_ready` is a register, so a first beat is not
-  taken into a wait that the refusal exists to avoid.
-- The first-beat latency counts from the first edge at which the beat is
-  offered, as the requirements count it, in the interface specification,
-  in every testbench run and in the goal `bench_first_beat_latency`. The
-  latency run and the requirements' peak workload meet the limit of 10.
-  Other traffic misses it, and four bench runs, and the `coverage`,
-  `mutants` and `gatesim` checks that need those runs to pass, stand in
-  `signoff/pending`.
-- The top's comparisons of writer tags were rebuilt, so that its synthesis
-  stays under the sign-off's ceiling of 51,000 cells.
+- A descriptor four packets ahead of a port that ends a packet in the same
+  cycle now goes straight to the port's registers. A descriptor that does
+  not go straight is written into its macro in the cycle of the packet's
+  last beat, fetched in the cycle of that write, and taken by the port in
+  the cycle that it arrives. Before, a stream of one-beat packets behind a
+  queue of 9 to 12 packets left the egress idle for up to 4 cycles. The
+  egress gap test now holds such streams, and short packets of all 16 ports
+  with queues behind worker packets, to no idle egress cycle.
+- The direct-load decision and the ports' take of a descriptor in its load
+  cycle start from registers. At sign-off the write port's `w_direct` has
+  +51.3 ps of setup slack into its input and +106.1 ps from its output
+  (route 33 before its last ECO step). The ECO still clocks it one buffer
+  late, as for release 1.5. No run without that step was made, so whether
+  this layout still needs it is not known.
+- The lane channels between the two banks of each lane are 13.4 um wide
+  instead of 12.1 um, since with the new write logic the global route
+  overflowed across the channel of lane 1.
+- The ECO gives the early-clocked `give_up_bank` a clock buffer of its own,
+  since the wire to its clock pin broke the clock slew limit.
 
-Release 1.5 is commit `b0de999`, with route 27 as the top's layout
-(`runs/frg_pool_route_27.rst`). Its
-`make signoff SIGNOFF_FLAGS=--record` on the development build gave `SIGNOFF
-PASS frg_worker` (28 checks) and `SIGNOFF OPEN frg_pool` (25 checks passed;
-`bench`, `coverage`, `mutants` and `gatesim` open, as listed in
-`signoff/pending`), and renewed `runs/signoff.csv`. Setup at sign-off is
-+9.1 ps (+34.0 ps in release 1.4): the new direct-load check lies on the
-write port's `w_direct` path, which the top's ECO meets by clocking that
-register one buffer late. Two own checks were mended on route 27 and pass their own criteria; the
-power-off run still counts one first beat over the latency limit, which is
-listed in `signoff/pending` (`runs/frg_pool_route_27.rst`, section Route 27). A `make signoff` in a
-fresh clone of the same sources on an empty build folder rebuilt both
-layouts with the same DEF files as the development build and gave `SIGNOFF
-PASS frg_worker`. Its top sign-off was stopped, so that the development
-run had the machine's memory, and no whole clean run of release 1.5 was
-made. Release 1.4 is commit `7cd3a77`. Earlier releases, their figures and
-their aims are in `runs/README.rst`.
+Release 1.6 is commit `7b50eb0`, with route 33 as the top's layout
+(`runs/frg_pool_route_33.rst`). Its `make signoff SIGNOFF_FLAGS=--record`
+on the development build gave `SIGNOFF PASS frg_worker` (28 checks) and
+`SIGNOFF OPEN frg_pool` (25 checks passed; `bench`, `coverage`, `mutants`
+and `gatesim` open, as listed in `signoff/pending`), and renewed
+`runs/signoff.csv`. Setup at sign-off is +30.6 ps (+9.1 ps in release 1.5).
+The project's own checks ran in the same make and passed, but for the
+power-off run, whose warm-up no longer filled the descriptor write buffer.
+The mended run passes on route 33's netlists, outside that make
+(`runs/frg_pool_route_33.rst`, section Route 33). No clean run from a fresh
+clone was made. Release 1.5 is commit `b0de999`. Earlier releases, their
+figures and their aims are in `runs/README.rst`.
 
 ## Known weaknesses
 
@@ -91,27 +91,29 @@ their aims are in `runs/README.rst`.
   and coverage, mutants and the netlist runs of the bench cannot be judged
   while those runs fail (`signoff/pending`, `runs/frg_pool_route_27.rst`).
 - The commit pipeline model keeps the rules of release 1.4, so the fetch
-  past an open packet, the hand-over at a last beat and the next-cycle
-  refusals are checked by the testbench only (Protocol models guide).
-- A port at a packet's last beat takes the next packet's descriptor in the
-  same cycle only when it is loaded straight; one that arrives from the
-  descriptor macro in that cycle is taken a cycle later, which leaves one
-  idle egress cycle (design specification, section Following a writer).
+  past an open packet, the hand-over at a last beat, the next-cycle
+  refusals, the macro write in the last beat's cycle, the fetch in the
+  write's cycle and the descriptor taken in its arrival cycle are checked by
+  the testbench only (Protocol models guide).
+- A descriptor that does not go straight to its port can still reach it
+  after the port needs it, when its macro's write or read waits on other
+  ports' reads. Three of the four faulty designs for the descriptor path
+  pass every run alone, since another part covers their case while the
+  macros are free, and no sequence makes other ports hold a macro in the
+  one cycle that would show them (Pool testbench, section Faulty designs).
 - Two faulty designs of the pool testbench (`desc_window_late_fetch`,
   `desc_window_one_port`) no longer fail, since every descriptor of a
   one-beat stream now goes straight to its port (Pool testbench, section
   Faulty designs).
-- Release 1.5 was signed off on the development build only. The clean
-  run from a fresh clone stopped after the worker's sign-off.
-- The top's setup slack is +9.1 ps, and its worst path, into the write
-  port's `w_direct`, is met only by clocking that register one buffer late
-  in the ECO. A change of the RTL that shortens it moved the placement
-  enough to overflow global routing between two slot macros
-  (`runs/frg_pool_route_27.rst`).
+- Release 1.6 was signed off on the development build only. No clean run
+  from a fresh clone was made for it.
+- The top's global route passes at the present lane channel width only.
+  Two placements of the current write logic at 12.1 um and one at 13.0 um
+  overflowed across the lane 1 channel (`runs/frg_pool_route_33.rst`).
 - The placed instances lie far above the estimate of 113,000
   (`runs/frg_pool_route_19.rst`, `runs/frg_pool_route_23.rst`).
-- The clock skew over all registers of both levels is 65.6 ps (flat,
-  derated, route 27; 60.8 ps at route 23), against release 1.4's aim of
+- The clock skew over all registers of both levels is 56.4 ps (flat,
+  derated, route 33; 65.6 ps at route 27), against release 1.4's aim of
   40 ps. The top's region taps, balanced within
   13 ps on estimated wires, come out about 30 ps apart once routed, and three
   attempts at it are recorded (`runs/frg_pool_route_23b.rst`,
