@@ -74,7 +74,8 @@ module frg_commit #(
   output logic [5:0]            m_bytes,
 
   output logic [15:0][5:0]      rd_seq,
-  output logic [15:0]           pop
+  output logic [15:0]           pop,
+  output logic [15:0]           has_credit
 );
 
   typedef enum logic [1:0] {
@@ -500,6 +501,7 @@ module frg_commit #(
     end
   end
 
-  assign rd_seq = rd_q;
+  assign rd_seq     = rd_q;
+  assign has_credit = credit_ok;
 
 endmodule

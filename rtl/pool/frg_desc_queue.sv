@@ -20,6 +20,7 @@ module frg_desc_queue #(
   // Port progress
   input  logic [15:0][5:0]     rd_seq,
   input  logic [15:0]          pop,
+  input  logic [15:0]          has_credit,
 
   // Open packets of the writers
   input  logic [4:0]           st_active,
@@ -124,20 +125,29 @@ module frg_desc_queue #(
     buf_push[d_seq[0]] = d_valid && !direct_valid && (issue_any[d_seq[0]] || (buf_count[d_seq[0]] != 3'd0));
   end
 
-  // Pick one port per macro to fetch from, reads first
+  // Pick one access per macro: a read of a port with credits, else the waiting write, else a read of a
+  // port without credits. A port without credits is not read, so its fetch must not delay a descriptor
+  // that a draining port needs, in the macro's read or in its write.
   for (genvar par = 0; par < 2; par++) begin : g_par
     logic [15:0] request;
+    logic [15:0] credit_request;
+    logic [15:0] ranked;
+    logic        write_waiting;
 
     for (genvar p = 0; p < 16; p++) begin : g_req
       assign request[p] = request_q[p][par];
     end
+
+    assign credit_request = request & has_credit;
+    assign write_waiting  = (buf_count[par] != 3'd0) || (d_valid && !direct_valid && (d_seq[0] == 1'(par)));
+    assign ranked         = ((|credit_request) || write_waiting) ? credit_request : request;
 
     frg_rr_arbiter #(
       .N (16)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (request),
+      .request (ranked),
       .advance (1'b1),
       .grant   (issue[par])
     );

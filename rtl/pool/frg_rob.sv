@@ -132,6 +132,7 @@ module frg_rob #(
   logic [SB-1:0]         link_out;
   logic [511:0]          read_data;
   logic [15:0]           pop;
+  logic [15:0]           has_credit;
 
   logic                  m_valid;
   logic [3:0]            m_port;
@@ -293,6 +294,7 @@ module frg_rob #(
     .d_direct      (d_direct),
     .rd_seq        (rd_seq),
     .pop           (pop),
+    .has_credit    (has_credit),
     .direct_valid  (direct_valid),
     .direct_port   (direct_port),
     .direct_index  (direct_index),
@@ -365,7 +367,8 @@ module frg_rob #(
     .m_error       (m_error),
     .m_bytes       (m_bytes),
     .rd_seq        (rd_seq),
-    .pop           (pop)
+    .pop           (pop),
+    .has_credit    (has_credit)
   );
 
   frg_egress u_egress (
