@@ -2607,6 +2607,278 @@
       finish_run("drain while arriving");
     endtask
 
+    // A port drains a worker packet and q one-beat packets queued behind it, and from the edge after the one at
+    // which the worker packet's last beat is on egress (edge 0) takes one-beat packets S1 to S18 one per edge.
+    // Beside it a port without credits has its own worker packet behind that one in worker 0 and short packets
+    // behind it, whose descriptors use the macros in those cycles. The queue must leave at edges 1 to q and
+    // the stream right behind it with no idle egress edge, from edge q + 1 once q is 8 or more, one cycle more
+    // than a first beat without waits needs. With a shorter queue the stream need only follow S1 without a
+    // gap. A stream is checked as far as the ingress took it one per edge. Needs CREDIT_INIT 16 loaded since
+    // the last rst_n, so that 16 one-beat packets take every credit of the held port.
+    task drain_beside_held_port();
+      int unsigned cases;
+      int unsigned checked;
+      int unsigned drain;
+      int unsigned held;
+      int unsigned queued;
+      wait_drained(20000, "drain beside a held port");
+      if (credit_init != 16) begin
+        fail($sformatf("drain beside a held port: credits loaded at %0d, expected 16", credit_init));
+      end
+      set_return_percent(16'hFFFF, 100);
+      worker_zero_only();
+      start_egress_monitor();
+      cases = 0;
+      checked = 0;
+
+      // Run ports 7 and 2 with 8 queued
+      drain_beside_held_port_case(cases, 7, 2, 404, 569, 5830, 1013, 8, 4, 1'b0, 2, checked);
+      cases += 1;
+
+      // Sweep the queue from 0 to 12, on ports 7 and 2, then on random pairs
+      for (int round = 0; round < 2; round++) begin
+        for (queued = 0; queued <= 12; queued++) begin
+          drain = round == 0 ? 7 : rng.below(PORTS);
+          held = round == 0 ? 2 : other_port(drain);
+          drain_beside_held_port_case(cases, drain, held, rng.range(240, 576), rng.range(400, 700), rng.range(1500, 6000),
+            rng.range(735, 1350), queued, rng.range(1, 6), rng.chance(50), cases % 2, checked);
+          cases += 1;
+        end
+      end
+
+      // Repeat queues of 8 to 10 on random pairs, in both macros. Three or more packets behind the held
+      // port's worker packet fill its four descriptor registers, so its later descriptors use the macros.
+      for (int i = 0; i < 24; i++) begin
+        drain = rng.below(PORTS);
+        held = other_port(drain);
+        drain_beside_held_port_case(cases, drain, held, rng.range(240, 576), rng.range(400, 700), rng.range(1500, 6000),
+          rng.range(735, 1350), 8 + (i / 2) % 3, rng.range(3, 6), rng.chance(50), i % 2, checked);
+        cases += 1;
+      end
+      $display("[%0.1f ns] drain beside a held port: %0d of %0d cases checked", $realtime, checked, cases);
+      if (2 * checked <= cases) begin
+        fail($sformatf("drain beside a held port: only %0d of %0d cases took S1 at edge 1 with the queue taken 20 cycles before edge 0", checked, cases));
+      end
+    endtask
+
+    // Each port's descriptors alternate between the two macros by sequence number. With macro 0 or 1 the held
+    // port's worker packet takes the macro of S1 or the other one, and with 2 the numbers stay as they come.
+    // With held_first set, the held port's worker packet goes on the ingress ahead of the queue.
+    task drain_beside_held_port_case(input int unsigned index, input int unsigned drain, input int unsigned held,
+                                     input int unsigned drain_mtu, input int unsigned held_mtu, input int unsigned drain_size,
+                                     input int unsigned held_size, input int unsigned count, input int unsigned behind,
+                                     input bit held_first, input int unsigned macro, inout int unsigned checked);
+      frg_packet   worker;
+      frg_packet   held_worker;
+      frg_packet   spent;
+      frg_packet   shift;
+      frg_packet   queued[$];
+      frg_packet   trailing[$];
+      frg_packet   stream[$];
+      string       step;
+      string       reason;
+      string       taken;
+      string       sent;
+      string       late;
+      string       idle;
+      string       idle_cycles;
+      string       more;
+      longint      edge0;
+      longint      earliest;
+      longint      held_taken;
+      longint      start;
+      int unsigned waited;
+      int unsigned prefix;
+      int unsigned misses;
+      int          drain_credits;
+      int          held_credits;
+      bit          same_macro;
+      step = $sformatf("drain beside a held port case %0d (port %0d at MTU %0d, %0d-byte worker packet, %0d queued; port %0d at MTU %0d without credits, %0d-byte worker packet, %0d behind)",
+        index, drain, drain_mtu, drain_size, count, held, held_mtu, held_size, behind);
+      wait_drained(20000, step);
+      set_mtu(drain, drain_mtu);
+      set_mtu(held, held_mtu);
+
+      // Move the draining port on by one sequence number if the macro asked for needs it. Sequence numbers
+      // count from 0 at rst_n as RX_PKTS does, and nothing clears RX_PKTS in this sequence.
+      same_macro = (model.rx_pkts[drain] + count + 1) % 2 == model.rx_pkts[held] % 2;
+      shift = null;
+      if (macro < 2 && same_macro != (macro == 0)) begin
+        shift = plain(drain, rng.range(1, 64));
+        send(shift);
+        same_macro = !same_macro;
+      end
+
+      // Spend the held port's 16 credits on one-beat packets and keep them from coming back
+      hold_credits(16'(1 << held), 1'b1);
+      for (int i = 0; i < 16; i++) begin
+        spent = plain(held, rng.range(1, 64));
+        send(spent);
+      end
+      if (shift != null) begin
+        wait_packet_done(shift, 2000, step);
+      end
+      wait_packet_done(spent, 2000, step);
+
+      // Send both worker packets and the packets behind them at the full ingress rate
+      worker = datagram(drain, drain_size, 5);
+      held_worker = datagram(held, held_size, 5);
+      queued = {};
+      trailing = {};
+      stream = {};
+      for (int i = 0; i < count; i++) begin
+        queued.push_back(plain(drain, rng.range(1, 64)));
+      end
+      for (int i = 0; i < behind; i++) begin
+        trailing.push_back(plain(held, rng.chance(70) ? rng.range(1, 64) : rng.range(65, 192)));
+      end
+      for (int i = 0; i < 18; i++) begin
+        stream.push_back(plain(drain, rng.range(1, 64)));
+      end
+      egress_busy.delete();
+      egress_log_on = 1'b1;
+      send(worker);
+      if (held_first) begin
+        send(held_worker);
+      end
+      foreach (queued[i]) begin
+        send(queued[i]);
+      end
+      if (!held_first) begin
+        send(held_worker);
+      end
+      foreach (trailing[i]) begin
+        send(trailing[i]);
+      end
+
+      // Put S1 on the ingress at edge 0, as in the stream after a worker packet
+      waited = 0;
+      while (!(vif.eg_valid === 1'b1 && vif.eg_eop === 1'b1 && vif.eg_port == 4'(drain) && expected[drain].size() > 0
+               && expected[drain][0].source == worker && expected[drain][0].last_item) && waited < 20000) begin
+        @(negedge vif.clk);
+        waited += 1;
+      end
+      if (waited >= 20000) begin
+        fail($sformatf("%s: the last fragment of worker packet %0d never leaves", step, worker.id));
+        egress_log_on = 1'b0;
+        wait_drained(20000, step);
+        return;
+      end
+      edge0 = cycle;
+      drain_credits = credit_avail[drain];
+      held_credits = credit_avail[held];
+      foreach (stream[i]) begin
+        send(stream[i]);
+      end
+      wait_packet_done(stream[stream.size() - 1], 5000, step);
+      egress_log_on = 1'b0;
+
+      // Log where the packets were taken and sent, counted from edge 0
+      earliest = edge0;
+      foreach (queued[i]) begin
+        if (edge0 - queued[i].accept_cycle < earliest) begin
+          earliest = edge0 - queued[i].accept_cycle;
+        end
+      end
+      held_taken = held_worker.last_accept_cycle;
+      foreach (trailing[i]) begin
+        if (trailing[i].last_accept_cycle > held_taken) begin
+          held_taken = trailing[i].last_accept_cycle;
+        end
+      end
+      prefix = 0;
+      while (prefix < stream.size() && stream[prefix].accept_cycle == edge0 + 1 + prefix) begin
+        prefix += 1;
+      end
+      taken = "";
+      sent = "";
+      foreach (stream[i]) begin
+        taken = {taken, $sformatf(" %0d", stream[i].accept_cycle - edge0)};
+        sent = {sent, $sformatf(" %0d", stream[i].first_beat_cycle - edge0)};
+      end
+      if (count > 0) begin
+        more = $sformatf("the queue taken %0d or more cycles before, on egress at edges %0d to %0d", earliest,
+          queued[0].first_beat_cycle - edge0, queued[count - 1].first_beat_cycle - edge0);
+      end else begin
+        more = "nothing queued";
+      end
+      $display("[%0.1f ns] %s: last beat of worker packet %0d at edge 0 (cycle %0d) with %0d credits; %s; port %0d's packets taken by edge %0d, its worker packet %s the queue on the ingress and in the %s macro",
+        $realtime, step, worker.id, edge0, drain_credits, more, held, held_taken - edge0, held_first ? "ahead of" : "behind",
+        same_macro ? "same" : "other");
+      $display("[%0.1f ns] %s: S1 to S18 taken at edges%s, on egress at edges%s", $realtime, step, taken, sent);
+
+      // Check the bench's own setup
+      if (worker.last_beat_cycle != edge0) begin
+        fail($sformatf("%s: edge 0 taken at cycle %0d, but the worker packet's last beat left at cycle %0d", step, edge0, worker.last_beat_cycle));
+      end
+      if (held_credits != 0) begin
+        fail($sformatf("%s: port %0d holds %0d credits at edge 0, expected none", step, held, held_credits));
+      end
+
+      // Skip a case whose traffic did not take the intended shape
+      reason = "";
+      if (count > 0 && earliest < 20) begin
+        reason = $sformatf("a queued packet was taken only %0d cycles before edge 0", earliest);
+      end else if (prefix == 0) begin
+        reason = $sformatf("S1 was taken at edge %0d", stream[0].accept_cycle - edge0);
+      end
+      if (reason != "") begin
+        $display("[%0.1f ns] %s: not checked, %s", $realtime, step, reason);
+        wait_drained(20000, step);
+        return;
+      end
+      checked += 1;
+      if (prefix < stream.size()) begin
+        $display("[%0.1f ns] %s: S1 to S%0d taken one per edge from edge 1 and checked", $realtime, step, prefix);
+      end
+
+      // Check the queue at edges 1 to q and the stream behind it
+      late = "";
+      misses = 0;
+      foreach (queued[i]) begin
+        if (queued[i].first_beat_cycle != edge0 + 1 + i) begin
+          misses += 1;
+          if (misses <= 4) begin
+            late = {late, $sformatf(" Q%0d at %0d (expected %0d)", i + 1, queued[i].first_beat_cycle - edge0, i + 1)};
+          end
+        end
+      end
+      start = edge0 + count + 1;
+      if (count < 8 && stream[0].first_beat_cycle > start) begin
+        start = stream[0].first_beat_cycle;
+      end
+      for (int i = 0; i < prefix; i++) begin
+        if (stream[i].first_beat_cycle != start + i) begin
+          misses += 1;
+          if (misses <= 4) begin
+            late = {late, $sformatf(" S%0d at %0d (expected %0d)", i + 1, stream[i].first_beat_cycle - edge0, start + i - edge0)};
+          end
+        end
+      end
+      if (misses > 4) begin
+        late = $sformatf("%s and %0d more", late, misses - 4);
+      end
+      idle = {relative_idle(edge0 + 1, edge0 + count, edge0), relative_idle(start, stream[prefix - 1].last_beat_cycle, edge0)};
+      idle_cycles = idle_edges(edge0 + 1, edge0 + count, -1);
+      more = idle_edges(start, stream[prefix - 1].last_beat_cycle, -1);
+      if (more != "") begin
+        idle_cycles = idle_cycles == "" ? more : {idle_cycles, ", ", more};
+      end
+      if (idle != "") begin
+        fail($sformatf("%s: egress idle at edges%s after edge 0 (cycles %s), while port %0d with %0d credits drains %0d queued packets and S1 to S%0d, taken one per edge from edge 1; on egress at edges%s",
+          step, idle, idle_cycles, drain, drain_credits, count, prefix, late));
+      end else if (late != "") begin
+        fail($sformatf("%s: on egress, counted from edge 0, at edges%s", step, late));
+      end
+      wait_drained(20000, step);
+    endtask
+
+    task test_drain_beside_held_port();
+      software_start(16, 4'h1);
+      drain_beside_held_port();
+      finish_run("drain beside a held port");
+    endtask
+
     // First beats of idle ports while port 0 keeps the buffer close to its reserve, often with one bank
     // free, and workers wait on full-rate passthrough writes. Port 0 gets its credits back at 40 percent,
     // which fills the buffer, and port 1's punted packet follows port 2's long one on the ingress.
@@ -2743,6 +3015,8 @@
           test_review();
           reset_between_sequences("review");
           test_egress_gap();
+          reset_between_sequences("egress gap");
+          test_drain_beside_held_port();
         end
         "throttle": begin
           test_throttle();
@@ -2755,6 +3029,7 @@
         "bank_wait": test_bank_wait();
         "stream_after_worker": test_stream_after_worker();
         "drain_while_arriving": test_drain_while_arriving();
+        "drain_beside_held_port": test_drain_beside_held_port();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
