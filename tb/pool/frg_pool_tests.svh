@@ -2133,6 +2133,7 @@
     int unsigned idle_found = 0;
     int unsigned idle_reported = 0;
     int unsigned idle_excused = 0;
+    longint      idle_at[$];
     longint      idle_last_excused = -2;
     longint      slots_worst = 0;
     longint      slots_now = 0;
@@ -2233,6 +2234,7 @@
         return;
       end
       idle_found += 1;
+      idle_at.push_back(edge_now);
       if (idle_reported < 4) begin
         idle_reported += 1;
         fail($sformatf("%s: egress idle at edge %0d while port %0d (%0d credits) holds packet %0d of %0d beats as its next, taken %0d cycles before (last beat %0d), %0d beats of it already sent, at most %0d slots in use",
@@ -2247,6 +2249,7 @@
       idle_found = 0;
       idle_reported = 0;
       idle_excused = 0;
+      idle_at = {};
       idle_last_excused = -2;
       slots_worst = 0;
       idle_check_on = 1'b1;
@@ -2614,13 +2617,17 @@
     // the stream right behind it with no idle egress edge, from edge q + 1 once q is 8 or more, one cycle more
     // than a first beat without waits needs. With a shorter queue the stream need only follow S1 without a
     // gap. A stream is checked as far as the ingress took it one per edge. Needs CREDIT_INIT 16 loaded since
-    // the last rst_n, so that 16 one-beat packets take every credit of the held port.
+    // the last rst_n, so that 16 one-beat packets take every credit of the held port. A second part runs the
+    // same traffic beside a port that keeps its credits.
     task drain_beside_held_port();
       int unsigned cases;
       int unsigned checked;
       int unsigned drain;
       int unsigned held;
       int unsigned queued;
+      int unsigned sender;
+      int unsigned sending_cases;
+      int unsigned sending_failed;
       wait_drained(20000, "drain beside a held port");
       if (credit_init != 16) begin
         fail($sformatf("drain beside a held port: credits loaded at %0d, expected 16", credit_init));
@@ -2655,7 +2662,19 @@
           rng.range(735, 1350), 8 + (i / 2) % 3, rng.range(3, 6), rng.chance(50), i % 2, checked);
         cases += 1;
       end
-      $display("[%0.1f ns] drain beside a held port: %0d of %0d cases checked", $realtime, checked, cases);
+
+      // Sweep the queue from 0 to 12 twice beside a port with credits, on random pairs, in both macros
+      sending_cases = 0;
+      sending_failed = 0;
+      for (int i = 0; i < 24; i++) begin
+        drain = rng.below(PORTS);
+        sender = other_port(drain);
+        drain_beside_sending_port_case(cases + sending_cases, drain, sender, rng.range(240, 576), rng.range(400, 700),
+          rng.range(1500, 6000), rng.range(735, 1350), i % 13, rng.range(1, 6), rng.chance(50), i % 2, sending_failed);
+        sending_cases += 1;
+      end
+      $display("[%0.1f ns] drain beside a held port: %0d of %0d cases checked beside a port without credits, %0d of %0d cases passed beside a port with credits",
+        $realtime, checked, cases, sending_cases - sending_failed, sending_cases);
       if (2 * checked <= cases) begin
         fail($sformatf("drain beside a held port: only %0d of %0d cases took S1 at edge 1 with the queue taken 20 cycles before edge 0", checked, cases));
       end
@@ -2872,6 +2891,219 @@
       end
       wait_drained(20000, step);
     endtask
+
+    // The second port keeps its credits, so its worker packet and the short packets behind it share the egress
+    // with the draining port's queue and stream, and no edge of the draining port is fixed. From edge 1 until
+    // the stream and the second port's packets have left, the egress must not be idle while a port with
+    // credits holds a packet whose beats were all taken idle_margin cycles before, and every packet of both
+    // ports must leave in order. Arguments as in drain_beside_held_port_case.
+    task drain_beside_sending_port_case(input int unsigned index, input int unsigned drain, input int unsigned sender,
+                                        input int unsigned drain_mtu, input int unsigned sender_mtu, input int unsigned drain_size,
+                                        input int unsigned sender_size, input int unsigned count, input int unsigned behind,
+                                        input bit sender_first, input int unsigned macro, inout int unsigned failed);
+      frg_packet   worker;
+      frg_packet   sender_worker;
+      frg_packet   shift;
+      frg_packet   sender_last;
+      frg_packet   queued[$];
+      frg_packet   trailing[$];
+      frg_packet   stream[$];
+      frg_packet   drain_packets[$];
+      frg_packet   sender_packets[$];
+      string       step;
+      string       taken;
+      string       sent;
+      string       trailing_sent;
+      string       more;
+      string       idle;
+      string       found;
+      string       found_cycles;
+      longint      edge0;
+      longint      earliest;
+      longint      stream_edge;
+      longint      last_edge;
+      int unsigned waited;
+      int unsigned prefix;
+      int unsigned misses;
+      int          drain_credits;
+      int          sender_credits;
+      bit          same_macro;
+      step = $sformatf("drain beside a sending port case %0d (port %0d at MTU %0d, %0d-byte worker packet, %0d queued; port %0d at MTU %0d with credits, %0d-byte worker packet, %0d behind)",
+        index, drain, drain_mtu, drain_size, count, sender, sender_mtu, sender_size, behind);
+      wait_drained(20000, step);
+      set_mtu(drain, drain_mtu);
+      set_mtu(sender, sender_mtu);
+
+      // Move the draining port on by one sequence number if the macro asked for needs it
+      same_macro = (model.rx_pkts[drain] + count + 1) % 2 == model.rx_pkts[sender] % 2;
+      if (macro < 2 && same_macro != (macro == 0)) begin
+        shift = plain(drain, rng.range(1, 64));
+        send(shift);
+        wait_packet_done(shift, 2000, step);
+        same_macro = !same_macro;
+      end
+
+      // Send both worker packets and the packets behind them at the full ingress rate
+      worker = datagram(drain, drain_size, 5);
+      sender_worker = datagram(sender, sender_size, 5);
+      worker_ids[worker.id] = 1'b1;
+      worker_ids[sender_worker.id] = 1'b1;
+      queued = {};
+      trailing = {};
+      stream = {};
+      for (int i = 0; i < count; i++) begin
+        queued.push_back(plain(drain, rng.range(1, 64)));
+      end
+      for (int i = 0; i < behind; i++) begin
+        trailing.push_back(plain(sender, rng.chance(70) ? rng.range(1, 64) : rng.range(65, 192)));
+      end
+      for (int i = 0; i < 18; i++) begin
+        stream.push_back(plain(drain, rng.range(1, 64)));
+      end
+      egress_busy.delete();
+      egress_log_on = 1'b1;
+      send(worker);
+      if (sender_first) begin
+        send(sender_worker);
+      end
+      foreach (queued[i]) begin
+        send(queued[i]);
+      end
+      if (!sender_first) begin
+        send(sender_worker);
+      end
+      foreach (trailing[i]) begin
+        send(trailing[i]);
+      end
+
+      // Put S1 on the ingress at edge 0
+      waited = 0;
+      while (!(vif.eg_valid === 1'b1 && vif.eg_eop === 1'b1 && vif.eg_port == 4'(drain) && expected[drain].size() > 0
+               && expected[drain][0].source == worker && expected[drain][0].last_item) && waited < 20000) begin
+        @(negedge vif.clk);
+        waited += 1;
+      end
+      if (waited >= 20000) begin
+        fail($sformatf("%s: the last fragment of worker packet %0d never leaves", step, worker.id));
+        egress_log_on = 1'b0;
+        failed += 1;
+        wait_drained(20000, step);
+        return;
+      end
+      edge0 = cycle;
+      drain_credits = credit_avail[drain];
+      sender_credits = credit_avail[sender];
+
+      // Check the idle rule from edge 1, which the monitor samples at the next negative edge, until both
+      // ports are done. The second port's short packets wait for its worker packet and usually leave after
+      // the stream, so the check runs on past the stream to cover them.
+      idle_check_start(step);
+      foreach (stream[i]) begin
+        send(stream[i]);
+      end
+      sender_last = behind > 0 ? trailing[behind - 1] : sender_worker;
+      wait_packet_done(stream[stream.size() - 1], 5000, step);
+      wait_packet_done(sender_last, 5000, step);
+      idle_check_end();
+      egress_log_on = 1'b0;
+      stream_edge = stream[stream.size() - 1].last_beat_cycle;
+      last_edge = stream_edge > sender_last.last_beat_cycle ? stream_edge : sender_last.last_beat_cycle;
+
+      // Log where the packets were taken and sent, counted from edge 0
+      earliest = edge0;
+      foreach (queued[i]) begin
+        if (edge0 - queued[i].accept_cycle < earliest) begin
+          earliest = edge0 - queued[i].accept_cycle;
+        end
+      end
+      prefix = 0;
+      while (prefix < stream.size() && stream[prefix].accept_cycle == edge0 + 1 + prefix) begin
+        prefix += 1;
+      end
+      taken = "";
+      sent = "";
+      foreach (stream[i]) begin
+        taken = {taken, $sformatf(" %0d", stream[i].accept_cycle - edge0)};
+        sent = {sent, $sformatf(" %0d", stream[i].first_beat_cycle - edge0)};
+      end
+      trailing_sent = "";
+      foreach (trailing[i]) begin
+        trailing_sent = {trailing_sent, $sformatf(" %0d", trailing[i].first_beat_cycle - edge0)};
+      end
+      if (count > 0) begin
+        more = $sformatf("the queue taken %0d or more cycles before, on egress at edges %0d to %0d", earliest,
+          queued[0].first_beat_cycle - edge0, queued[count - 1].first_beat_cycle - edge0);
+      end else begin
+        more = "nothing queued";
+      end
+      $display("[%0.1f ns] %s: last beat of worker packet %0d at edge 0 (cycle %0d) with %0d credits; %s; port %0d with %0d credits, its worker packet %s the queue on the ingress and in the %s macro",
+        $realtime, step, worker.id, edge0, drain_credits, more, sender, sender_credits, sender_first ? "ahead of" : "behind",
+        same_macro ? "same" : "other");
+      $display("[%0.1f ns] %s: S1 to S18 taken at edges%s (S1 to S%0d one per edge from edge 1), on egress at edges%s",
+        $realtime, step, taken, prefix, sent);
+      $display("[%0.1f ns] %s: port %0d's worker packet on egress at edges %0d to %0d, the packets behind it at edges%s",
+        $realtime, step, sender, sender_worker.first_beat_cycle - edge0, sender_worker.last_beat_cycle - edge0, trailing_sent);
+
+      // Check the bench's own setup
+      if (worker.last_beat_cycle != edge0) begin
+        fail($sformatf("%s: edge 0 taken at cycle %0d, but the worker packet's last beat left at cycle %0d", step, edge0, worker.last_beat_cycle));
+      end
+      if (sender_credits <= 0) begin
+        fail($sformatf("%s: port %0d holds no credits at edge 0", step, sender));
+      end
+
+      // Check that every packet of both ports left, in order per port
+      drain_packets = {worker};
+      foreach (queued[i]) begin
+        drain_packets.push_back(queued[i]);
+      end
+      foreach (stream[i]) begin
+        drain_packets.push_back(stream[i]);
+      end
+      sender_packets = {sender_worker};
+      foreach (trailing[i]) begin
+        sender_packets.push_back(trailing[i]);
+      end
+      misses = check_port_order(drain_packets, step) + check_port_order(sender_packets, step);
+
+      // Report the idle edges that break the rule
+      idle = relative_idle(edge0 + 1, last_edge, edge0);
+      found = "";
+      found_cycles = "";
+      foreach (idle_at[i]) begin
+        found = {found, $sformatf(" %0d", idle_at[i] - edge0)};
+        found_cycles = found_cycles == "" ? $sformatf("%0d", idle_at[i]) : $sformatf("%s, %0d", found_cycles, idle_at[i]);
+      end
+      $display("[%0.1f ns] %s: checked edges 1 to %0d (the stream out by edge %0d), egress idle at edges%s, %0d of them with a packet taken %0d cycles before waiting; %0d packets of port %0d and %0d of port %0d left, %0d out of order or missing",
+        $realtime, step, last_edge - edge0, stream_edge - edge0, idle == "" ? " none" : idle, idle_found, idle_margin,
+        drain_packets.size(), drain, sender_packets.size(), sender, misses);
+      if (idle_found > 0) begin
+        fail($sformatf("%s: egress idle at edges%s after edge 0 (cycles %s) while a port with credits held a packet taken %0d or more cycles before",
+          step, found, found_cycles, idle_margin));
+      end
+      if (idle_found > 0 || misses > 0) begin
+        failed += 1;
+      end
+      wait_drained(20000, step);
+    endtask
+
+    // Every packet of one port out, each after the one ahead of it
+    function int unsigned check_port_order(frg_packet packets[$], string step);
+      int unsigned misses;
+      misses = 0;
+      foreach (packets[i]) begin
+        if (packets[i].items_left > 0 || packets[i].first_beat_cycle < 0 || packets[i].last_beat_cycle < 0) begin
+          misses += 1;
+          fail($sformatf("%s: packet %0d of port %0d (%0d bytes) did not leave", step, packets[i].id, packets[i].port,
+            packets[i].data.size()));
+        end else if (i > 0 && packets[i - 1].last_beat_cycle >= 0 && packets[i].first_beat_cycle <= packets[i - 1].last_beat_cycle) begin
+          misses += 1;
+          fail($sformatf("%s: packet %0d of port %0d starts at cycle %0d, before packet %0d ahead of it ends at cycle %0d",
+            step, packets[i].id, packets[i].port, packets[i].first_beat_cycle, packets[i - 1].id, packets[i - 1].last_beat_cycle));
+        end
+      end
+      return misses;
+    endfunction
 
     task test_drain_beside_held_port();
       software_start(16, 4'h1);
