@@ -27,10 +27,11 @@ set channel 11.8
 set spine_min_height 140.4
 set spine_utilization 0.45
 set min_zone 12.0
-# Lane channels three macro steps wider than the 12.1 um of release 1.5
-# The channel holds the hold and repair buffers of both banks' inputs, and at 12.1 um the global
-# route overflowed across its edges in two RTL versions of the write logic.
-set lane_channel 13.392
+# Lane channels four macro steps wider than the 12.1 um of release 1.5
+# The channel holds the hold and repair buffers of both banks' inputs. The global route overflowed
+# across the edges of the lane 1 channel at 12.1 um in two RTL versions of the write logic, at
+# 13.0 um once, and at 13.4 um with the current descriptor macro order.
+set lane_channel 13.824
 
 # Pins
 set pin_layers_horizontal {M4 M6}
