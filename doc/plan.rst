@@ -118,14 +118,27 @@ or worker packet are fetched while it is written, and that packet's
 descriptor then goes straight to the port.
 
 A descriptor of a packet further behind is written into its macro in the
-cycle in which the packet's last beat is written. While that macro reads, or
-holds older descriptors in its write buffer, it waits there, since reads
-have priority. The fetch point asks for a descriptor in the cycle that it is
-written into the macro, and the port can take it two cycles later. A
-descriptor that does not go straight is not needed sooner, so the port moves
-on without a gap unless the macro's write or read of it waits on other
-ports. The ingress is held while the buffer is full, and the write logic does
-not write a packet's last beat while the buffer is full.
+cycle in which the packet's last beat is written. Each macro serves one
+access a cycle, in this order:
+
+1. a read for a port that holds credits, round-robin among such ports,
+2. the oldest waiting write,
+3. a read for a port without credits, round-robin among such ports.
+
+A write that meets a read waits in the macro's write buffer of four
+entries, and later descriptors of that macro queue behind it. The fetch
+point asks for a descriptor in the cycle that it is written into the macro,
+and the port can take it two cycles later. A descriptor that does not go
+straight is not needed sooner, so a draining port moves on without a gap.
+A port without credits is not read, so its reads never delay a draining
+port's read or the write of its next descriptor. A read for another port
+with credits can delay them by a cycle. Such a port reads only after its
+own pops, after the writes of its own packets or past a writer's open packet
+of its own. The pool testbench's drain beside a port with credits finds no
+idle egress cycle from such reads, but the design does not rule one out.
+
+The ingress is held while the buffer is full, and the write logic does not
+write a packet's last beat while the buffer is full.
 
 Write port
 ~~~~~~~~~~
@@ -501,7 +514,7 @@ Spine
 The data macros stand in one row in the middle of the spine. A
 ``fakeram_256x128`` has all its pins on one long side, so the bank 0 macro
 (mirrored about y) and the bank 1 macro of each 128-bit lane face each other
-across a 13.4 um logic channel that holds the lane's write data register and
+across a 13.8 um logic channel that holds the lane's write data register and
 read multiplexer. The descriptor macros are stacked at the east end of the
 row with their pins toward the commit logic, 4.32 um apart, with a soft
 blockage between them, because abutted their edge shapes broke the M4
@@ -687,8 +700,9 @@ The commit sustains one beat per cycle while it holds readable beats of ports
 with credits. The pick uses registered flags and takes one cycle, a port
 picked twice in a row reads through the link table bypass, and a port moves
 to its next packet without a gap through its prefetched descriptors. A
-draining port reads the two descriptor macros in turn and reads have
-priority, so one-beat packets drain at one per cycle. A cycle is lost only
+draining port reads the two descriptor macros in turn, and the reads of
+ports with credits come before writes, so one-beat packets drain at one per
+cycle. A cycle is lost only
 when the commit has caught up with a writer, which then limits the rate
 anyway, and when the commit gives a cycle to a write because one bank is
 full. The throughput run measures the last case in its peak window as
@@ -762,7 +776,8 @@ The commit pipeline model steps the refusals of a first beat from the state
 of the current cycle. Its descriptor fetch neither passes an open packet nor
 hands a port on to the next packet at a last beat, and it neither writes a
 descriptor into its macro in the cycle of the last beat nor fetches it in
-the cycle of that write. The model therefore does not hold these rules. The
+the cycle of that write, nor puts the reads of ports without credits after
+the write. The model therefore does not hold these rules. The
 pool testbench checks them (egress gap and drain sequences, and every run's
 scoreboard).
 
