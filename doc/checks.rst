@@ -224,6 +224,9 @@ Check                        Netlists                                        Res
 ``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 33)        pass
 ``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 33)        fail
 ``check-poweroff-pool``      route 33, warm-up through the write buffer      pass
+``check-scan-pool``          ``6_final.v`` of ``frg_pool`` (route 37)        pass
+``check-fourstate-pool``     ``6_final.v`` of ``frg_pool`` (route 37)        pass
+``check-poweroff-pool``      ``6_final.v`` of ``frg_pool`` (route 37)        pass
 ============================ =============================================== ========
 
 Route 14's ``hclk`` chain ended on a synchronizer stage that also drove the next scan input, and the
@@ -255,7 +258,9 @@ go straight to its port now waits there only while its macro reads::
   warm-up: 288 of 14275 top flops unknown
 
 The warm-up now lets one port drain from the descriptor macros while another takes packets whose
-descriptors go to them, and the run passes with every top flop and output known. The earlier
+descriptors go to them, and the run passes with every top flop and output known. Route 37, in
+``make signoff SIGNOFF_FLAGS=--record``, passes every check, the power-off run with 9,504,180
+clamp bits checked. The earlier
 runs are named by the time at which the flow wrote the netlist. The worker
 netlist of the 05:38 run has 4 chains of 1,206 flops, none inverting. The
 top of the 07:01 run has 15 ``clk`` chains of 952 to 955 flops and one

@@ -10,22 +10,22 @@ ten spine macros, the commit and egress, an AHB-Lite register slave on its own
 clock, and the isolation clamps and sequencers of the workers, whose rail
 `VDD_FRAG` can be turned off.
 
-![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 33)](doc/images/frg_pool_final.png)
+![Routed top, workers in a 2x2 around the spine with its ten SRAMs (`make pool-picture-doc`, route 37)](doc/images/frg_pool_final.png)
 
 ## Targets and results
 
-The figures are those of release 1.6. Routed figures are the sign-off
+The figures are those of release 1.7. Routed figures are the sign-off
 command's, on extracted wires. Paths through the SRAMs and register files, the
 drop and the power rest on typical-only macro views and the specification's
-macro powers, so they are estimates. Release 1.6 is not signed off: the top's
+macro powers, so they are estimates. Release 1.7 is not signed off: the top's
 sign-off ends `SIGNOFF OPEN`, because the first-beat latency counted from
 arrival misses its limit (see the latency row and Known weaknesses).
 
-| Target (specification) | Limit | Release 1.6 | Run |
+| Target (specification) | Limit | Release 1.7 | Run |
 |---|---|---|---|
-| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +30.6 ps (`func`, `iso`) | sign-off |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +7.4 ps (every mode) | sign-off |
-| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +30.6 ps, hold +6.9 ps (`func`), +6.5 ps (`iso`), +7.7 ps (`shift`) | `make flat-timing` |
+| Setup of `clk` at SS, 28 ps uncertainty, 5% OCV | 941 ps period, slack at least 0 | worker +51.7 ps, top +16.6 ps (`func`, `iso`) | sign-off |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | worker +12.2 ps, top +6.9 ps (every mode) | sign-off |
+| Flat timing across the hierarchy, every mode, both corners | slack at least 0 | setup +16.6 ps, hold +6.7 ps (`func`), +5.3 ps (`iso`), +9.5 ps (`shift`) | `make flat-timing` |
 | `hclk`, asynchronous to `clk` | 250 MHz | crossings bounded | sign-off `crossings` |
 | Timing modes | `func`, `iso` and `shift` (100 MHz) | worker `func` and `shift`, top all three at SS, TT and FF | sign-off |
 | I/O budgets of `in_*`, `eg_*`, `ahb_*` | 425 / 470 / 1,600 ps | `sdc`, `constrained` pass | sign-off `sdc`, `constrained` |
@@ -33,53 +33,42 @@ arrival misses its limit (see the latency row and Known weaknesses).
 | Worker outline and pins | 2:1 at 53%, pins on one long edge | 122.3 x 61.2 um (7,479 um²), pins on the south edge, placed at 53.5% | `make check-floorplan`, sign-off `goals` |
 | Worker's M6 tracks left to the top | a third | 92% of the reserved tracks free | `make check-floorplan` |
 | Top floorplan, workers in 2x2 around the spine | channels at most 12 um | channels 11.78 um | `make check-top` |
-| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.18% `VDD`, 0.96% `VDD_FRAG`, 1.09% `VSS` | sign-off `ir` |
-| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.18%, `VDD_FRAG` 1.25%, `VSS` 1.38% | `make check-top` |
+| Static IR drop at peak | worker 0.4%, top 2.0% | worker 0.28% `VDD`, 0.29% `VSS`, top 1.73% `VDD`, 0.96% `VDD_FRAG`, 1.04% `VSS` | sign-off `ir` |
+| Drop of each rail over both levels at peak | 2.4% | `VDD` 1.73%, `VDD_FRAG` 1.25%, `VSS` 1.33% | `make check-top` |
 | First-beat latency from arrival | at most 10 cycles | 10 in the latency run and its peak workload; missed in four of the twelve runs of the sign-off (`order` 43, `resets` 14, `starve` 14, `throttle` 349) | `test=latency` and every run, sign-off `bench`, `goals` |
 | Egress rate | at least 0.99 beats per cycle | worker output 0.990, top 1.000 | `test=workload`, sign-off `goals` |
-| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 50,709 | sign-off `size` |
-| Placed instances | about 113,000 | 148,804 with the workers' cells (top 81,940 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
-| Power at the sign-off workload | n/a | 114.2 mW with the four workers, worker 14.18 mW | sign-off `power` |
+| Synthesized cells | 24,000 a worker and 20,000 to 25,000 for the top's own logic (design specification, section Sizes, which corrects the planned 17,000 of the top), at most 72,000 and 51,000 at sign-off (1.5 times the sign-off settings of 48,000 and 34,000) | worker 13,543, top 50,723 | sign-off `size` |
+| Placed instances | about 113,000 | 149,587 with the workers' cells (top 82,723 with the workers as blocks, worker 16,716 each) | `make pool-instances` |
+| Power at the sign-off workload | n/a | 114.4 mW with the four workers, worker 14.18 mW | sign-off `power` |
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 changes the top's RTL so that a port that drains its packets
-while more of its packets are written moves from one packet to the next
-without an idle egress cycle, and lays the top out again on the worker of
-release 1.5 (`runs/frg_pool_route_33.rst`):
+Release 1.7 changes the order in which each descriptor macro serves its
+accesses, and lays the top out again on the worker of release 1.5
+(`runs/frg_pool_route_37.rst`):
 
-- A descriptor four packets ahead of a port that ends a packet in the same
-  cycle now goes straight to the port's registers. A descriptor that does
-  not go straight is written into its macro in the cycle of the packet's
-  last beat, fetched in the cycle of that write, and taken by the port in
-  the cycle that it arrives. Before, a stream of one-beat packets behind a
-  queue of 9 to 12 packets left the egress idle for up to 4 cycles. The
-  egress gap test now holds such streams, and short packets of all 16 ports
-  with queues behind worker packets, to no idle egress cycle.
-- The direct-load decision and the ports' take of a descriptor in its load
-  cycle start from registers. At sign-off the write port's `w_direct` has
-  +51.3 ps of setup slack into its input and +106.1 ps from its output
-  (route 33 before its last ECO step). The ECO still clocks it one buffer
-  late, as for release 1.5. No run without that step was made, so whether
-  this layout still needs it is not known.
-- The lane channels between the two banks of each lane are 13.4 um wide
-  instead of 12.1 um, since with the new write logic the global route
-  overflowed across the channel of lane 1.
-- The ECO gives the early-clocked `give_up_bank` a clock buffer of its own,
-  since the wire to its clock pin broke the clock slew limit.
+- A macro serves the reads of ports with credits first, then the oldest
+  waiting write, then the reads of ports without credits. Before, every
+  read went ahead of the write, so a port without credits that read the
+  descriptors of its short packets could delay a draining port's read or
+  the write of its next descriptor, and the egress idled for a cycle after
+  a queue of 9 or 10 one-beat packets. The review run now holds 51 such
+  cases to no idle egress cycle, and 24 more beside a port with credits.
+- The lane channels are 13.8 um wide instead of 13.4 um, since the new
+  netlist overflowed the global route across the channel of lane 1.
 
-Release 1.6 is commit `7b50eb0`, with route 33 as the top's layout
-(`runs/frg_pool_route_33.rst`). Its `make signoff SIGNOFF_FLAGS=--record`
+Release 1.7 is commit `131f3e5`, with route 37 as the top's layout
+(`runs/frg_pool_route_37.rst`). Its `make signoff SIGNOFF_FLAGS=--record`
 on the development build gave `SIGNOFF PASS frg_worker` (28 checks) and
 `SIGNOFF OPEN frg_pool` (25 checks passed; `bench`, `coverage`, `mutants`
-and `gatesim` open, as listed in `signoff/pending`), and renewed
-`runs/signoff.csv`. Setup at sign-off is +30.6 ps (+9.1 ps in release 1.5).
-The project's own checks ran in the same make and passed, but for the
-power-off run, whose warm-up no longer filled the descriptor write buffer.
-The mended run passes on route 33's netlists, outside that make
-(`runs/frg_pool_route_33.rst`, section Route 33). No clean run from a fresh
-clone was made. Release 1.5 is commit `b0de999`. Earlier releases, their
-figures and their aims are in `runs/README.rst`.
+and `gatesim` open, as listed in `signoff/pending`), renewed
+`runs/signoff.csv`, and ran the project's own checks, which all passed,
+the power-off run included. Setup at sign-off is +16.6 ps (+30.6 ps in
+release 1.6). No clean run from a fresh clone was made.
+
+Release 1.6 is commit `7b50eb0` (route 33), and release 1.5 is commit
+`b0de999`. Earlier releases, their figures and their aims are in
+`runs/README.rst`.
 
 ## Known weaknesses
 
@@ -93,27 +82,34 @@ figures and their aims are in `runs/README.rst`.
 - The commit pipeline model keeps the rules of release 1.4, so the fetch
   past an open packet, the hand-over at a last beat, the next-cycle
   refusals, the macro write in the last beat's cycle, the fetch in the
-  write's cycle and the descriptor taken in its arrival cycle are checked by
-  the testbench only (Protocol models guide).
-- A descriptor that does not go straight to its port can still reach it
-  after the port needs it, when its macro's write or read waits on other
-  ports' reads. Three of the four faulty designs for the descriptor path
-  pass every run alone, since another part covers their case while the
-  macros are free, and no sequence makes other ports hold a macro in the
-  one cycle that would show them (Pool testbench, section Faulty designs).
+  write's cycle, the descriptor taken in its arrival cycle and the order of
+  a descriptor macro's accesses by credits are checked by the testbench
+  only (Protocol models guide).
+- A descriptor macro still serves the reads of every port with credits
+  ahead of its write, so another such port's read can delay a draining
+  port's next descriptor by a cycle (design specification, section
+  Descriptors). The drain beside a port with credits finds no idle egress
+  cycle from it, but the design does not rule one out.
+- Three of the four faulty designs for the descriptor path of release 1.6
+  pass every run alone, since another part covers their case, and no
+  sequence makes other ports hold a macro in the one cycle that would show
+  them. `uncredited_before_write` fails the drain beside a held port alone
+  at three of eight seeds but passes the review run at seed 11 (Pool
+  testbench, section Faulty designs).
 - Two faulty designs of the pool testbench (`desc_window_late_fetch`,
   `desc_window_one_port`) no longer fail, since every descriptor of a
   one-beat stream now goes straight to its port (Pool testbench, section
   Faulty designs).
-- Release 1.6 was signed off on the development build only. No clean run
+- Release 1.7 was signed off on the development build only. No clean run
   from a fresh clone was made for it.
-- The top's global route passes at the present lane channel width only.
-  Two placements of the current write logic at 12.1 um and one at 13.0 um
-  overflowed across the lane 1 channel (`runs/frg_pool_route_33.rst`).
+- The top's global route passes at the present lane channel width of
+  13.8 um only. The current netlist overflowed across the lane 1 channel at
+  13.4 um, as earlier ones did at 12.1 and 13.0 um
+  (`runs/frg_pool_route_37.rst`, `runs/frg_pool_route_33.rst`).
 - The placed instances lie far above the estimate of 113,000
   (`runs/frg_pool_route_19.rst`, `runs/frg_pool_route_23.rst`).
-- The clock skew over all registers of both levels is 56.4 ps (flat,
-  derated, route 33; 65.6 ps at route 27), against release 1.4's aim of
+- The clock skew over all registers of both levels is 47.9 ps (flat,
+  derated, route 37; 56.4 ps at route 33), against release 1.4's aim of
   40 ps. The top's region taps, balanced within
   13 ps on estimated wires, come out about 30 ps apart once routed, and three
   attempts at it are recorded (`runs/frg_pool_route_23b.rst`,
