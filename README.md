@@ -102,6 +102,9 @@ Release 1.6 is commit `7b50eb0` (route 33), and release 1.5 is commit
   Faulty designs).
 - Release 1.7 was signed off on the development build only. No clean run
   from a fresh clone was made for it.
+- The ECO still clocks the write port's `w_direct` one buffer late, as for
+  release 1.5. No layout of releases 1.6 or 1.7 was made without that step,
+  so whether it is still needed is not known.
 - The top's global route passes at the present lane channel width of
   13.8 um only. The current netlist overflowed across the lane 1 channel at
   13.4 um, as earlier ones did at 12.1 and 13.0 um
